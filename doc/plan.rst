@@ -1,0 +1,465 @@
+Tansy-DPD specification
+=======================
+
+Tansy-DPD is the adaptation engine of a direct-learning memory-polynomial
+predistorter. It captures 1,024 samples of the ideal composite and 1,024 samples
+of the amplifier feedback, aligns the feedback in time and gain, and computes
+the six complex coefficients that the predistortion actuator in the transmit
+path applies. It is one flat IHP SG13G2 hard macro, top module ``tansy_dpd``,
+clocked at 135 MHz.
+
+This document is the specification. The ports, the packet protocol and the
+registers are in the interface notes (Tansy-DPD interface). The Python model in
+``model/`` follows this document bit for bit, and the RTL follows the model.
+
+Update sequence
+---------------
+
+A trigger packet starts an update. The engine runs these steps in order and
+changes no committed state until the last one.
+
+1. Capture. Both captures start in the first cycle after the trigger in which
+   the registered ``tx_valid`` and ``fb_valid`` are both high, and then write
+   the same index on every cycle for 1,024 cycles. A cycle in which either valid
+   is low before the capture is complete ends the update with error
+   ``CAPTURE_GAP``. A capture that has not started 4,096 cycles after the
+   trigger ends the update with ``CAPTURE_TIMEOUT``.
+2. Lag search. For every lag ``l`` from ``-W`` to ``W`` (window ``W`` from 1 to
+   16) the lanes accumulate the correlation ``c(l)`` of ``x[n]`` with
+   ``conj(y[n+l])`` over the sample range. Lane ``k`` takes lag ``l0+k`` in the
+   pass that starts at ``l0``. After each pass the solver forms the magnitude
+   of each lane's sum and tracks the peak.
+3. Refine. Parabolic interpolation of the peak and its two neighbours gives
+   the lag in steps of 1/32 sample. A peak on the window edge ends the update
+   with ``PEAK_ON_EDGE``. While the estimate stays within a quarter sample of
+   the committed lag, the committed lag is used for the alignment.
+4. Gain pass. The 4-tap fractional-delay interpolator aligns the feedback. The
+   lanes accumulate three sums of the aligned capture. The solver checks them
+   against the configured floors and forms the gain estimate and the smoothed
+   gain, which is kept in a shadow register.
+5. Accumulation. Per sample, the conditioning unit forms the error
+   ``e = x - g_new * y_a`` with the smoothed gain of this update, and the basis
+   unit forms the six basis terms. The lanes build the 21 Gram entries and the
+   6 error-correlation entries.
+6. Solve. The solver equilibrates and damps the Gram matrix, factors it by
+   LDL^H, solves for the step, forms the next set and rescales it so that its
+   first coefficient is exactly 1.0.
+7. Commit. The coefficient port writes the six coefficients of the next set
+   on consecutive cycles and then pulses ``coef_commit``. In that cycle the next
+   set is copied into the committed set ``w``, and the shadow gain and the
+   alignment lag into the committed gain ``g`` and the committed lag.
+
+An update that fails a check, meets a non-positive pivot or is aborted leaves
+``g`` and ``w`` as they were, and ends with its error code in the status
+register. After a core reset ``w`` is the identity set (``w0`` = 1.0, the other
+five 0), and ``g`` and the committed lag are 0 with no history. The engine writes and commits the
+identity set once on the coefficient port before it accepts a trigger.
+
+Sample range
+~~~~~~~~~~~~
+
+Every pass runs over the same 990 samples, ``n`` from 17 to 1006. With a lag of
+at most 16 in the search, and an integer lag from -16 to 15 and a 4-tap
+interpolator in the later passes, no address leaves the capture, and the
+previous sample ``x[n-1]`` is always inside it.
+
+Number formats
+--------------
+
+All values are two's complement integers. Two helper operations are used
+throughout.
+
+* ``rnd(v, k)`` for ``k > 0`` is ``v / 2**k`` rounded to nearest with ties away
+  from zero. For ``k <= 0`` it is ``v * 2**(-k)``, which is exact.
+* ``sat(v, n)`` clamps ``v`` to the range of an ``n``-bit signed value.
+* ``rdiv(a, b)`` is ``a / b`` rounded to nearest with ties away from zero, for
+  ``b != 0``, computed on integers of any width.
+
+Complex values have their real (I) and imaginary (Q) parts in the same format
+and every operation acts on both parts unless stated.
+
+Operands
+~~~~~~~~
+
+* Composite sample ``x16``: 16-bit components, I in bits 31:16 and Q in 15:0
+  of ``tx_data``.
+* Feedback sample: 12-bit components aligned to the top of each 16-bit field
+  (bits 31:20 and 15:4 of ``fb_data``). The low 4 bits of each component are
+  ignored, so the operand ``y12`` is exactly bits 31:20 and 15:4.
+* MAC operand of the composite: ``x12 = sat(rnd(x16, 4), 12)``. The saturation
+  is needed because ``rnd(32767, 4)`` is 2048.
+* Both captures store the 32-bit port word as received. Rounding is applied on
+  the read side.
+
+Lane arithmetic
+~~~~~~~~~~~~~~~
+
+A lane forms ``a * conj(b)`` of two 12-bit complex operands and adds it to one
+accumulator entry:
+
+* ``pr = a.re*b.re + a.im*b.im`` and ``pi = a.im*b.re - a.re*b.im``, exact
+  25-bit sums of exact 24-bit products. The real part reaches 2**23 when all four
+  components are -2048.
+* ``p = rnd(pr, 1) + j*rnd(pi, 1)``, 24 bits.
+* ``entry = entry + p``, 34 bits. A pass adds 990 terms of magnitude at most
+  2**22, so no entry can overflow.
+
+The accumulate adder is exact. It is built as a conditional-sum adder so that
+the read-add-write of one entry closes in one cycle.
+
+Basis terms
+~~~~~~~~~~~
+
+From ``x12 = (xr, xi)``:
+
+* ``m1 = rnd(xr*xr + xi*xi, 11)``, which is ``|x|**2`` with 11 fractional
+  bits, at most 4,096.
+* ``m2 = rnd(m1*m1, 11)``, which is ``|x|**4`` in the same format, at most
+  8,192.
+* ``b1(x) = x12``, ``b3(x) = sat(rnd(x12*m1, 11), 12)`` and
+  ``b5(x) = sat(rnd(x12*m2, 11), 12)``.
+
+The six basis terms of sample ``n`` are, in this order,
+``phi0 = b1(x[n])``, ``phi1 = b3(x[n])``, ``phi2 = b5(x[n])``,
+``phi3 = b1(x[n-1])``, ``phi4 = b3(x[n-1])`` and ``phi5 = b5(x[n-1])``.
+
+Fractional-delay interpolator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lag is split into an integer part ``L`` and a fraction ``F`` from 0 to 31
+(steps of 1/32 sample, ``lag32 = 32*L + F``). The interpolator is a cubic
+Lagrange filter whose four real taps for fraction ``d = F`` are, with
+``D = 32`` and ties away from zero,
+
+* ``h0 = rdiv(-d*(d-D)*(d-2*D), 48)``
+* ``h1 = rdiv(3*(d+D)*(d-D)*(d-2*D), 48)``
+* ``h2 = rdiv(-3*(d+D)*d*(d-2*D), 48)``
+* ``h3 = rdiv((d+D)*d*(d-D), 48)``
+
+which are the Lagrange weights with 12 fractional bits (``h1`` is 4,096 for
+``F`` = 0). The table of 32 phases is a constant of the RTL. The aligned sample
+is
+
+``y_a[n] = sat(rnd(h0*y12[n+L-1] + h1*y12[n+L] + h2*y12[n+L+1] + h3*y12[n+L+2], 12), 12)``
+
+Gain and error
+~~~~~~~~~~~~~~
+
+The gain ``g`` has 24-bit components with 16 fractional bits. With the
+smoothed gain ``g_new`` of the current update,
+
+``e = sat(x12 - rnd(g_new * y_a, 16), 12)``
+
+where ``g_new * y_a`` is the exact complex product and the rounding and the
+subtraction are done at full width before the saturation.
+
+Coefficients
+~~~~~~~~~~~~
+
+Coefficients have 16-bit components with 14 fractional bits (1.0 is 0x4000)
+and are saturated at every store.
+
+Lag search and refine
+---------------------
+
+Pass schedule: lags ``-W .. W`` are taken in increasing order, ``LANES`` per
+pass. Lane ``k`` of the pass that starts at ``l0`` computes
+``c(l0+k) = sum over n of lane(x12[n], y12[n+l0+k])``. A lane whose lag lies
+beyond ``W`` in the last pass is masked from the peak tracker, and its read
+address is held in range.
+
+Magnitude: ``m(l) = rnd(c.re, 10)**2 + rnd(c.im, 10)**2``, exact (46 bits).
+
+Peak: the lag ``lp`` with the largest ``m``. On equal magnitudes the smaller lag
+wins, so the first lag of the search is taken without a comparison. If ``lp``
+is ``-W`` or ``W`` the update ends with ``PEAK_ON_EDGE``. An all-zero composite
+gives equal magnitudes everywhere and therefore ends here, on ``-W``.
+
+Refine, with ``mm = m(lp-1)``, ``m0 = m(lp)`` and ``mp = m(lp+1)``:
+
+* ``den = mm - 2*m0 + mp``
+* ``frac32 = 0`` if ``den`` is 0, else
+  ``clamp(rdiv(16*(mm - mp), den), -16, 16)``
+* ``lag32 = 32*lp + frac32``
+
+``den`` is negative at every peak, because the tie rule makes ``mm`` smaller
+than ``m0``, so the zero case is only a guard. The divider takes a positive
+denominator, so the RTL forms ``rdiv(16*(mp - mm), -den)``, which is the same
+value.
+
+Alignment lag. When an update has been committed since reset and
+``|lag32 - lag_committed| <= 8``, the alignment uses ``lag_committed``;
+otherwise it uses ``lag32``. The alignment lag is committed with ``g``. Each
+update would otherwise align on its own estimate, which includes the delay of
+the actuator's ``x[n-1]`` term, and the refine's small bias would walk ``w3``
+away from 0 over many updates. The split is ``L = lag >> 5`` (floor) and
+``F = lag & 31`` of the alignment lag. With ``lp`` inside the window, ``L``
+lies from ``-W`` to ``W-1``.
+
+The search cannot tell a true peak from a correlation sidelobe of a composite
+that repeats itself within the window, such as a few narrow carriers on a
+regular spacing. The correlation floor rejects such an alignment, and the
+window should be kept below half the composite's correlation period.
+
+Gain pass
+---------
+
+Over the sample range, with the aligned feedback ``y_a``:
+
+* ``Sxy = sum lane(x12, y_a)`` (complex)
+* ``Sxx = sum lane(x12, x12)`` (real, imaginary part exactly 0)
+* ``Syy = sum lane(y_a, y_a)`` (real)
+
+These are accumulator entries 0, 1 and 2, taken ``LANES`` per pass. Checks, in
+this order, each ending the update with its error code:
+
+* ``Sxx < composite_floor``: ``LOW_COMPOSITE``
+* ``Syy < feedback_floor``: ``LOW_FEEDBACK``
+* correlation: with ``sh = max(0, bitlen(max(Sxx, Syy, |Sxy.re|, |Sxy.im|)) - 23)``,
+  ``a = Sxy >> sh``, ``pxx = Sxx >> sh`` and ``pyy = Syy >> sh`` (arithmetic
+  shifts), ``na = a.re**2 + a.im**2`` and ``dn = pxx*pyy``. If ``dn`` or ``na``
+  is 0, or ``rdiv(na * 2**16, dn) < correlation_floor``, the update ends with
+  ``LOW_CORRELATION``.
+
+Gain estimate. The estimate makes the error orthogonal to the composite, so
+that ``sum e*conj(x)`` carries no bias that would push ``w0`` up at every update:
+
+* ``g_est = sat(rdiv(pxx * a * 2**16, na), 24)``, which is
+  ``Sxx / conj(Sxy)`` with 16 fractional bits.
+* ``g_new = g_est`` when no update has been committed since reset, else
+  ``g_new = sat(g + rnd(g_est - g, 2), 24)``.
+
+``g_new`` goes to the shadow register and to the conditioning unit for the
+accumulation passes. The committed ``g`` is only the smoothing history.
+
+Accumulation
+------------
+
+Accumulator entries, each ``sum lane(a, b)`` over the sample range:
+
+==========  ==========================================  =====================
+entries     content                                     operands ``a``, ``b``
+==========  ==========================================  =====================
+0 .. 20     Gram ``A[i][j]``, ``i <= j``, row-major     ``phi_j``, ``phi_i``
+21 .. 26    error correlation ``b[i]``                  ``e``, ``phi_i``
+==========  ==========================================  =====================
+
+Row-major means ``(0,0), (0,1) .. (0,5), (1,1) .. (5,5)``. The diagonal
+entries are real. Pass ``p`` gives lane ``k`` the entry ``p*LANES + k``, so each
+entry is owned by lane ``entry mod LANES``, and ``ceil(27/LANES)`` passes are
+needed.
+
+Solve
+-----
+
+The solver works on 24-bit values with 20 fractional bits, with one 24x24
+multiplier and a sequential divider. In this section
+``mul(a, b) = rnd(a*b, 20)`` for real ``a`` and ``b``,
+``div(a, d) = sat(rdiv(a * 2**20, d), 24)``, and every value stored is
+saturated to 24 bits. Complex products are formed from four real ``mul`` terms
+whose sum is taken at full width:
+
+* ``cmul(a, b) = (mul(ar,br) - mul(ai,bi), mul(ar,bi) + mul(ai,br))``
+* ``cmulc(a, b) = a * conj(b) = (mul(ar,br) + mul(ai,bi), mul(ai,br) - mul(ar,bi))``
+
+Steps:
+
+1. Equilibrate. For each ``i``, ``d = A[i][i].re``. If ``d <= 0`` the update
+   ends with ``NON_POSITIVE_PIVOT``. ``q[i] = (bitlen(d) - 1) >> 1``, so that
+   ``d / 4**q[i]`` lies in [1, 4).
+2. Scale. ``At[i][j] = sat(rnd(A[i][j], q[i] + q[j] - 20), 24)`` for
+   ``i <= j``. The diagonal then lies in [2**20, 2**22].
+3. Damp. ``At[i][i] = At[i][i] + rnd(At[i][i] * f, 16)``, with the damping
+   factor ``f`` (16 bits, unsigned, 16 fractional bits). Each diagonal entry is
+   damped by its own value, so the damping is the same relative amount for
+   every order and every signal level.
+4. Right-hand side. ``v[i] = rnd(|b[i].re|, q[i])`` and likewise for the
+   imaginary part, and ``M`` is the largest of these twelve values. If ``M`` is
+   0 the step is 0. Otherwise ``c = 15 - (bitlen(M) - 1)`` and
+   ``u[i] = sat(rnd(b[i], q[i] - c), 24)``, so that the largest component of
+   ``u`` lies in [2**14, 2**16], with headroom for the growth of the solution.
+   With ``M`` equal to 0 the factor still runs (and can end the update on a
+   pivot), ``t`` is 0, and the rescale still runs.
+5. Factor, for ``j`` from 0 to 5. ``At[j][i]`` for ``i > j`` is the stored
+   upper entry, so the lower entry is its conjugate.
+
+   * ``V[k] = (mul(L[j][k].re, D[k]), mul(L[j][k].im, D[k]))`` for ``k < j``,
+     stored, so saturated to 24 bits
+   * ``D[j] = sat(At[j][j].re - sum over k<j of Re(cmulc(V[k], L[j][k])), 24)``.
+     If ``D[j] <= 0`` the update ends with ``NON_POSITIVE_PIVOT``.
+   * for ``i > j``: ``N = conj(At[j][i]) - sum over k<j of cmulc(L[i][k], V[k])``
+     and ``L[i][j] = (div(N.re, D[j]), div(N.im, D[j]))``, with ``N``
+     saturated to 24 bits first.
+6. Solve. Forward, for ``i`` from 0 to 5:
+   ``z[i] = sat(u[i] - sum over k<i of cmul(L[i][k], z[k]), 24)``.
+   Diagonal: ``y[i] = (div(z[i].re, D[i]), div(z[i].im, D[i]))``.
+   Back, for ``i`` from 5 down to 0:
+   ``t[i] = sat(y[i] - sum over k>i of cmulc(t[k], L[k][i]), 24)``.
+7. Step. With the step shift ``s`` (0 to 15),
+   ``delta[i] = rnd(t[i], q[i] + c - 14 + s)`` at full width and
+   ``n[i] = sat(w[i] + delta[i], 16)``. With ``M`` equal to 0, ``n = w``.
+8. Rescale. ``P = n0.re**2 + n0.im**2``. If ``P`` is 0 the update ends with
+   ``NON_POSITIVE_PIVOT``. Otherwise ``inv = sat(rdiv(conj(n0) * 2**28, P), 24)``
+   (``1/n0`` with 14 fractional bits), the next set is ``w'0 = 0x4000``
+   (imaginary 0) and ``w'k = sat(rnd(n[k] * inv, 14), 16)`` for ``k`` from 1 to
+   5, with the exact complex product. Pinning ``w0`` keeps the gain of the
+   actuator and the gain ``g`` from trading against each other, so the
+   amplifier drive cannot drift.
+
+A composite whose every ``|x12|`` is below 32 (peaks below about -36 dBFS)
+gives ``m1`` = 0, so the third- and fifth-order terms are 0 and the update ends
+with ``NON_POSITIVE_PIVOT`` even where ``Sxx`` passes its floor.
+
+The divider covers the widest division of this document, a 64-bit signed
+numerator and a 48-bit positive denominator, and saturates its quotient to 24
+bits.
+
+Error codes
+-----------
+
+====  ======================  ==========================================
+code  name                    meaning
+====  ======================  ==========================================
+0     ``OK``                  the update committed
+1     ``CAPTURE_GAP``         a valid was low during the capture
+2     ``CAPTURE_TIMEOUT``     the capture did not start in 4,096 cycles
+3     ``PEAK_ON_EDGE``        the correlation peak is at ``-W`` or ``W``
+4     ``LOW_COMPOSITE``       ``Sxx`` below its floor
+5     ``LOW_FEEDBACK``        ``Syy`` below its floor
+6     ``LOW_CORRELATION``     normalized correlation below its floor
+7     ``NON_POSITIVE_PIVOT``  a diagonal, pivot or ``|n0|**2`` not positive
+8     ``ABORTED``             an abort packet ended the update
+9     ``BAD_WINDOW``          ``W`` outside 1 .. 16 at the trigger
+====  ======================  ==========================================
+
+Units
+-----
+
+One module per file in ``rtl/``, named ``tansy_<unit>``.
+
+======================  ====================================================
+unit                    job
+======================  ====================================================
+accumulator_file        27 entries of 34-bit complex in flops, one clock gate
+                        per entry, entry ``e`` owned by lane ``e mod LANES``,
+                        a second write path for the solver
+accumulate_adder        exact 34-bit conditional-sum adder in the loop
+mac_lane                operand select, four 12x12 products, rounding
+basis                   ``|x|**2``, ``|x|**4`` and the six basis terms
+condition               interpolator with its 32-phase table, gain multiply,
+                        error
+capture                 write and read control of both captures, bank output
+                        registers, the two four-bank read muxes
+sram_256x32             wrapper of RM_IHPSG13_1P_256x32_c2_bm_bist
+sequencer               update state machine, pass schedule, addresses
+solver                  magnitudes, peak, refine, gain, LDL^H solve, step,
+                        rescale, coefficient and gain registers
+coef_port               write and commit sequence on the coefficient port
+command                 packet parser, configuration and status, readback
+packet_bridge           two asynchronous FIFOs and the reset handshake
+clock_gate              wrapper of sg13g2_slgcp_1
+sync, reset_sync        two-flop synchronizer and reset synchronizer
+======================  ====================================================
+
+The top parameter ``LANES`` sets the number of lanes. Each lane keeps one
+accumulator entry for a whole pass, selected by a one-hot register that is
+loaded at the start of the pass and duplicated so that no select net drives
+more than about 16 loads. The decode is therefore outside the accumulate loop.
+
+Pipeline
+--------
+
+A pass costs its 990 samples plus the pipeline fill.
+
+======  ==================================================================
+stage   work
+======  ==================================================================
+A0      address registers of both captures
+A1      SRAM access (clock to output about 5.4 ns at the slow corner)
+A2      bank output register, placed next to the macro's pins
+A3      four-bank mux and register at the centre of the row
+C1..C5  feedback delay line, interpolator, gain multiply, error, rounding;
+        the basis unit runs beside it
+L1      lane operand select register
+L2      four 12x12 products
+L3      complex sums rounded to 24 bits
+L4      accumulate: entry select, 34-bit add, write-back in one cycle
+======  ==================================================================
+
+Cycle budget
+------------
+
+For ``LANES`` = 2 and ``W`` = 16, with about 1,010 cycles a pass:
+
+==============================  ==========
+step                            cycles
+==============================  ==========
+capture                         1,030
+lag search, 17 passes           17,170
+magnitudes and refine           about 250
+gain pass, 2 passes             2,020
+gain checks and estimate        about 200
+accumulation, 14 passes         14,140
+solve, step and rescale         at most 1,600
+commit                          8
+total                           about 36,400 (limit 38,000)
+==============================  ==========
+
+Three lanes take about 24,000 cycles. One lane takes about 66,000 and misses the
+limit.
+
+Clocks, modes and resets
+------------------------
+
+==========  ==============  ==================================================
+clock       period          domain
+==========  ==============  ==================================================
+``clk``     7.407 ns        the whole datapath, the SRAMs and the core half of
+                            the packet bridge
+``fab_clk`` 20 ns           the fabric half of the packet bridge only,
+                            asynchronous to ``clk``
+==========  ==============  ==================================================
+
+In mode ``func`` both clocks run at their own periods. In mode ``shift``,
+``scan_mode`` and ``scan_en`` are 1 and both clock ports carry the 20 MHz scan
+clock. Capture uses the ``func`` constraints with ``scan_mode`` at 1.
+
+``rst_n`` resets the core domain and ``fab_rst_n`` the fabric domain. Each is
+released through a reset synchronizer in its own domain. In ``scan_mode`` the
+synchronizers are bypassed so that the reset pins are controllable. What each
+reset does alone, the handshakes between the domains and the minimum reset
+length are given in the interface notes (Tansy-DPD interface, section Resets).
+
+Floorplan
+---------
+
+The block is a 4:1 strip that abuts the transmit path on its north edge and the
+observation receiver on its south edge. Its outline is fixed at RTL freeze so
+that the synthesized standard-cell area with scan flops, plus the eight macros,
+fills 52% of the core.
+
+* The four composite banks sit flush with the north core edge, pins facing
+  south. The four feedback banks sit flush with the south edge, pins facing
+  north. Each row is centred, with a channel of about 120 um between banks 1
+  and 2 that carries the north or south pins to the centre.
+* The lanes and the accumulator file sit at the centre of the middle band,
+  where the two bank muxes and the basis bus meet. The solver and sequencer sit
+  west of them, and the packet bridge and command unit at the west end next to
+  their pins.
+* Transmit tap and coefficient port on the north edge, feedback on the south
+  edge, packet stream, clocks, resets and scan on the west edge.
+* Signals route on Metal1 to Metal5. The grid uses Metal1 rails, vertical
+  TopMetal1 straps, which are the supply pins, and horizontal Metal5 straps over
+  the SRAMs, crossing their Metal4 supply pins in both supply bands. TopMetal2
+  is left to the chip.
+
+The sizes and margins are derived in the run records (``runs/``) from the first
+synthesis and are entered here at RTL freeze.
+
+Test
+----
+
+Every flop is a scan flop. There are eight chains, seven on ``clk`` and one on
+``fab_clk``, so no chain changes clock, and no chain ends on a synchronizer's
+first stage. Clock gates take ``scan_en`` on their test enable. The SRAMs are
+disabled in ``scan_mode``.
