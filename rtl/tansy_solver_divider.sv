@@ -1,0 +1,173 @@
+// Sequential radix-2 divider with a rounded, saturated 24-bit quotient.
+module tansy_solver_divider (
+    input  logic               clk,
+    input  logic               reset_n,
+    input  logic               scan_enable,
+    input  logic               start,
+    input  logic               abort,
+    input  logic signed [48:0] numerator,
+    input  logic [1:0]         numerator_shift,  // numerator times 2**4, 2**16, 2**20 or 2**28
+    input  logic               negate,           // divide the negated numerator
+    input  logic [47:0]        denominator,      // positive
+    output logic               done,             // quotient valid in this cycle
+    output logic signed [23:0] quotient
+);
+
+    localparam int STEPS = 25;
+
+    logic [48:0] magnitude;
+    logic [52:0] remainder_start;
+    logic [24:0] dividend_low;
+
+    logic        busy;
+    logic        checking;                // first cycle: is the quotient 2**25 or more
+    logic        start_clock;
+    logic        step_clock;
+    logic [47:0] divisor;
+    logic [47:0] remainder;
+    logic        remainder_high;          // start remainder has bits above 47
+    logic [24:0] dividend;                // dividend bits still to come
+    logic [24:0] quotient_bits;           // Q so far
+    logic [25:0] quotient_plus;           // Q + 1
+    logic [25:0] quotient_minus;          // Q - 1
+    logic        result_negative;
+    logic        overflow;
+    logic [4:0]  step;
+
+    logic [48:0] trial;
+    logic [48:0] difference;
+    logic        fits;
+
+    // START
+    // The divider finds Q = floor(2|n| / d) to 25 bits, so that the rounded
+    // quotient floor((Q + 1) / 2) and its negation come from the Q + 1 and Q - 1
+    // registers without an adder.
+    assign magnitude = numerator[48] ? 49'(-numerator) : 49'(numerator);
+
+    always_comb begin
+        case (numerator_shift)
+            2'd0: begin
+                remainder_start = 53'(magnitude[48:20]);
+                dividend_low = {magnitude[19:0], 5'b0};
+            end
+            2'd1: begin
+                remainder_start = 53'(magnitude[48:8]);
+                dividend_low = {magnitude[7:0], 17'b0};
+            end
+            2'd2: begin
+                remainder_start = 53'(magnitude[48:4]);
+                dividend_low = {magnitude[3:0], 21'b0};
+            end
+            default: begin
+                remainder_start = {magnitude, 4'b0};
+                dividend_low = '0;
+            end
+        endcase
+    end
+
+    // STEPS
+    // The check cycle compares the start remainder with the divisor on the same
+    // subtractor as the steps.
+    assign trial = checking ? {1'b0, remainder} : {remainder, dividend[24]};
+    assign difference = trial - {1'b0, divisor};
+    assign fits = !difference[48];
+
+    tansy_clock_gate u_start_gate (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (scan_enable),
+        .gated_clk   (start_clock)
+    );
+
+    tansy_clock_gate u_step_gate (
+        .clk         (clk),
+        .enable      (start || busy),
+        .test_enable (scan_enable),
+        .gated_clk   (step_clock)
+    );
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            busy <= 1'b0;
+            done <= 1'b0;
+        end else if (abort) begin
+            busy <= 1'b0;
+            done <= 1'b0;
+        end else if (start) begin
+            busy <= 1'b1;
+            done <= 1'b0;
+        end else if (busy) begin
+            if (!checking && step == 5'(STEPS - 1)) begin
+                busy <= 1'b0;
+                done <= 1'b1;
+            end
+        end else begin
+            done <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge start_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            divisor <= '0;
+            result_negative <= 1'b0;
+            remainder_high <= 1'b0;
+        end else begin
+            divisor <= denominator;
+            result_negative <= numerator[48] ^ negate;
+            remainder_high <= remainder_start[52:48] != '0;
+        end
+    end
+
+    always_ff @(posedge step_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            checking <= 1'b0;
+            overflow <= 1'b0;
+            step <= '0;
+            remainder <= '0;
+            dividend <= '0;
+            quotient_bits <= '0;
+            quotient_plus <= '0;
+            quotient_minus <= '0;
+        end else if (start) begin
+            checking <= 1'b1;
+            step <= '0;
+            remainder <= remainder_start[47:0];
+            dividend <= dividend_low;
+            quotient_bits <= '0;
+            quotient_plus <= 26'd1;
+            quotient_minus <= '1;
+        end else if (checking) begin
+            checking <= 1'b0;
+            overflow <= remainder_high || fits;
+        end else begin
+            step <= step + 5'd1;
+            remainder <= fits ? difference[47:0] : trial[47:0];
+            dividend <= {dividend[23:0], 1'b0};
+            quotient_bits <= {quotient_bits[23:0], fits};
+            quotient_plus <= fits ? {quotient_plus[24:0], 1'b0} : {quotient_bits, 1'b1};
+            quotient_minus <= fits ? {quotient_bits, 1'b0} : {quotient_minus[24:0], 1'b1};
+        end
+    end
+
+    // QUOTIENT
+    // rdiv rounds half away from zero: (Q + 1) / 2, and for a negative result
+    // -(Q + 1) / 2 = ~((Q - 1) / 2).
+    always_comb begin
+        if (result_negative) begin
+            if (quotient_minus[25]) begin
+                quotient = '0;
+            end else if (overflow || quotient_minus[24]) begin
+                quotient = 24'sh800000;
+            end else begin
+                quotient = ~quotient_minus[24:1];
+            end
+        end else begin
+            if (overflow || quotient_plus[25:24] != '0) begin
+                quotient = 24'sh7FFFFF;
+            end else begin
+                quotient = quotient_plus[24:1];
+            end
+        end
+    end
+
+endmodule
