@@ -70,26 +70,22 @@ module tansy_mac_lane (
 
     // L3 COMPLEX SUMS
     // The real part reaches 2**23 when all four components are -2048, so the sums are 25 bits
-    // and rnd(v, 1) brings them to 24.
+    // and rnd(v, 1) brings them to 24. The sum and the sum plus one are formed side by side, and
+    // the sign picks floor(v / 2) or floor((v + 1) / 2), which rounds ties away from zero without
+    // a second carry chain after the first.
     logic signed [24:0] sum_re;
     logic signed [24:0] sum_im;
-    logic signed [23:0] sum_re_half;
-    logic signed [23:0] sum_im_half;
-    logic               sum_re_round_up;
-    logic               sum_im_round_up;
+    logic signed [24:0] sum_re_plus;
+    logic signed [24:0] sum_im_plus;
 
     assign sum_re = product_re_re + product_im_im;
     assign sum_im = product_im_re - product_re_im;
-    assign sum_re_half = sum_re[24:1];
-    assign sum_im_half = sum_im[24:1];
-
-    // Ties go away from zero: a non-negative odd sum rounds up, a negative one down.
-    assign sum_re_round_up = sum_re[0] & ~sum_re[24];
-    assign sum_im_round_up = sum_im[0] & ~sum_im[24];
+    assign sum_re_plus = product_re_re + product_im_im + 25'sd1;
+    assign sum_im_plus = product_im_re - product_re_im + 25'sd1;
 
     always_ff @(posedge clk) begin
-        product_re <= sum_re_half + 24'(sum_re_round_up);
-        product_im <= sum_im_half + 24'(sum_im_round_up);
+        product_re <= sum_re[24] ? sum_re[24:1] : sum_re_plus[24:1];
+        product_im <= sum_im[24] ? sum_im[24:1] : sum_im_plus[24:1];
     end
 
 endmodule
