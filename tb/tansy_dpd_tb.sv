@@ -45,7 +45,7 @@ module tansy_dpd_tb;
   localparam logic [7:0] REG_GAIN_Q            = 8'h15;
 
   localparam logic [7:0]  CONFIG_ADDRESS [6] = '{8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06};
-  localparam logic [31:0] CONFIG_RESET   [6] = '{32'd16, 32'h0000_0100, 32'd1, 32'h0001_0000, 32'h0001_0000, 32'h0000_8000};
+  localparam logic [31:0] CONFIG_RESET   [6] = '{32'd16, 32'h0000_0100, 32'd1, 32'h0001_0000, 32'h0001_0000, 32'h0000_E000};
   localparam logic [31:0] CONFIG_MASK    [6] = '{32'h1F, 32'hFFFF, 32'hF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h1_FFFF};
 
   localparam logic [31:0] STATUS_BUSY       = 32'h010;

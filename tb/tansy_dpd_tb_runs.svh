@@ -244,8 +244,10 @@
     end else begin
       if (write_cycles != writes) fail($sformatf("aborted update wrote %0d coefficients", write_cycles - writes));
       last_error = ERROR_ABORTED;
+      last_lag = race_lag;       // the update passed its refine long before the abort
     end
     check_word("STATUS after the abort", status, status_expected(1'b0));
+    expect_reg("LAG after an abort near the commit sequence", REG_LAG, last_lag);
     if (actual < 0.0 && !committed_now) fail($sformatf("abort taken %0.2f cycles after the first coef_write stopped the update", -actual));
     if (actual > 40.0 && committed_now) fail($sformatf("abort taken %0.2f cycles before the first coef_write did not stop the update", actual));
     for (int k = 0; k < 6; k++) set[k] = resp_data[read_id % SLOTS][k + 1];
@@ -291,6 +293,9 @@
     read_reg(REG_GAIN_I, race_gain_i);
     read_reg(REG_GAIN_Q, race_gain_q);
     read_reg(REG_LAG, race_lag);
+    check_sign_extended("reference update, GAIN_I", race_gain_i, 24);
+    check_sign_extended("reference update, GAIN_Q", race_gain_q, 24);
+    check_sign_extended("reference update, LAG", race_lag, 11);
     note($sformatf("reference update: first coef_write %0d cycles after the stream start, set %s, gain %h %h, lag %h",
                    race_delay, set_text(race_set), race_gain_i, race_gain_q, race_lag));
     if (race_set == IDENTITY) fail("reference update committed the identity set, the races cannot tell old from new");
@@ -730,6 +735,7 @@
     int id;
     int count;
     int writes;
+    longint trigger_cycle;
     watchdog_cycles = 120000;
     power_up(1'b0);
     out_mode = OUT_RANDOM;
@@ -824,7 +830,7 @@
     write_reg(REG_WINDOW, 32'd1);
     post_trigger(ACCEPTED, id);
     wait_answered(id);
-    start_stream(SOURCE_SYNTHETIC, 0, 0);
+    trigger_cycle = packet_cycle[id % SLOTS];
     read_reg(REG_STATUS, status);
     check_word("STATUS during an update", status, status_expected(1'b1));
     out_mode = OUT_ALWAYS;
@@ -840,6 +846,12 @@
     expect_reg("REFUSED after 262 refused commands", REG_REFUSED, 32'd255);
     read_reg(REG_STATUS, status);
     check_word("STATUS after refused commands", status, status_expected(1'b1));
+
+    // An update that passes its refine sets LAG, so the streams start just before the abort to
+    // make it land in the capture. They must start before the capture timeout.
+    if (core_cycle > trigger_cycle + 3900)
+      fail($sformatf("refused commands took %0d clk cycles, too long to abort the update in its capture", core_cycle - trigger_cycle));
+    start_stream(SOURCE_SYNTHETIC, 0, 0);
     post_simple(OP_ABORT, 8'h00, ACCEPTED, id);
     wait_answered(id);
     wait_idle(2000, status);

@@ -126,6 +126,12 @@
     if (got != want) fail($sformatf("%s: expected set %s, got %s", what, set_text(want), set_text(got)));
   endfunction
 
+  function automatic void check_sign_extended(string what, logic [31:0] value, int bits);
+    logic [31:0] extended;
+    extended = 32'($signed(value << (32 - bits)) >>> (32 - bits));
+    if (value !== extended) fail($sformatf("%s: %h is not a %0d-bit value sign-extended to 32 bits", what, value, bits));
+  endfunction
+
   function automatic logic [31:0] block_word(int u, int k);
     return vec[1 + BLOCK_WORDS * u + k];
   endfunction
@@ -274,10 +280,10 @@
         DO_READ_COEF: do_read_coef(access_check, access_want, access_what);
         DO_STATE: begin
           do_read_coef(1'b1, committed, access_what);
-          do_read(REG_GAIN_I, 1'b1, gain_i & 32'h00FF_FFFF, access_what);
-          do_read(REG_GAIN_Q, 1'b1, gain_q & 32'h00FF_FFFF, access_what);
+          do_read(REG_GAIN_I, 1'b1, gain_i, access_what);
+          do_read(REG_GAIN_Q, 1'b1, gain_q, access_what);
           do_read(REG_UPDATES, 1'b1, 32'(updates & 16'hFFFF), access_what);
-          do_read(REG_LAG, 1'b1, last_lag & 32'h7FF, access_what);
+          do_read(REG_LAG, 1'b1, last_lag, access_what);
           do_read(REG_STATUS, 1'b1, status_expected(access_value[0]), {access_what, ", STATUS"});
         end
         DO_CONFIG: begin
