@@ -83,6 +83,7 @@ module tansy_accumulator_file #(
 
         tansy_clock_gate u_gate (
             .clk         (clk),
+            .reset_n     (reset_n),
             .enable      (entry_enable),
             .test_enable (scan_enable),
             .gated_clk   (entry_clock)

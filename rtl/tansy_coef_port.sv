@@ -12,10 +12,8 @@ module tansy_coef_port (
 );
 
     // SEQUENCE
-    // step counts the words already written. A start during a sequence is ignored, so that
-    // sequences never overlap.
     logic       running;
-    logic [2:0] step;
+    logic [2:0] step;                           // words already written
     logic       last_write;
 
     assign last_write = running && (step == 3'd5);
@@ -41,6 +39,7 @@ module tansy_coef_port (
 
     assign word_select = running ? step + 3'd1 : 3'd0;
 
+    // word of the next set
     always_comb begin
         case (word_select)
             3'd0: begin

@@ -167,6 +167,7 @@ module tansy_command (
 
     assign write_value = buffer[191:160];
 
+    // register read
     always_comb begin
         read_value = '0;
         case (address)
@@ -201,13 +202,13 @@ module tansy_command (
                 read_value[7:0] = refused_count;
             end
             ADDRESS_LAG: begin
-                read_value[10:0] = lag32;
+                read_value = 32'(lag32);
             end
             ADDRESS_GAIN_I: begin
-                read_value[23:0] = gain_re;
+                read_value = 32'(gain_re);
             end
             ADDRESS_GAIN_Q: begin
-                read_value[23:0] = gain_im;
+                read_value = 32'(gain_im);
             end
             default: begin
                 read_value = '0;
@@ -215,6 +216,7 @@ module tansy_command (
         endcase
     end
 
+    // header check
     always_comb begin
         header_fault = (packet_length(rx_data[31:28]) == 3'd0);
         if (rx_data[31:28] == OP_WRITE_REG) begin
@@ -296,7 +298,7 @@ module tansy_command (
                     end
                 end
                 default: begin
-                    // A response not yet sent in full is dropped when the fabric side is reset.
+                    // drop the response on a fabric reset
                     if (fabric_reset) begin
                         state <= RECEIVE;
                     end else if (word_sent && tx_last) begin
@@ -331,9 +333,8 @@ module tansy_command (
         end
     end
 
-    // The buffer is free while a packet is received, since responses are sent before the next
-    // packet is read. A readback is copied in the decode cycle, so a commit in that same cycle
-    // leaves the old set in the copy.
+    // A readback is copied in the decode cycle, so a commit in that same cycle leaves the old set
+    // in the copy.
     always_ff @(posedge clk) begin
         if (decode_accepted && (opcode == OP_READ_COEF)) begin
             buffer <= committed_set;
@@ -344,6 +345,7 @@ module tansy_command (
         end
     end
 
+    // load and response words
     assign load_data = buffer[31:0];
     assign tx_valid = (state == RESPOND);
     assign tx_data_word = header_phase ? {opcode, response_result, tag, 16'h0000} : buffer[31:0];
@@ -374,7 +376,7 @@ module tansy_command (
             reg_step_shift <= 4'd1;
             reg_composite_floor <= 32'h0001_0000;
             reg_feedback_floor <= 32'h0001_0000;
-            reg_correlation_floor <= 17'h0_8000;
+            reg_correlation_floor <= 17'h0_E000;
         end else if (register_write) begin
             case (address)
                 ADDRESS_WINDOW: begin
@@ -402,7 +404,6 @@ module tansy_command (
     end
 
     // STATUS AND COUNTERS
-    // core_reset is set by the core reset itself and cleared by any write to STATUS.
     always_ff @(posedge clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
             status_error <= '0;

@@ -32,6 +32,7 @@ module tansy_packet_bridge (
     localparam int POINTER = 3;                     // two address bits and a wrap bit
     localparam logic [31:0] CUT_WORD = 32'hF300_0000; // opcode 0xF, result CUT, tag 0
 
+    // Gray code helpers
     function automatic logic [POINTER-1:0] to_gray(input logic [POINTER-1:0] binary);
         return binary ^ (binary >> 1);
     endfunction
@@ -57,17 +58,21 @@ module tansy_packet_bridge (
 
     // CORE RESET
     // The core is put in reset only once the fabric side has lowered pkt_in_ready and granted it,
-    // or while the fabric side is itself in reset. The request holds itself until rst_n is seen
-    // high, and the grant until the fabric side has cleared its halves. core_ack echoes the grant
-    // in the same edge that sets the request, so an acknowledged grant means the core is in reset.
+    // or while the fabric side is itself in reset, and only while rst_n is seen low. The request
+    // then holds itself until rst_n is seen high, and the core leaves reset without waiting for
+    // the grant to fall. A grant starts at most one core reset: once the core has been in reset
+    // under it, it is used, so that a grant still seen after the release starts no second reset.
+    // core_ack is high while the core is in reset under the grant, so an acknowledged grant means
+    // the core is in reset.
     logic rst_n_core;
     logic grant;
     logic grant_core;
+    logic grant_used;
     logic fabric_running_core;
     logic core_request;
+    logic core_request_next;
     logic core_request_n;
     logic core_ack;
-    logic core_running;
 
     tansy_sync u_rst_n_core (
         .clk     (clk),
@@ -91,10 +96,12 @@ module tansy_packet_bridge (
     );
 
     assign fabric_reset = ~fabric_running_core;
+    assign core_request_next = ~rst_n_core & ((grant_core & ~grant_used) | fabric_reset | core_request);
 
     always_ff @(posedge clk) begin
-        core_request <= grant_core | (~rst_n_core & (fabric_reset | core_request));
-        core_ack <= grant_core;
+        core_request <= core_request_next;
+        grant_used <= grant_core & (grant_used | core_request);
+        core_ack <= grant_core & core_request_next;
     end
 
     assign core_request_n = scan_mode ? rst_n : ~core_request;
@@ -105,15 +112,6 @@ module tansy_packet_bridge (
         .scan_mode   (scan_mode),
         .reset_n_out (core_reset_n)
     );
-
-    // Low from the assertion of the core reset to the first edge after its release.
-    always_ff @(posedge clk or negedge core_reset_n) begin
-        if (!core_reset_n) begin
-            core_running <= 1'b0;
-        end else begin
-            core_running <= 1'b1;
-        end
-    end
 
     // POINTERS SEEN ACROSS
     // Pointers cross through four stages and the clears through two, so that a side always sees
@@ -203,7 +201,7 @@ module tansy_packet_bridge (
     tansy_sync u_core_running_fabric (
         .clk     (fab_clk),
         .reset_n (1'b1),
-        .d       (core_running),
+        .d       (core_reset_n),
         .q       (core_running_fabric)
     );
 
@@ -220,8 +218,20 @@ module tansy_packet_bridge (
     assign views_empty = (command_read_view == '0) && (response_write_view == '0);
 
     // A new grant starts only once the core has echoed the end of the last one, so that every
-    // echo seen belongs to the grant in force. The core was then in reset for two fab_clk periods
-    // or more, so core_running_fabric has shown it low before the fabric side waits for it.
+    // echo seen belongs to the grant in force. An echo means that the core is in reset, so
+    // core_running_fabric shows it low from then on until the core leaves reset.
+    // CLEAR ends as soon as the core is out of reset, since the core never takes a used grant
+    // again. If rst_n is seen low once more by then, the core left reset in a short high of
+    // rst_n, and the fabric side grants anew.
+    // After a fabric reset the core may already be in reset through fabric_reset, and the fabric
+    // side waits for it without a grant. A grant still unanswered when rst_n is seen high is
+    // dropped; the core may yet take it, so WAIT ends only four cycles after the grant fell, when
+    // core_running_fabric shows such a reset.
+    logic [2:0] grant_delayed;                  // grant of the last three cycles
+    logic       grant_settled;
+
+    assign grant_settled = ~grant & (grant_delayed == 3'b000);
+
     always_comb begin
         fabric_state_next = fabric_state;
         case (fabric_state)
@@ -233,18 +243,24 @@ module tansy_packet_bridge (
             FABRIC_HOLD: begin
                 if (core_ack_fabric) begin
                     fabric_state_next = FABRIC_CLEAR;
-                end
-            end
-            FABRIC_CLEAR: begin
-                if (!reset_seen) begin
+                end else if (!reset_seen) begin
                     fabric_state_next = FABRIC_WAIT;
                 end
             end
+            FABRIC_CLEAR: begin
+                if (core_running_fabric) begin
+                    if (reset_seen) begin
+                        fabric_state_next = FABRIC_WAIT;
+                    end else if (!core_ack_fabric && fabric_running_echo && views_empty) begin
+                        fabric_state_next = FABRIC_RUN;
+                    end
+                end
+            end
             default: begin
-                if (!core_ack_fabric) begin
+                if (!core_ack_fabric && core_running_fabric) begin
                     if (reset_seen) begin
                         fabric_state_next = FABRIC_HOLD;
-                    end else if (core_running_fabric && fabric_running_echo && views_empty) begin
+                    end else if (grant_settled && fabric_running_echo && views_empty) begin
                         fabric_state_next = FABRIC_RUN;
                     end
                 end
@@ -285,6 +301,7 @@ module tansy_packet_bridge (
         end
     end
 
+    // words taken and room left
     assign in_taken = in_valid & in_ready_sampled;
     assign in_packet_next = in_taken ? ~in_word[32] : in_packet;
     assign command_write = in_taken & ~dropping;
@@ -292,17 +309,19 @@ module tansy_packet_bridge (
     assign command_used_next = command_write_binary + POINTER'(command_write) - to_binary(command_read_view);
     assign command_room = ({1'b0, command_used_next} + (POINTER + 1)'(pkt_in_ready)) < (POINTER + 1)'(DEPTH);
 
+    // command storage
     always_ff @(posedge fab_clk) begin
         if (command_write) begin
             command_fifo_word[command_write_binary[POINTER-2:0]] <= in_word;
         end
     end
 
-    // A packet cut by a core reset is dropped up to its last word, which the flag keeps across.
+    // handshake state, framing and write pointer
     always_ff @(posedge fab_clk or negedge fab_reset_n) begin
         if (!fab_reset_n) begin
             fabric_state <= FABRIC_WAIT;
             grant <= 1'b0;
+            grant_delayed <= 3'b111;
             pkt_in_ready <= 1'b0;
             in_packet <= 1'b0;
             dropping <= 1'b0;
@@ -310,6 +329,7 @@ module tansy_packet_bridge (
         end else begin
             fabric_state <= fabric_state_next;
             grant <= (fabric_state_next == FABRIC_HOLD) || (fabric_state_next == FABRIC_CLEAR);
+            grant_delayed <= {grant_delayed[1:0], grant};
             pkt_in_ready <= (fabric_state_next == FABRIC_RUN) && command_room;
             in_packet <= in_packet_next;
             if (fabric_clear) begin
@@ -337,6 +357,7 @@ module tansy_packet_bridge (
     logic [POINTER-1:0] response_read_binary;
     logic [32:0]        response_head;
 
+    // pop or CUT word
     assign out_free = ~pkt_out_valid | pkt_out_ready;
     assign load_cut = cut_pending & out_free;
     assign response_waiting = (response_write_view != response_read_gray);
@@ -420,6 +441,7 @@ module tansy_packet_bridge (
     assign tx_ready = ~fabric_reset & (response_used != POINTER'(DEPTH));
     assign response_write = tx_valid & tx_ready;
 
+    // response storage
     always_ff @(posedge clk) begin
         if (response_write) begin
             response_fifo_word[response_write_binary[POINTER-2:0]] <= {tx_last, tx_data_word};

@@ -1665,6 +1665,7 @@ module tansy_solver #(
 
     tansy_clock_gate u_f_re_gate (
         .clk         (clk),
+        .reset_n     (core_reset_n),
         .enable      (f_re_enable),
         .test_enable (scan_enable),
         .gated_clk   (f_re_clock)
@@ -1672,6 +1673,7 @@ module tansy_solver #(
 
     tansy_clock_gate u_f_im_gate (
         .clk         (clk),
+        .reset_n     (core_reset_n),
         .enable      (f_im_enable),
         .test_enable (scan_enable),
         .gated_clk   (f_im_clock)
@@ -1679,6 +1681,7 @@ module tansy_solver #(
 
     tansy_clock_gate u_g_re_gate (
         .clk         (clk),
+        .reset_n     (core_reset_n),
         .enable      (g_re_enable),
         .test_enable (scan_enable),
         .gated_clk   (g_re_clock)
@@ -1686,6 +1689,7 @@ module tansy_solver #(
 
     tansy_clock_gate u_g_im_gate (
         .clk         (clk),
+        .reset_n     (core_reset_n),
         .enable      (g_im_enable),
         .test_enable (scan_enable),
         .gated_clk   (g_im_clock)
@@ -1817,6 +1821,7 @@ module tansy_solver #(
 
     tansy_clock_gate u_accumulator_re_gate (
         .clk         (clk),
+        .reset_n     (core_reset_n),
         .enable      (control_3.valid && !control_3.imaginary),
         .test_enable (scan_enable),
         .gated_clk   (accumulator_re_clock)
@@ -1824,6 +1829,7 @@ module tansy_solver #(
 
     tansy_clock_gate u_accumulator_im_gate (
         .clk         (clk),
+        .reset_n     (core_reset_n),
         .enable      (control_3.valid && control_3.imaginary),
         .test_enable (scan_enable),
         .gated_clk   (accumulator_im_clock)
@@ -1948,6 +1954,7 @@ module tansy_solver #(
 
         tansy_clock_gate u_gate (
             .clk         (clk),
+            .reset_n     (core_reset_n),
             .enable      (mac_store && control_4.destination == MAC_PIVOT && control_4.index[2:0] == 3'(k)),
             .test_enable (scan_enable),
             .gated_clk   (pivot_clock)
@@ -1972,6 +1979,7 @@ module tansy_solver #(
 
         tansy_clock_gate u_re_gate (
             .clk         (clk),
+            .reset_n     (core_reset_n),
             .enable      (mac_store && control_4.destination == MAC_V_RE && control_4.index[2:0] == 3'(k)),
             .test_enable (scan_enable),
             .gated_clk   (re_clock)
@@ -1979,6 +1987,7 @@ module tansy_solver #(
 
         tansy_clock_gate u_im_gate (
             .clk         (clk),
+            .reset_n     (core_reset_n),
             .enable      (mac_store && control_4.destination == MAC_V_IM && control_4.index[2:0] == 3'(k)),
             .test_enable (scan_enable),
             .gated_clk   (im_clock)
@@ -2015,6 +2024,7 @@ module tansy_solver #(
 
     tansy_clock_gate u_numerator_gate (
         .clk         (clk),
+        .reset_n     (core_reset_n),
         .enable      (mac_store && (control_4.destination == MAC_NUMERATOR || control_4.destination == MAC_FILE_NUMERATOR)),
         .test_enable (scan_enable),
         .gated_clk   (numerator_clock)
@@ -2022,6 +2032,7 @@ module tansy_solver #(
 
     tansy_clock_gate u_current_gate (
         .clk         (clk),
+        .reset_n     (core_reset_n),
         .enable      (load_current_im),
         .test_enable (scan_enable),
         .gated_clk   (current_clock)
@@ -2029,6 +2040,7 @@ module tansy_solver #(
 
     tansy_clock_gate u_result_re_gate (
         .clk         (clk),
+        .reset_n     (core_reset_n),
         .enable      (store_result_re || smooth_step || scale_destination_3 == SCALE_HOLD),
         .test_enable (scan_enable),
         .gated_clk   (result_re_clock)
@@ -2036,6 +2048,7 @@ module tansy_solver #(
 
     tansy_clock_gate u_result_im_gate (
         .clk         (clk),
+        .reset_n     (core_reset_n),
         .enable      (store_result_im || smooth_step),
         .test_enable (scan_enable),
         .gated_clk   (result_im_clock)
@@ -2117,6 +2130,7 @@ module tansy_solver #(
 
     tansy_clock_gate u_write_gate (
         .clk         (clk),
+        .reset_n     (core_reset_n),
         .enable      (write_enable),
         .test_enable (scan_enable),
         .gated_clk   (write_clock)
@@ -2170,6 +2184,7 @@ module tansy_solver #(
 
     tansy_clock_gate u_peak_gate (
         .clk         (clk),
+        .reset_n     (core_reset_n),
         .enable      (new_peak),
         .test_enable (scan_enable),
         .gated_clk   (peak_clock)
@@ -2177,6 +2192,7 @@ module tansy_solver #(
 
     tansy_clock_gate u_after_gate (
         .clk         (clk),
+        .reset_n     (core_reset_n),
         .enable      (after_peak),
         .test_enable (scan_enable),
         .gated_clk   (after_clock)
@@ -2184,6 +2200,7 @@ module tansy_solver #(
 
     tansy_clock_gate u_previous_gate (
         .clk         (clk),
+        .reset_n     (core_reset_n),
         .enable      (magnitude_valid),
         .test_enable (scan_enable),
         .gated_clk   (previous_clock)
@@ -2240,6 +2257,7 @@ module tansy_solver #(
 
     tansy_clock_gate u_lag_gate (
         .clk         (clk),
+        .reset_n     (core_reset_n),
         .enable      (lag_update),
         .test_enable (scan_enable),
         .gated_clk   (lag_clock)
@@ -2247,6 +2265,7 @@ module tansy_solver #(
 
     tansy_clock_gate u_gain_new_gate (
         .clk         (clk),
+        .reset_n     (core_reset_n),
         .enable      (gain_update),
         .test_enable (scan_enable),
         .gated_clk   (gain_new_clock)
@@ -2285,6 +2304,7 @@ module tansy_solver #(
 
     tansy_clock_gate u_alignment_gate (
         .clk         (clk),
+        .reset_n     (core_reset_n),
         .enable      (alignment_update),
         .test_enable (scan_enable),
         .gated_clk   (alignment_clock)
@@ -2359,6 +2379,7 @@ module tansy_solver #(
 
         tansy_clock_gate u_high_gate (
             .clk         (clk),
+            .reset_n     (core_reset_n),
             .enable      (high_write),
             .test_enable (scan_enable),
             .gated_clk   (high_clock)
@@ -2366,6 +2387,7 @@ module tansy_solver #(
 
         tansy_clock_gate u_low_gate (
             .clk         (clk),
+            .reset_n     (core_reset_n),
             .enable      (low_write),
             .test_enable (scan_enable),
             .gated_clk   (low_clock)
@@ -2398,6 +2420,7 @@ module tansy_solver #(
 
     tansy_clock_gate u_committed_gate (
         .clk         (clk),
+        .reset_n     (core_reset_n),
         .enable      (commit),
         .test_enable (scan_enable),
         .gated_clk   (committed_clock)
@@ -2405,6 +2428,7 @@ module tansy_solver #(
 
     tansy_clock_gate u_gain_gate (
         .clk         (clk),
+        .reset_n     (core_reset_n),
         .enable      (commit && commit_gain),
         .test_enable (scan_enable),
         .gated_clk   (gain_clock)

@@ -74,6 +74,7 @@ module tansy_solver_divider (
 
     tansy_clock_gate u_start_gate (
         .clk         (clk),
+        .reset_n     (reset_n),
         .enable      (start),
         .test_enable (scan_enable),
         .gated_clk   (start_clock)
@@ -81,6 +82,7 @@ module tansy_solver_divider (
 
     tansy_clock_gate u_step_gate (
         .clk         (clk),
+        .reset_n     (reset_n),
         .enable      (start || busy),
         .test_enable (scan_enable),
         .gated_clk   (step_clock)

@@ -62,6 +62,7 @@ module tansy_solver_multiplier (
     // CLOCK GATES
     tansy_clock_gate u_a_gate (
         .clk         (clk),
+        .reset_n     (reset_n),
         .enable      (load),
         .test_enable (scan_enable),
         .gated_clk   (a_clock)
@@ -69,6 +70,7 @@ module tansy_solver_multiplier (
 
     tansy_clock_gate u_b_gate (
         .clk         (clk),
+        .reset_n     (reset_n),
         .enable      (load && !hold_b),
         .test_enable (scan_enable),
         .gated_clk   (b_clock)
@@ -76,6 +78,7 @@ module tansy_solver_multiplier (
 
     tansy_clock_gate u_tree_gate (
         .clk         (clk),
+        .reset_n     (reset_n),
         .enable      (loaded_1),
         .test_enable (scan_enable),
         .gated_clk   (tree_clock)
@@ -83,6 +86,7 @@ module tansy_solver_multiplier (
 
     tansy_clock_gate u_sum_gate (
         .clk         (clk),
+        .reset_n     (reset_n),
         .enable      (loaded_2),
         .test_enable (scan_enable),
         .gated_clk   (sum_clock)

@@ -47,6 +47,7 @@ module tansy_solver_scaler (
     // CLOCK GATES
     tansy_clock_gate u_input_gate (
         .clk         (clk),
+        .reset_n     (reset_n),
         .enable      (issue),
         .test_enable (scan_enable),
         .gated_clk   (input_clock)
@@ -54,6 +55,7 @@ module tansy_solver_scaler (
 
     tansy_clock_gate u_shift_gate (
         .clk         (clk),
+        .reset_n     (reset_n),
         .enable      (issued_1),
         .test_enable (scan_enable),
         .gated_clk   (shift_clock)
@@ -61,6 +63,7 @@ module tansy_solver_scaler (
 
     tansy_clock_gate u_result_gate (
         .clk         (clk),
+        .reset_n     (reset_n),
         .enable      (issued_2),
         .test_enable (scan_enable),
         .gated_clk   (result_clock)
