@@ -5,12 +5,12 @@ SIGNOFF := signoff run signoff/tansy_dpd.toml
 NUM_CORES ?= 8
 PYTHON ?= python3
 
-.PHONY: all test model-test cases bench mutants synth floorplan place accumulate-loop check-floorplan early ci clean
+.PHONY: all test model-test cases bench function synth floorplan place accumulate-loop check-floorplan early ci clean
 
 all: place
 
 # TESTS
-test: model-test bench
+test: model-test function
 
 model-test:
 	$(PYTHON) -m pytest -q tests
@@ -21,8 +21,8 @@ cases:
 bench:
 	$(SIGNOFF) --only lock,design,bench
 
-mutants:
-	$(SIGNOFF) --only lock,design,bench,mutants
+function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 4
 
 # FLOW
 synth floorplan place:

@@ -1,0 +1,34 @@
+Runs
+====
+
+Each row is one run of the flow on a committed state of the RTL and scripts.
+Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.22 ns setup
+uncertainty, ideal clocks before the clock tree. Hold is at the fast corner.
+The accumulate loop is the worst setup slack of paths that start and end in
+the accumulator file. Area is the standard-cell area placed (no macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - date
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - accumulate loop (ns)
+     - record
+   * - p1
+     - 2026-12-24
+     - detailed placement
+     - -1.470
+     - -110.5
+     - not run
+     - not run
+     - not run
+     - 1,621,688 (with macros)
+     - +0.181
+     - ``p1_first_placement.rst``
