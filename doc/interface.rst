@@ -175,6 +175,8 @@ a failed or aborted update.
   effect.
 * ``WRITE_REG`` of a configuration register during an update is carried out at
   once, and the running update keeps the values it latched at its trigger.
+* A command is decoded in the cycle after its last word leaves the bridge, and
+  ``busy`` is sampled in that cycle.
 * ``READ_COEF`` copies all six committed coefficients into a readback buffer in
   the cycle in which the command unit decodes the request, and sends the
   response from that buffer. If that cycle is a ``coef_commit`` cycle, the copy
@@ -206,10 +208,17 @@ which is cleared by its own reset at once.
   ``pkt_in_ready`` is high again.
 * A response word that is being offered on ``pkt_out`` stays offered until it
   is taken. If the response packet was not complete, the fabric side then sends
-  one word marked last with result ``CUT`` and opcode 0xF, and nothing else of
-  that response.
+  one word marked last with result ``CUT`` and opcode 0xF (the word
+  0xF3000000, tag 0), and nothing else of that response.
 * ``pkt_in_ready`` rises within 8 ``fab_clk`` cycles of the end of the core
   reset.
+* The core keeps running for up to about 90 ns after ``rst_n`` falls, until the
+  handshake has put it in reset. A load taken just before can therefore start
+  a commit sequence that the reset then cuts, and the identity sequence after
+  the reset is the one that counts.
+* Two ``rst_n`` pulses separated by a high time that the fabric side misses
+  still give exactly one core reset each. The core may then run for up to 6
+  ``fab_clk`` cycles into the second pulse before it is reset again.
 * All configuration and status registers, ``w`` and ``g`` return to their reset
   values, ``core_reset`` is set, and the identity set is committed on the
   coefficient port.
@@ -221,9 +230,9 @@ which is cleared by its own reset at once.
   synchronizer and clears its halves of both FIFOs on its own clock edge. The
   FIFO pointers cross through four stages, two more than the clear, so the core
   never reads a stale word.
-* The command unit drops a packet that it had partly received, and any
-  response that it had not finished sending. A command already decoded is
-  carried out. An update, the coefficient port, the configuration and the
+* The command unit drops every word that it has not decoded, a packet that it
+  had partly received among them, and any response that it had not finished
+  sending. A command already decoded is carried out. An update, the coefficient port, the configuration and the
   committed state are not affected.
 * After the reset the fabric side starts at a packet boundary.
   ``pkt_in_ready`` rises within 8 ``fab_clk`` cycles of the end of the reset.
