@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 import argparse
+import dataclasses
 import sys
 from dataclasses import dataclass, field
 from pathlib import Path
+from typing import Optional
 
 import numpy as np
 
@@ -22,6 +24,10 @@ LOW_LEVEL = st.Amplifier(gain=10 ** (-18 / 20) * np.exp(-1.1j), snr_db=40.0)
 STRONG = st.Amplifier(saturation=0.45, am_pm=0.5, memory=0.05 * np.exp(0.5j), snr_db=45.0)
 
 
+def delayed(delay):
+    return dataclasses.replace(MILD, delay=delay)
+
+
 @dataclass
 class Planned:
     note: str
@@ -30,6 +36,7 @@ class Planned:
     amplifier: st.Amplifier = MILD
     shape: st.Composite = st.Composite()
     signal: str = "composite"           # composite, zero or decorrelated
+    held: Optional[bool] = None         # the committed lag must be held, or not, for the alignment
 
 
 @dataclass
@@ -66,11 +73,27 @@ def run_case(case, lanes):
         if result.error != plan.expected:
             raise SystemExit(f"{case.name} update {number}: expected {tm.ERROR_NAMES[plan.expected]}, "
                              f"model gives {result.error_name}; change the seed or the plan")
+        if plan.held is not None:
+            check_hold(case, number, plan, result, state, tx, fb, lanes)
         if result.lag32 is not None:
             lag_register = result.lag32
         state = result.state
         blocks.append((plan, result, lag_register, tx, fb))
     return blocks
+
+
+# A held lag must differ from the estimate and change the committed set, or the update
+# would not show whether the engine used it.
+def check_hold(case, number, plan, result, state, tx, fb, lanes):
+    debug = result.debug
+    held = debug.lag_used == state.lag and debug.lag_used != debug.lag32
+    if held != plan.held:
+        raise SystemExit(f"{case.name} update {number}: estimate {debug.lag32}, committed lag {state.lag}, "
+                         f"{'not ' if plan.held else ''}held; change the delay")
+    if held:
+        unheld = tm.update(tx, fb, plan.configuration, dataclasses.replace(state, lag=debug.lag32), lanes)
+        if unheld.state.w == result.state.w:
+            raise SystemExit(f"{case.name} update {number}: the held lag does not change the committed set")
 
 
 def block_words(plan, result, lag_register, tx, fb, lanes):
@@ -132,6 +155,11 @@ def cases():
             Planned("W 16, true lag 16", tm.PEAK_ON_EDGE, defaults, st.Amplifier(delay=16.0, snr_db=45.0)),
             Planned("W 16, true lag -16", tm.PEAK_ON_EDGE, defaults, st.Amplifier(delay=-16.0, snr_db=45.0)),
             Planned("W 16, true lag 3.4", tm.OK),
+            # Negative lags held across updates; the last two sit 8 and 9 steps from the held lag.
+            Planned("W 16, true lag -5.3", tm.OK, amplifier=delayed(-5.3), held=False),
+            Planned("W 16, true lag -5.25, committed lag held", tm.OK, amplifier=delayed(-5.25), held=True),
+            Planned("W 16, true lag -5.52, committed lag held", tm.OK, amplifier=delayed(-5.52), held=True),
+            Planned("W 16, true lag -5.66, beyond the hold range", tm.OK, amplifier=delayed(-5.66), held=False),
         ]),
         Case("window_odd", 14, [
             Planned("W 3, true lag 2.3", tm.OK, tm.Configuration(window=3),

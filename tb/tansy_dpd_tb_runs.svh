@@ -48,6 +48,81 @@
       fail($sformatf("update took %0d clk cycles from trigger to commit, the limit is %0d", max_update_cycles, UPDATE_LIMIT));
   endtask
 
+  // ABORTS IN AN UPDATE
+  // File update u is aborted in its lag search, gain pass, accumulation and solve, and then runs to
+  // its commit. Each trigger follows the abort before it at once, and the state that the abort left
+  // is read during the next update, which starts from that state with the same data.
+  //
+  // The phases are placed by the cycle budget of the specification, as fractions of the delay from
+  // stream start to first coef_write of the update before, which hold for two lanes and for three:
+  // the lag search ends near 0.51 of it and the gain pass near 0.56. The solve makes at least 260
+  // products on its one multiplier, so an abort 200 cycles before the first coef_write lands in it.
+  task automatic file_aborts(input int u);
+    logic [31:0] status;
+    logic [31:0] want [6];
+    longint offset [4];
+    string  phase [4];
+    int     id;
+    int     abort_id;
+    int     writes;
+    int     count;
+    longint start;
+    longint taken;
+    string  what;
+    if (file_write_delay == 0) begin
+      fail("no committed update before the aborts to place them by");
+      return;
+    end
+    offset = '{longint'(0.25 * real'(file_write_delay)), longint'(0.535 * real'(file_write_delay)),
+               longint'(0.76 * real'(file_write_delay)), file_write_delay - 200};
+    phase = '{"lag search", "gain pass", "accumulation", "solve"};
+    for (int k = 0; k < 6; k++) want[k] = block_word(u, 10 + k);
+    write_file_config(u);
+    writes = write_cycles;
+    count = commit_count;
+    commits_allowed = commit_count;
+    post_trigger(ACCEPTED, id);
+    wait_answered(id);
+    for (int point = 0; point < 4; point++) begin
+      what = $sformatf("update %0d aborted in its %s", u, phase[point]);
+      start_stream(SOURCE_FILE, u, 0);
+      if (point > 0) check_state($sformatf("update %0d aborted in its %s, read during the next", u, phase[point - 1]), 1'b1);
+      while (!(stream_active && stream_position > 0)) @(posedge clk);
+      start = stream_start_cycle;
+      while (core_cycle < start + offset[point]) @(posedge clk);
+      if (point == 3) commits_allowed = commit_count + 1;
+      post_simple(OP_ABORT, 8'h00, ACCEPTED, abort_id);
+      post_trigger(ACCEPTED, id);
+      taken = packet_cycle[abort_id % SLOTS] - start;
+      note($sformatf("%s: abort taken %0d clk cycles after the stream start, first coef_write due after %0d", what, taken, file_write_delay));
+      if (taken > file_write_delay - 100) fail($sformatf("%s: abort taken too late for its phase", what));
+      wait_answered(abort_id);
+      wait_answered(id);
+      if (write_cycles != writes) fail($sformatf("%s: %0d coef_write cycles in an aborted update", what, write_cycles - writes));
+      if (commit_count != count) fail($sformatf("%s: commit in an aborted update", what));
+      last_error = ERROR_ABORTED;
+      if (point > 0) last_lag = block_word(u, 7);     // the update passed its refine
+      stop_stream();
+    end
+
+    // the trigger behind the last abort commits
+    what = $sformatf("update %0d after four aborts", u);
+    start_stream(SOURCE_FILE, u, 0);
+    check_state($sformatf("update %0d aborted in its solve, read during the next", u), 1'b1);
+    wait_commit(count + 1, UPDATE_LIMIT + 4000, what);
+    file_write_delay = first_write_cycle - stream_start_cycle;
+    note($sformatf("%s committed, first coef_write %0d clk cycles after the stream start", what, file_write_delay));
+    check_set($sformatf("%s: commit on the port", what), port_set, want);
+    expect_file_result(u);
+    wait_idle(UPDATE_LIMIT + 4000, status);
+    last_error = ERROR_OK;
+    last_lag = block_word(u, 7);
+    if (commit_count != count + 1 || write_cycles != writes + 6)
+      fail($sformatf("%s: %0d commits and %0d coef_write cycles, one commit of six writes was due", what, commit_count - count, write_cycles - writes));
+    check_state(what);
+    stop_stream();
+  endtask
+
   // FILE RUNS
   task automatic run_file(input string name);
     load_vectors(name);
@@ -65,6 +140,7 @@
       "edge": begin
         lead_tx = 1'b0;
         lead_cycles = 5;
+        watchdog_cycles += 4 * 40000;
       end
       "window_odd": begin
         out_mode = OUT_RANDOM;
@@ -79,7 +155,11 @@
       end
       default: ;
     endcase
-    for (int u = 0; u < update_count; u++) file_update(u);
+    for (int u = 0; u < update_count; u++) begin
+      // update 5 of edge is the first to hold a negative committed lag
+      if (name == "edge" && u == 5) file_aborts(u);
+      else file_update(u);
+    end
   endtask
 
   // CAPTURE
@@ -583,6 +663,27 @@
     out_mode = OUT_ALWAYS;
   endtask
 
+  // In scan_mode the reset synchronizers are bypassed, so each reset pin must still reset its
+  // domain. scan_mode returns to 0 in the middle of a full reset.
+  task automatic scan_mode_resets();
+    scan_en = 1'b0;
+    scan_mode = 1'b1;
+    random_traffic(2);
+    cut_response(1'b0, "fab_rst_n in scan_mode during a READ_COEF response");
+    random_traffic(2);
+    cut_response(1'b1, "rst_n in scan_mode during a READ_COEF response");
+    random_traffic(2);
+    #(4.7);                                           // off the fab_clk edge
+    fork
+      pulse_resets(1'b1, 1'b1, 0.0);
+      begin
+        #(RESET_NS / 2.0);
+        scan_mode = 1'b0;
+      end
+    join
+    check_core_reset("both resets, scan_mode back to 0 during them");
+  endtask
+
   // Both resets, overlapping by offset_ns, with a packet waiting for the first ready cycle.
   task automatic both_resets(input real offset_ns, input string what);
     int fresh;
@@ -695,6 +796,7 @@
     cut_load(1'b0, "fab_rst_n during LOAD_COEF");
     cut_response(1'b0, "fab_rst_n during a READ_COEF response");
     fabric_reset_in_update();
+    scan_mode_resets();
 
     // both resets, in several overlaps
     random_traffic(4);

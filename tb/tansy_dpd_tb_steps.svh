@@ -10,6 +10,7 @@
   int          update_count;     // updates in the vector file
   int          max_update_cycles;
   int          stream_delay;     // stream start after the trigger, 0 for at once
+  longint      file_write_delay; // stream start to first coef_write in the last committed file update
 
   task automatic initialise_bench();
     in_lock = 1'b0;
@@ -103,6 +104,7 @@
     update_count = 0;
     max_update_cycles = 0;
     stream_delay = 0;
+    file_write_delay = 0;
     watchdog_cycles = 100000;
   endtask
 
@@ -550,6 +552,7 @@
       cycles = commit_cycle - packet_cycle[id % SLOTS];
       note($sformatf("%s committed, %0d clk cycles from trigger to commit", what, cycles));
       if (cycles > max_update_cycles) max_update_cycles = int'(cycles);
+      file_write_delay = first_write_cycle - stream_start_cycle;
       check_set($sformatf("%s: commit on the port", what), port_set, want);
       expect_file_result(u);
     end

@@ -1,3 +1,4 @@
+import dataclasses
 import sys
 from pathlib import Path
 
@@ -13,7 +14,7 @@ BLOCK_WORDS = 2080
 EXPECTED = {
     "workload": [tm.OK] * 4,
     "lowlevel": [tm.OK] * 2,
-    "edge": [tm.PEAK_ON_EDGE] * 3 + [tm.OK],
+    "edge": [tm.PEAK_ON_EDGE] * 3 + [tm.OK] * 5,
     "window_odd": [tm.OK] * 4,
     "decorrelated": [tm.LOW_CORRELATION, tm.OK],
     "zero_composite": [tm.PEAK_ON_EDGE, tm.LOW_COMPOSITE, tm.OK],
@@ -69,6 +70,35 @@ def test_case_matches_model(name):
     parts = check_case(CASES / f"{name}.memh", EXPECTED[name])
     if name == "saturation":
         assert 32767 in parts and -32768 in parts
+
+
+# Longest run of consecutive committing updates aligned on a negative lag, and the number of
+# them that hold the committed lag where the estimate differs and the committed set changes by it.
+def negative_lag_run(path):
+    words = read_memh(path)
+    state = tm.State()
+    run, held, best = 0, 0, (0, 0)
+    for u in range(words[0]):
+        block = words[1 + BLOCK_WORDS * u:1 + BLOCK_WORDS * (u + 1)]
+        configuration = tm.Configuration.from_registers(*block[0:6])
+        tx, fb = block[32:1056], block[1056:2080]
+        result = tm.update(tx, fb, configuration, state)
+        debug = result.debug
+        if result.error == tm.OK and debug.lag_used < 0:
+            run += 1
+            if debug.lag_used == state.lag != debug.lag32:
+                unheld = tm.update(tx, fb, configuration, dataclasses.replace(state, lag=debug.lag32))
+                held += unheld.state.w != result.state.w
+            best = max(best, (run, held))
+        elif result.error == tm.OK:
+            run, held = 0, 0
+        state = result.state
+    return best
+
+
+def test_negative_lag_is_held():
+    run, held = negative_lag_run(CASES / "edge.memh")
+    assert run >= 3 and held >= 2
 
 
 def test_changed_word_is_caught(tmp_path):
