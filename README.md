@@ -1,0 +1,87 @@
+# Tansy-DPD
+
+Tansy-DPD is the adaptation engine of a direct-learning memory-polynomial
+predistorter for a satellite gateway's uplink linearizer. It captures 1,024
+samples of the ideal composite and 1,024 of the amplifier feedback, finds the
+lag by complex correlation refined to 1/32 sample, aligns the feedback in time
+and gain, builds the Gram matrix and error correlation of a six-term memory
+polynomial (orders 1, 3 and 5 over the current and previous sample) in two
+multiply-accumulate lanes, solves the damped normal equations by LDL^H, and
+writes the six new coefficients to the predistortion actuator in the transmit
+path. It is one flat IHP SG13G2 hard macro, top module `tansy_dpd`, clocked at
+135 MHz, with eight 256x32 SRAMs.
+
+![Placement of run p1](runs/p1_placement.png)
+
+The design is **not signed off**. The RTL passes its bench bit-exact against
+the model; the layout has been taken to detailed placement, and the stages
+after it (clock tree, routing, GDS, hand-off views) are being brought up.
+
+## Targets and results
+
+Each figure names the run that gave it and the commit it ran on. The run
+records are in `runs/`.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| update latency, trigger to `coef_commit` | 38,000 cycles | 36,229 cycles | signoff bench, b0bb1ea |
+| full updates bit-exact against the model | all | 7 vector files, 23 updates, all bit-exact | signoff bench, b0bb1ea |
+| accumulate loop setup slack, slow corner | >= 0 ns, no exception | +0.181 ns at placement, ideal clocks | p1, 52767b4 |
+| accumulate loop hold slack, fast corner | >= 0 ns | not run yet | |
+| core clock, slow corner with OCV | 7.407 ns | WNS -1.470 ns at placement | p1, 52767b4 |
+| fabric clock | 20 ns | met at placement | p1, 52767b4 |
+| starting utilization | 52% | 52.13% | p1, 52767b4 |
+| outline | 4:1 strip | 3447.36 x 861.84 um | p1, 52767b4 |
+| static IR drop | 3% per rail | not run yet | |
+| line and branch coverage | 90% | 98.4% and 97.4% | signoff coverage, b0bb1ea |
+| mutants caught | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | signoff mutants, b0bb1ea |
+| standard cells (estimate) | about 32,000 planned | 68,607 logic cells at synthesis | p1, 52767b4 |
+
+## Building and testing
+
+The tests are run by
+
+    make test
+
+which runs the model's unit and vector tests (pytest) and `signoff run
+signoff/tansy_dpd.toml --only lock,design,bench,coverage,mutants`. The flow
+runs by stage, each stage saving a database under `build/flow` and redone only
+when the content of its inputs changes:
+
+    make synth          # ORFS synthesis, slow and fast corners
+    make floorplan      # outline, macros, pins, scan replacement, power grid
+    make place          # global and detailed placement with repair
+    make check-floorplan accumulate-loop early
+
+`make ci` is what `.ci/run` calls: the tests, the flow through detailed
+placement with its design checks, the floorplan check, the accumulate-loop
+report and `signoff run --early` on the placed database.
+
+`build` may be a link to a folder outside the checkout; the Makefile creates
+whatever it needs below it.
+
+## Tools
+
+The project needs these installed tools, and copies none of them:
+
+* `signoff`, the project's sign-off. Only its SIGNOFF PASS counts as signed off.
+* OpenROAD-flow-scripts (`$FLOW_HOME`) for synthesis, and OpenROAD for the
+  later stages.
+* Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout.
+* The IHP SG13G2 PDK at `$PDK_ROOT`, with its SRAM macros.
+* Python 3.11 with numpy and pytest (installed by `.ci/run`).
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, top `tansy_dpd` |
+| `tb/` | the self-checking bench `tansy_dpd_tb` |
+| `model/` | the bit-exact Python model |
+| `tests/` | model tests, and `tests/cases/` with the bench vectors and their generator's README |
+| `scripts/` | the vector generator and the floorplan check |
+| `constraints/` | one SDC per mode, `func` and `shift` |
+| `flow/` | ORFS configuration and the OpenROAD stages |
+| `signoff/` | the sign-off configuration and the specification's limits |
+| `doc/` | specification, interface notes, design review |
+| `runs/` | the run table and the records of runs that decided something |
