@@ -32,3 +32,14 @@ the accumulator file. Area is the standard-cell area placed (no macros).
      - 1,621,688 (with macros)
      - +0.181
      - ``p1_first_placement.rst``
+   * - p2
+     - 2026-12-24
+     - detailed placement
+     - -1.277
+     - -173.8
+     - not run
+     - not run
+     - not run
+     - 1,622,482 (with macros)
+     - +0.271
+     - ``p2_ci_placement.rst``
