@@ -131,77 +131,115 @@ module tansy_condition #(
     end
 
     // C4 ALIGNED FEEDBACK
-    // y_a = sat(rnd(sum, 12), 12)
-    logic signed [27:0] interpolated_re_biased;
-    logic signed [27:0] interpolated_im_biased;
-    logic signed [15:0] interpolated_re_rounded;
-    logic signed [15:0] interpolated_im_rounded;
+    // y_a = sat(rnd(sum, 12), 12). rnd(v, 12) is floor(v / 2**12) plus a rounding bit from the
+    // low bits and the sign; a value outside 12 bits before that increment saturates all the
+    // same, so only a 12-bit increment follows the register.
+    logic signed [15:0] interpolated_re_high;
+    logic signed [15:0] interpolated_im_high;
+    logic               interpolated_re_round;
+    logic               interpolated_im_round;
     logic signed [11:0] aligned_re;
     logic signed [11:0] aligned_im;
 
-    assign interpolated_re_biased = interpolated_re + 28'sd2048 - 28'(interpolated_re[27]);
-    assign interpolated_im_biased = interpolated_im + 28'sd2048 - 28'(interpolated_im[27]);
-    assign interpolated_re_rounded = 16'(interpolated_re_biased >>> 12);
-    assign interpolated_im_rounded = 16'(interpolated_im_biased >>> 12);
+    assign interpolated_re_high = interpolated_re[27:12];
+    assign interpolated_im_high = interpolated_im[27:12];
+    assign interpolated_re_round = interpolated_re[11] & (!interpolated_re[27] | (interpolated_re[10:0] != '0));
+    assign interpolated_im_round = interpolated_im[11] & (!interpolated_im[27] | (interpolated_im[10:0] != '0));
 
     always_ff @(posedge clk) begin
-        aligned_re <= saturate(22'(interpolated_re_rounded));
-        aligned_im <= saturate(22'(interpolated_im_rounded));
+        aligned_re <= round_saturate(interpolated_re_high, interpolated_re_round);
+        aligned_im <= round_saturate(interpolated_im_high, interpolated_im_round);
     end
 
     // C5 GAIN PRODUCTS
-    logic signed [35:0] gain_product [0:3];
-    logic signed [35:0] gain_product_full [0:3];
+    // g_new is fixed for a whole pass and is registered here first. Each product is split at
+    // bit 12 of the gain into two 12-bit products, which C6 adds.
+    logic signed [23:0] gain_held_re;
+    logic signed [23:0] gain_held_im;
 
-    assign gain_product_full[0] = gain_re * aligned_re;
-    assign gain_product_full[1] = gain_im * aligned_im;
-    assign gain_product_full[2] = gain_re * aligned_im;
-    assign gain_product_full[3] = gain_im * aligned_re;
+    always_ff @(posedge clk) begin
+        gain_held_re <= gain_re;
+        gain_held_im <= gain_im;
+    end
+
+    logic signed [23:0] gain_high_product [0:3];
+    logic signed [23:0] gain_low_product [0:3];
+    logic signed [23:0] gain_high_product_full [0:3];
+    logic signed [23:0] gain_low_product_full [0:3];
+    logic signed [11:0] gain_factor_high [0:3];
+    logic signed [12:0] gain_factor_low [0:3];
+    logic signed [11:0] aligned_factor [0:3];
+
+    assign gain_factor_high[0] = gain_held_re[23:12];
+    assign gain_factor_high[1] = gain_held_im[23:12];
+    assign gain_factor_high[2] = gain_held_re[23:12];
+    assign gain_factor_high[3] = gain_held_im[23:12];
+    assign gain_factor_low[0] = {1'b0, gain_held_re[11:0]};
+    assign gain_factor_low[1] = {1'b0, gain_held_im[11:0]};
+    assign gain_factor_low[2] = {1'b0, gain_held_re[11:0]};
+    assign gain_factor_low[3] = {1'b0, gain_held_im[11:0]};
+    assign aligned_factor[0] = aligned_re;
+    assign aligned_factor[1] = aligned_im;
+    assign aligned_factor[2] = aligned_im;
+    assign aligned_factor[3] = aligned_re;
+
+    for (genvar k = 0; k < 4; k++) begin : gen_gain_product
+        assign gain_high_product_full[k] = gain_factor_high[k] * aligned_factor[k];
+        assign gain_low_product_full[k] = gain_factor_low[k] * aligned_factor[k];
+    end
 
     always_ff @(posedge clk) begin
         for (int k = 0; k < 4; k++) begin
-            gain_product[k] <= gain_product_full[k];
+            gain_high_product[k] <= gain_high_product_full[k];
+            gain_low_product[k] <= gain_low_product_full[k];
         end
     end
 
     // C6 CORRECTED FEEDBACK
+    // g_new * y_a: the low 12 bits come from the low products alone, and the sum above them is
+    // formed for both borrows and picked by the low difference.
     logic signed [36:0] corrected_re;
     logic signed [36:0] corrected_im;
-    logic signed [36:0] corrected_re_sum;
-    logic signed [36:0] corrected_im_sum;
+    logic [12:0]        corrected_re_low;
+    logic [12:0]        corrected_im_low;
+    logic signed [24:0] corrected_re_high;
+    logic signed [24:0] corrected_im_high;
+    logic signed [24:0] corrected_re_high_borrow;
+    logic signed [24:0] corrected_im_high_carry;
 
-    assign corrected_re_sum = gain_product[0] - gain_product[1];
-    assign corrected_im_sum = gain_product[2] + gain_product[3];
+    assign corrected_re_low = {1'b0, gain_low_product[0][11:0]} - {1'b0, gain_low_product[1][11:0]};
+    assign corrected_im_low = {1'b0, gain_low_product[2][11:0]} + {1'b0, gain_low_product[3][11:0]};
+    assign corrected_re_high = 25'(gain_high_product[0]) + 25'($signed(gain_low_product[0][23:12])) - 25'(gain_high_product[1]) - 25'($signed(gain_low_product[1][23:12]));
+    assign corrected_im_high = 25'(gain_high_product[2]) + 25'($signed(gain_low_product[2][23:12])) + 25'(gain_high_product[3]) + 25'($signed(gain_low_product[3][23:12]));
+    assign corrected_re_high_borrow = 25'(gain_high_product[0]) + 25'($signed(gain_low_product[0][23:12])) - 25'(gain_high_product[1]) - 25'($signed(gain_low_product[1][23:12])) - 25'sd1;
+    assign corrected_im_high_carry = 25'(gain_high_product[2]) + 25'($signed(gain_low_product[2][23:12])) + 25'(gain_high_product[3]) + 25'($signed(gain_low_product[3][23:12])) + 25'sd1;
 
     always_ff @(posedge clk) begin
-        corrected_re <= corrected_re_sum;
-        corrected_im <= corrected_im_sum;
+        corrected_re <= {corrected_re_low[12] ? corrected_re_high_borrow : corrected_re_high, corrected_re_low[11:0]};
+        corrected_im <= {corrected_im_low[12] ? corrected_im_high_carry : corrected_im_high, corrected_im_low[11:0]};
     end
 
     // C7 ERROR
-    // e = sat(x12 - rnd(g_new * y_a, 16), 12), subtracted at full width.
-    logic signed [36:0] corrected_re_biased;
-    logic signed [36:0] corrected_im_biased;
-    logic signed [20:0] corrected_re_rounded;
-    logic signed [20:0] corrected_im_rounded;
-    logic signed [21:0] error_re_full;
-    logic signed [21:0] error_im_full;
+    // e = sat(x12 - rnd(g_new * y_a, 16), 12). With h = floor(c / 2**16) and the rounding bit r,
+    // e = sat(x12 - h - r, 12) in one subtraction; an h outside 14 bits saturates e all the same.
+    logic signed [20:0] corrected_re_high_part;
+    logic signed [20:0] corrected_im_high_part;
+    logic               corrected_re_round;
+    logic               corrected_im_round;
     logic signed [11:0] composite_re;
     logic signed [11:0] composite_im;
 
-    assign corrected_re_biased = corrected_re + 37'sd32768 - 37'(corrected_re[36]);
-    assign corrected_im_biased = corrected_im + 37'sd32768 - 37'(corrected_im[36]);
-    assign corrected_re_rounded = 21'(corrected_re_biased >>> 16);
-    assign corrected_im_rounded = 21'(corrected_im_biased >>> 16);
+    assign corrected_re_high_part = corrected_re[36:16];
+    assign corrected_im_high_part = corrected_im[36:16];
+    assign corrected_re_round = corrected_re[15] & (!corrected_re[36] | (corrected_re[14:0] != '0));
+    assign corrected_im_round = corrected_im[15] & (!corrected_im[36] | (corrected_im[14:0] != '0));
     assign composite_re = composite_line[6][23:12];
     assign composite_im = composite_line[6][11:0];
-    assign error_re_full = 22'(composite_re) - 22'(corrected_re_rounded);
-    assign error_im_full = 22'(composite_im) - 22'(corrected_im_rounded);
 
     logic [23:0] error_register;
 
     always_ff @(posedge clk) begin
-        error_register <= {saturate(error_re_full), saturate(error_im_full)};
+        error_register <= {error_value(composite_re, corrected_re_high_part, corrected_re_round), error_value(composite_im, corrected_im_high_part, corrected_im_round)};
     end
 
     assign error_term = error_register;
@@ -219,14 +257,26 @@ module tansy_condition #(
     assign aligned_feedback = aligned_line[7];
 
     // SATURATION TO 12 BITS
-    function automatic logic signed [11:0] saturate(input logic signed [21:0] value);
-        if (value > 22'sd2047) begin
+    function automatic logic signed [11:0] round_saturate(input logic signed [15:0] high, input logic round);
+        if (high[15:11] != '0 && high[15:11] != '1) begin
+            return high[15] ? -12'sd2048 : 12'sd2047;
+        end
+        if (high[11:0] == 12'sh7FF) begin
             return 12'sd2047;
         end
-        if (value < -22'sd2048) begin
-            return -12'sd2048;
+        return high[11:0] + 12'(round);
+    endfunction
+
+    function automatic logic signed [11:0] error_value(input logic signed [11:0] composite_part, input logic signed [20:0] high, input logic round);
+        logic signed [14:0] difference;
+        if (high[20:13] != '0 && high[20:13] != '1) begin
+            return high[20] ? 12'sd2047 : -12'sd2048;
         end
-        return 12'(value);
+        difference = 15'(composite_part) + ~15'($signed(high[13:0])) + 15'(!round);
+        if (difference[14:11] != '0 && difference[14:11] != '1) begin
+            return difference[14] ? -12'sd2048 : 12'sd2047;
+        end
+        return difference[11:0];
     endfunction
 
 endmodule

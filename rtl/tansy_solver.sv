@@ -382,6 +382,7 @@ module tansy_solver #(
     logic               store_result_im;
     logic               gain_update;
     logic               smooth_step;
+    logic               smooth_round;
     logic               load_current_im;
     logic               write_identity;
 
@@ -409,17 +410,24 @@ module tansy_solver #(
     logic [5:0]         gain_shift;
     logic signed [24:0] gain_difference_re;
     logic signed [24:0] gain_difference_im;
+    logic signed [23:0] gain_half_re;
+    logic signed [23:0] gain_half_im;
+    logic               gain_low_re;          // bit 0 of g_est - g
+    logic               gain_low_im;
     logic signed [23:0] gain_rounded_re;
     logic signed [23:0] gain_rounded_im;
     logic signed [49:0] gain_smoothed_re;
     logic signed [49:0] gain_smoothed_im;
-    logic signed [40:0] coefficient_sum;
+    logic signed [40:0] coefficient_value;
+    logic signed [26:0] coefficient_high;
+    logic               coefficient_round;
     logic signed [15:0] coefficient_part;
     logic signed [23:0] scale_stored;
 
     logic [31:0]        next_word [0:5];
     logic [31:0]        committed_word [0:5];
     logic signed [15:0] committed_part;
+    logic signed [17:0] step_sum;
     logic signed [15:0] step_value;
 
     logic [2:0]         list_j;
@@ -796,6 +804,7 @@ module tansy_solver #(
         store_result_im = 1'b0;
         gain_update = 1'b0;
         smooth_step = 1'b0;
+        smooth_round = 1'b0;
         load_current_im = 1'b0;
         write_identity = 1'b0;
 
@@ -1089,10 +1098,14 @@ module tansy_solver #(
                 end
             end
 
-            // rnd(g_est - g, 2) replaces g_est in the first cycle, g plus it in the second
+            // (g_est - g) / 2 replaces g_est in the first cycle, rnd(g_est - g, 2) in the
+            // second, g plus it in the third
             GAIN_SMOOTH: begin
                 if (count == 7'd0) begin
                     smooth_step = gain_valid;
+                end else if (count == 7'd1) begin
+                    smooth_step = gain_valid;
+                    smooth_round = 1'b1;
                 end else begin
                     gain_update = 1'b1;
                     finish = 1'b1;
@@ -1857,11 +1870,22 @@ module tansy_solver #(
     assign stored_im = saturate_24(accumulator_im);
     assign pivot_error = mac_store && (control_4.destination == MAC_PIVOT) && (accumulator_re <= 0);
 
-    // An n[k] inv sum needs 41 bits, so the rounding add uses only those.
-    assign coefficient_sum = (control_4.destination == MAC_COEFFICIENT_IM)
-        ? $signed(accumulator_im[40:0]) + 41'sd8191 + 41'($signed({1'b0, !accumulator_im[40]}))
-        : $signed(accumulator_re[40:0]) + 41'sd8191 + 41'($signed({1'b0, !accumulator_re[40]}));
-    assign coefficient_part = saturate_16(50'(coefficient_sum >>> 14));
+    // An n[k] inv sum needs 41 bits. rnd(v, 14) is floor(v / 2**14) plus a rounding bit
+    // from the low bits and the sign, so only a 16-bit increment follows the register; a
+    // value outside 16 bits before the increment saturates all the same.
+    assign coefficient_value = (control_4.destination == MAC_COEFFICIENT_IM) ? accumulator_im[40:0] : accumulator_re[40:0];
+    assign coefficient_high = coefficient_value[40:14];
+    assign coefficient_round = coefficient_value[13] & (!coefficient_value[40] | (coefficient_value[12:0] != '0));
+
+    always_comb begin
+        if (coefficient_high[26:15] != '0 && coefficient_high[26:15] != '1) begin
+            coefficient_part = coefficient_high[26] ? 16'sh8000 : 16'sh7FFF;
+        end else if (coefficient_high[15:0] == 16'sh7FFF) begin
+            coefficient_part = 16'sh7FFF;
+        end else begin
+            coefficient_part = coefficient_high[15:0] + 16'(coefficient_round);
+        end
+    end
 
     // SCALER
     always_comb begin
@@ -2079,7 +2103,7 @@ module tansy_solver #(
             if (store_result_re) begin
                 result_re <= quotient;
             end else if (smooth_step) begin
-                result_re <= gain_rounded_re;
+                result_re <= smooth_round ? gain_rounded_re : gain_half_re;
             end else begin
                 result_re <= scale_stored;
             end
@@ -2090,7 +2114,11 @@ module tansy_solver #(
         if (!core_reset_n) begin
             result_im <= '0;
         end else begin
-            result_im <= smooth_step ? gain_rounded_im : quotient;
+            if (smooth_step) begin
+                result_im <= smooth_round ? gain_rounded_im : gain_half_im;
+            end else begin
+                result_im <= quotient;
+            end
         end
     end
 
@@ -2248,10 +2276,26 @@ module tansy_solver #(
     logic lag_clock;
     logic gain_new_clock;
 
+    // With h = (g_est - g) >> 1 held in the result, rnd(g_est - g, 2) = (h + c) >> 1, where
+    // c is 0 only for a negative difference with a clear bit 0, so no carry chain follows
+    // the other in one cycle.
     assign gain_difference_re = 25'(result_re) - 25'(gain_re);
     assign gain_difference_im = 25'(result_im) - 25'(gain_im);
-    assign gain_rounded_re = 24'((gain_difference_re + 25'sd1 + 25'($signed({1'b0, !gain_difference_re[24]}))) >>> 2);
-    assign gain_rounded_im = 24'((gain_difference_im + 25'sd1 + 25'($signed({1'b0, !gain_difference_im[24]}))) >>> 2);
+    assign gain_half_re = gain_difference_re[24:1];
+    assign gain_half_im = gain_difference_im[24:1];
+    assign gain_rounded_re = 24'((25'(result_re) + 25'(!result_re[23] | gain_low_re)) >>> 1);
+    assign gain_rounded_im = 24'((25'(result_im) + 25'(!result_im[23] | gain_low_im)) >>> 1);
+
+    always_ff @(posedge clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            gain_low_re <= 1'b0;
+            gain_low_im <= 1'b0;
+        end else if (smooth_step && !smooth_round) begin
+            gain_low_re <= gain_difference_re[0];
+            gain_low_im <= gain_difference_im[0];
+        end
+    end
+
     assign gain_smoothed_re = 50'(26'(gain_re) + 26'(result_re));
     assign gain_smoothed_im = 50'(26'(gain_im) + 26'(result_im));
 
@@ -2338,7 +2382,16 @@ module tansy_solver #(
         end
     end
 
-    assign step_value = saturate_16(50'(36'(scale_result) + 36'(committed_part)));
+    // A step of 2**16 or more saturates whatever the committed part, so the sum is only 18 bits wide.
+    assign step_sum = 18'($signed(scale_result[16:0])) + 18'(committed_part);
+
+    always_comb begin
+        if (scale_result[34:16] != '0 && scale_result[34:16] != '1) begin
+            step_value = scale_result[34] ? 16'sh8000 : 16'sh7FFF;
+        end else begin
+            step_value = saturate_16(50'(step_sum));
+        end
+    end
 
     for (genvar k = 0; k < 6; k++) begin : gen_next
         logic load_hit;

@@ -20,10 +20,13 @@ module tansy_solver_divider (
     logic [24:0] dividend_low;
 
     logic        busy;
-    logic        checking;                // first cycle: is the quotient 2**25 or more
+    logic        loading;                 // first cycle: magnitude and shift of the held numerator
+    logic        checking;                // second cycle: is the quotient 2**25 or more
     logic        start_clock;
     logic        step_clock;
     logic [47:0] divisor;
+    logic signed [48:0] numerator_held;
+    logic [1:0]  shift_held;
     logic [47:0] remainder;
     logic        remainder_high;          // start remainder has bits above 47
     logic [24:0] dividend;                // dividend bits still to come
@@ -37,15 +40,17 @@ module tansy_solver_divider (
     logic [48:0] trial;
     logic [48:0] difference;
     logic        fits;
+    logic        step_fits;
 
     // START
     // The divider finds Q = floor(2|n| / d) to 25 bits, so that the rounded
     // quotient floor((Q + 1) / 2) and its negation come from the Q + 1 and Q - 1
-    // registers without an adder.
-    assign magnitude = numerator[48] ? 49'(-numerator) : 49'(numerator);
+    // registers without an adder. The operands are held at the start, and the
+    // negation and the shift of the numerator take the cycle after it.
+    assign magnitude = numerator_held[48] ? 49'(-numerator_held) : 49'(numerator_held);
 
     always_comb begin
-        case (numerator_shift)
+        case (shift_held)
             2'd0: begin
                 remainder_start = 53'(magnitude[48:20]);
                 dividend_low = {magnitude[19:0], 5'b0};
@@ -66,11 +71,14 @@ module tansy_solver_divider (
     end
 
     // STEPS
-    // The check cycle compares the start remainder with the divisor on the same
-    // subtractor as the steps.
-    assign trial = checking ? {1'b0, remainder} : {remainder, dividend[24]};
+    // The start remainder is loaded one bit to the right, with its low bit at the
+    // top of the dividend (whose own low bit is always zero), so that the check cycle
+    // compares it with the divisor as an ordinary step. The check keeps the quotient
+    // and takes the trial value.
+    assign trial = {remainder, dividend[24]};
     assign difference = trial - {1'b0, divisor};
     assign fits = !difference[48];
+    assign step_fits = fits & !checking;
 
     tansy_clock_gate u_start_gate (
         .clk         (clk),
@@ -99,7 +107,7 @@ module tansy_solver_divider (
             busy <= 1'b1;
             done <= 1'b0;
         end else if (busy) begin
-            if (!checking && step == 5'(STEPS - 1)) begin
+            if (!loading && !checking && step == 5'(STEPS - 1)) begin
                 busy <= 1'b0;
                 done <= 1'b1;
             end
@@ -111,19 +119,23 @@ module tansy_solver_divider (
     always_ff @(posedge start_clock or negedge reset_n) begin
         if (!reset_n) begin
             divisor <= '0;
+            numerator_held <= '0;
+            shift_held <= '0;
             result_negative <= 1'b0;
-            remainder_high <= 1'b0;
         end else begin
             divisor <= denominator;
+            numerator_held <= numerator;
+            shift_held <= numerator_shift;
             result_negative <= numerator[48] ^ negate;
-            remainder_high <= remainder_start[52:48] != '0;
         end
     end
 
     always_ff @(posedge step_clock or negedge reset_n) begin
         if (!reset_n) begin
+            loading <= 1'b0;
             checking <= 1'b0;
             overflow <= 1'b0;
+            remainder_high <= 1'b0;
             step <= '0;
             remainder <= '0;
             dividend <= '0;
@@ -131,23 +143,30 @@ module tansy_solver_divider (
             quotient_plus <= '0;
             quotient_minus <= '0;
         end else if (start) begin
-            checking <= 1'b1;
+            loading <= 1'b1;
+            checking <= 1'b0;
             step <= '0;
-            remainder <= remainder_start[47:0];
-            dividend <= dividend_low;
             quotient_bits <= '0;
             quotient_plus <= 26'd1;
             quotient_minus <= '1;
-        end else if (checking) begin
-            checking <= 1'b0;
-            overflow <= remainder_high || fits;
+        end else if (loading) begin
+            loading <= 1'b0;
+            checking <= 1'b1;
+            remainder_high <= remainder_start[52:48] != '0;
+            remainder <= {1'b0, remainder_start[47:1]};
+            dividend <= {remainder_start[0], dividend_low[24:1]};
         end else begin
-            step <= step + 5'd1;
-            remainder <= fits ? difference[47:0] : trial[47:0];
+            if (checking) begin
+                checking <= 1'b0;
+                overflow <= remainder_high || fits;
+            end else begin
+                step <= step + 5'd1;
+            end
+            remainder <= step_fits ? difference[47:0] : trial[47:0];
             dividend <= {dividend[23:0], 1'b0};
-            quotient_bits <= {quotient_bits[23:0], fits};
-            quotient_plus <= fits ? {quotient_plus[24:0], 1'b0} : {quotient_bits, 1'b1};
-            quotient_minus <= fits ? {quotient_bits, 1'b0} : {quotient_minus[24:0], 1'b1};
+            quotient_bits <= {quotient_bits[23:0], step_fits};
+            quotient_plus <= step_fits ? {quotient_plus[24:0], 1'b0} : {quotient_bits, 1'b1};
+            quotient_minus <= step_fits ? {quotient_bits, 1'b0} : {quotient_minus[24:0], 1'b1};
         end
     end
 

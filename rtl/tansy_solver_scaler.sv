@@ -23,8 +23,8 @@ module tansy_solver_scaler (
     logic signed [6:0]  shift_0;
     logic               floor_0;
 
-    logic               decrement;
-    logic signed [34:0] adjusted;
+    logic               negative_round;
+    logic               low_zero;
     logic signed [35:0] doubled;
     logic signed [35:0] right_shifted;
 
@@ -94,11 +94,21 @@ module tansy_solver_scaler (
 
     // RIGHT SHIFT
     // For k >= 1, rnd(v, k) = ((v - [v < 0]) >> (k - 1) + 1) >> 1 with floor shifts,
-    // which rounds ties away from zero. k = 0 passes through the same path.
-    assign decrement = value_0[33] & !floor_0 & (shift_0 > 7'sd0);
-    assign adjusted = 35'(value_0) - $signed(35'(decrement));
-    assign doubled = {adjusted, 1'b0};
+    // which rounds ties away from zero. k = 0 passes through the same path. The
+    // decrement changes v >> (k - 1) only when the k - 1 bits shifted out are all
+    // zero, and then it cancels the final increment, so no subtraction precedes the shift.
+    assign negative_round = value_0[33] & !floor_0 & (shift_0 > 7'sd0);
+    assign doubled = {value_0[33], value_0, 1'b0};
     assign right_shifted = doubled >>> shift_0[5:0];
+
+    always_comb begin
+        low_zero = 1'b1;
+        for (int position = 0; position < 34; position++) begin
+            if (6'(position + 2) <= shift_0[5:0] && value_0[position]) begin
+                low_zero = 1'b0;
+            end
+        end
+    end
 
     // LEFT SHIFT
     // A left shift only feeds stores of 24 bits or less, so it saturates at 26 bits.
@@ -153,7 +163,7 @@ module tansy_solver_scaler (
             group_ones_1 <= group_ones;
             left_1 <= left_result;
             use_left_1 <= shift_0[6];
-            round_1 <= !floor_0;
+            round_1 <= !floor_0 & !(negative_round & low_zero);
         end
     end
 
