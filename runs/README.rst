@@ -43,3 +43,14 @@ the accumulator file. Area is the standard-cell area placed (no macros).
      - 1,622,482 (with macros)
      - +0.271
      - ``p2_ci_placement.rst``
+   * - p3
+     - 2026-12-24
+     - detailed placement
+     - -0.397
+     - -3.349
+     - not run
+     - not run
+     - not run
+     - 1,597,482 (with macros)
+     - +0.213
+     - ``p3_pipelined_arithmetic.rst``

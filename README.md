@@ -11,11 +11,12 @@ writes the six new coefficients to the predistortion actuator in the transmit
 path. It is one flat IHP SG13G2 hard macro, top module `tansy_dpd`, clocked at
 135 MHz, with eight 256x32 SRAMs.
 
-![Placement of run p1](runs/p1_placement.png)
+![Placement of run p3](runs/p3_placement.png)
 
 The design is **not signed off**. The RTL passes its bench bit-exact against
-the model; the layout has been taken to detailed placement, and the stages
-after it (clock tree, routing, GDS, hand-off views) are being brought up.
+the model. The layout has been taken to detailed placement, where the slow
+corner still misses by 0.397 ns on 22 endpoints. The clock tree, routing, GDS,
+the hand-off views and a full sign-off run are not done yet.
 
 ## Targets and results
 
@@ -24,18 +25,27 @@ records are in `runs/`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| update latency, trigger to `coef_commit` | 38,000 cycles | 36,229 cycles | signoff bench, b0bb1ea |
-| full updates bit-exact against the model | all | 7 vector files, 23 updates, all bit-exact | signoff bench, b0bb1ea |
-| accumulate loop setup slack, slow corner | >= 0 ns, no exception | +0.181 ns at placement, ideal clocks | p1, 52767b4 |
+| update latency, trigger to `coef_commit` | 38,000 cycles | 36,274 cycles | p3 (signoff bench), 2c42ff6 |
+| full updates bit-exact against the model | all | 8 vector files, 29 updates, all bit-exact | p3 (signoff bench), 2c42ff6 |
+| accumulate loop setup slack, slow corner | >= 0 ns, no exception | +0.213 ns at placement, ideal clocks | p3, 2c42ff6 |
 | accumulate loop hold slack, fast corner | >= 0 ns | not run yet | |
-| core clock, slow corner with OCV | 7.407 ns | WNS -1.470 ns at placement | p1, 52767b4 |
-| fabric clock | 20 ns | met at placement | p1, 52767b4 |
-| starting utilization | 52% | 52.13% | p1, 52767b4 |
-| outline | 4:1 strip | 3447.36 x 861.84 um | p1, 52767b4 |
+| core clock, slow corner with OCV | 7.407 ns | WNS -0.397 ns, TNS -3.35 ns at placement, ideal clocks | p3, 2c42ff6 |
+| fabric clock | 20 ns | no violation at placement | p3, 2c42ff6 |
+| starting utilization | 52% | 51.93% | p3, 2c42ff6 |
+| outline | 4:1 strip, fixed at RTL freeze | 3477.60 x 869.40 um (RTL not frozen yet) | p3, 2c42ff6 |
 | static IR drop | 3% per rail | not run yet | |
-| line and branch coverage | 90% | 98.4% and 97.4% | signoff coverage, b0bb1ea |
-| mutants caught | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | signoff mutants, b0bb1ea |
-| standard cells (estimate) | about 32,000 planned | 68,607 logic cells at synthesis | p1, 52767b4 |
+| line and branch coverage | 90% | 98.2% and 97.3% | p3 (signoff coverage), 2c42ff6 |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | p3 (signoff mutants), 2c42ff6 |
+| standard cells (estimate) | about 32,000 planned | 69,147 logic cells at synthesis | p3, 2c42ff6 |
+
+The planned cell count was an estimate; the arithmetic (the solver's multiplier
+and divider, the twelve multipliers of the conditioning unit) takes more than
+it assumed. The size stays within the specification's bar of 96,000 cells.
+
+Three mutants survive the bench and are listed as weaknesses: an abort
+condition in the sequencer's pass request whose effect no port shows, the
+divider's start-overflow flag (no bench update divides into saturation), and
+the divider's power-saving clock-gate enable held open.
 
 ## Building and testing
 
