@@ -26,7 +26,7 @@ records are in `runs/`.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | update latency, trigger to `coef_commit` | 38,000 cycles | 36,274 cycles | p3 (signoff bench), 2c42ff6 |
-| full updates bit-exact against the model | all | 8 vector files, 29 updates, all bit-exact | p3 (signoff bench), 2c42ff6 |
+| full updates bit-exact against the model | all | 7 vector files, 27 updates, all bit-exact | p3 (signoff bench), 2c42ff6 |
 | accumulate loop setup slack, slow corner | >= 0 ns, no exception | +0.213 ns at placement, ideal clocks | p3, 2c42ff6 |
 | accumulate loop hold slack, fast corner | >= 0 ns | not run yet | |
 | core clock, slow corner with OCV | 7.407 ns | WNS -0.397 ns, TNS -3.35 ns at placement, ideal clocks | p3, 2c42ff6 |
