@@ -50,3 +50,9 @@ ripple chains (seen in the conditioning unit's C6 stage).
 
 Not run: hold, clock tree, routing. The divider's extra cycle per division and
 the gain smoothing's extra cycle add 45 cycles to an update.
+
+A second detailed placement from the same global placement, with
+``repair_timing`` allowed its last-gasp sizing (``-skip_last_gasp`` removed),
+ended exactly where the first did (``worst setup slack -0.397 ns, total
+negative slack -3.349 ns``), so the flag stays and the remaining paths are left
+to the RTL.
