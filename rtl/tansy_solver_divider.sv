@@ -16,12 +16,14 @@ module tansy_solver_divider (
     localparam int STEPS = 25;
 
     logic [48:0] magnitude;
+    logic [48:0] magnitude_held;
     logic [52:0] remainder_start;
     logic [24:0] dividend_low;
 
     logic        busy;
-    logic        loading;                 // first cycle: magnitude and shift of the held numerator
-    logic        checking;                // second cycle: is the quotient 2**25 or more
+    logic        loading;                 // first cycle: magnitude of the held numerator
+    logic        shifting;                // second cycle: shift of the magnitude
+    logic        checking;                // third cycle: is the quotient 2**25 or more
     logic        start_clock;
     logic        step_clock;
     logic [47:0] divisor;
@@ -46,25 +48,26 @@ module tansy_solver_divider (
     // The divider finds Q = floor(2|n| / d) to 25 bits, so that the rounded
     // quotient floor((Q + 1) / 2) and its negation come from the Q + 1 and Q - 1
     // registers without an adder. The operands are held at the start, and the
-    // negation and the shift of the numerator take the cycle after it.
+    // negation and the shift of the numerator each take a cycle after it, because
+    // the 49-bit negation and the shift together missed the slow corner.
     assign magnitude = numerator_held[48] ? 49'(-numerator_held) : 49'(numerator_held);
 
     always_comb begin
         case (shift_held)
             2'd0: begin
-                remainder_start = 53'(magnitude[48:20]);
-                dividend_low = {magnitude[19:0], 5'b0};
+                remainder_start = 53'(magnitude_held[48:20]);
+                dividend_low = {magnitude_held[19:0], 5'b0};
             end
             2'd1: begin
-                remainder_start = 53'(magnitude[48:8]);
-                dividend_low = {magnitude[7:0], 17'b0};
+                remainder_start = 53'(magnitude_held[48:8]);
+                dividend_low = {magnitude_held[7:0], 17'b0};
             end
             2'd2: begin
-                remainder_start = 53'(magnitude[48:4]);
-                dividend_low = {magnitude[3:0], 21'b0};
+                remainder_start = 53'(magnitude_held[48:4]);
+                dividend_low = {magnitude_held[3:0], 21'b0};
             end
             default: begin
-                remainder_start = {magnitude, 4'b0};
+                remainder_start = {magnitude_held, 4'b0};
                 dividend_low = '0;
             end
         endcase
@@ -107,7 +110,7 @@ module tansy_solver_divider (
             busy <= 1'b1;
             done <= 1'b0;
         end else if (busy) begin
-            if (!loading && !checking && step == 5'(STEPS - 1)) begin
+            if (!loading && !shifting && !checking && step == 5'(STEPS - 1)) begin
                 busy <= 1'b0;
                 done <= 1'b1;
             end
@@ -133,8 +136,10 @@ module tansy_solver_divider (
     always_ff @(posedge step_clock or negedge reset_n) begin
         if (!reset_n) begin
             loading <= 1'b0;
+            shifting <= 1'b0;
             checking <= 1'b0;
             overflow <= 1'b0;
+            magnitude_held <= '0;
             remainder_high <= 1'b0;
             step <= '0;
             remainder <= '0;
@@ -144,6 +149,7 @@ module tansy_solver_divider (
             quotient_minus <= '0;
         end else if (start) begin
             loading <= 1'b1;
+            shifting <= 1'b0;
             checking <= 1'b0;
             step <= '0;
             quotient_bits <= '0;
@@ -151,6 +157,10 @@ module tansy_solver_divider (
             quotient_minus <= '1;
         end else if (loading) begin
             loading <= 1'b0;
+            shifting <= 1'b1;
+            magnitude_held <= magnitude;
+        end else if (shifting) begin
+            shifting <= 1'b0;
             checking <= 1'b1;
             remainder_high <= remainder_start[52:48] != '0;
             remainder <= {1'b0, remainder_start[47:1]};
