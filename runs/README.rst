@@ -54,3 +54,14 @@ the accumulator file. Area is the standard-cell area placed (no macros).
      - 1,597,482 (with macros)
      - +0.213
      - ``p3_pipelined_arithmetic.rst``
+   * - p4
+     - 2026-12-24
+     - detailed placement
+     - -0.136
+     - -0.487
+     - not run
+     - not run
+     - not run
+     - 1,589,165 (with macros)
+     - +0.117
+     - ``p4_divider_shift.rst``

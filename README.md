@@ -11,12 +11,12 @@ writes the six new coefficients to the predistortion actuator in the transmit
 path. It is one flat IHP SG13G2 hard macro, top module `tansy_dpd`, clocked at
 135 MHz, with eight 256x32 SRAMs.
 
-![Placement of run p3](runs/p3_placement.png)
+![Placement of run p4](runs/p4_placement.png)
 
 The design is **not signed off**. The RTL passes its bench bit-exact against
 the model. The layout has been taken to detailed placement, where the slow
-corner still misses by 0.397 ns on 22 endpoints. The clock tree, routing, GDS,
-the hand-off views and a full sign-off run are not done yet.
+corner misses by 0.136 ns on 7 endpoints with ideal clocks. The clock tree,
+routing, GDS, the hand-off views and a full sign-off run are not done yet.
 
 ## Targets and results
 
@@ -25,27 +25,27 @@ records are in `runs/`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| update latency, trigger to `coef_commit` | 38,000 cycles | 36,274 cycles | p3 (signoff bench), 2c42ff6 |
-| full updates bit-exact against the model | all | 7 vector files, 27 updates, all bit-exact | p3 (signoff bench), 2c42ff6 |
-| accumulate loop setup slack, slow corner | >= 0 ns, no exception | +0.213 ns at placement, ideal clocks | p3, 2c42ff6 |
+| update latency, trigger to `coef_commit` | 38,000 cycles | 36,319 cycles | p4 (signoff bench), 27bd4bd |
+| full updates bit-exact against the model | all | 7 vector files, 27 updates, all bit-exact | p4 (signoff bench), 27bd4bd |
+| accumulate loop setup slack, slow corner | >= 0 ns, no exception | +0.117 ns at placement, ideal clocks | p4, 27bd4bd |
 | accumulate loop hold slack, fast corner | >= 0 ns | not run yet | |
-| core clock, slow corner with OCV | 7.407 ns | WNS -0.397 ns, TNS -3.35 ns at placement, ideal clocks | p3, 2c42ff6 |
-| fabric clock | 20 ns | no violation at placement | p3, 2c42ff6 |
-| starting utilization | 52% | 51.93% | p3, 2c42ff6 |
-| outline | 4:1 strip, fixed at RTL freeze | 3477.60 x 869.40 um (RTL not frozen yet) | p3, 2c42ff6 |
+| core clock, slow corner with OCV | 7.407 ns | WNS -0.136 ns, TNS -0.487 ns at placement, ideal clocks | p4, 27bd4bd |
+| fabric clock | 20 ns | no violation at placement | p4, 27bd4bd |
+| starting utilization | 52% | 51.78% | p4, 27bd4bd |
+| outline | 4:1 strip, fixed at RTL freeze | 3477.60 x 869.40 um (RTL not frozen yet) | p4, 27bd4bd |
 | static IR drop | 3% per rail | not run yet | |
-| line and branch coverage | 90% | 98.2% and 97.3% | p3 (signoff coverage), 2c42ff6 |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | p3 (signoff mutants), 2c42ff6 |
-| standard cells (estimate) | about 32,000 planned | 69,147 logic cells at synthesis | p3, 2c42ff6 |
+| line and branch coverage | 90% | 98.2% and 97.1% | p4 (signoff coverage), 27bd4bd |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | p4 (signoff mutants), 27bd4bd |
+| standard cells (estimate) | about 32,000 planned | 69,111 logic cells at synthesis | p4, 27bd4bd |
 
 The planned cell count was an estimate; the arithmetic (the solver's multiplier
 and divider, the twelve multipliers of the conditioning unit) takes more than
 it assumed. The size stays within the specification's bar of 96,000 cells.
 
-Three mutants survive the bench and are listed as weaknesses: an abort
-condition in the sequencer's pass request whose effect no port shows, the
-divider's start-overflow flag (no bench update divides into saturation), and
-the divider's power-saving clock-gate enable held open.
+Two mutants survive the bench and are listed as weaknesses: an abort
+condition in the sequencer's pass request whose effect no port shows, and the
+divider's power-saving clock-gate enable held open, which changes nothing at
+the ports. The bench has no update whose divisions saturate.
 
 ## Building and testing
 
