@@ -46,4 +46,15 @@ clocks. What is left is the divider's 49-bit negation of the held numerator
 +0.117 ns; it moves by about 0.1 ns from run to run with placement, and has
 no exception.
 
+SRAM read paths (R11), through every ``A_DOUT`` pin into the bank output
+registers, slow corner, ideal clocks::
+
+    u_capture.gen_bank[2].composite_data[25]$_DFF_P_/D    6.85    5.40    1.45 (MET)
+    u_capture.gen_bank[3].composite_data[25]$_DFF_P_/D    6.85    5.40    1.45 (MET)
+    u_capture.gen_bank[3].feedback_data[17]$_DFF_P_/D     6.85    5.40    1.45 (MET)
+
+The read leaves 1.45 ns, against the plan's 1.32 ns estimate before wires and
+skew; the bank registers sit within 35 um of their pins. The SRAM clock pins'
+skew to the bank registers comes with the clock tree.
+
 Not run: hold, the clock tree, routing.
