@@ -50,7 +50,7 @@ global placement, no repair    -1.627           -173.8
 detailed placement             -1.470           -110.5
 =============================  ===============  ===============
 
-Worst endpoints by group after detailed placement (``build/lead/paths.tcl``
+Worst endpoints by group after detailed placement (``flow/report_endpoint_groups.tcl``
 on ``3_place_detail.odb``)::
 
     gen_lane.u_lane        33 endpoints  -1.470 from gen_lane[1].u_lane.product_im_im[0]

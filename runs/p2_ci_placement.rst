@@ -17,7 +17,7 @@ Results::
     PASS  exceptions   3 of 3 items passed
     SIGNOFF PARTIAL tansy_dpd (not signed off): 3 passed
 
-Worst endpoints by group (``build/lead/paths.tcl``)::
+Worst endpoints by group (``flow/report_endpoint_groups.tcl``)::
 
     u_solver.u_divider     102 endpoints  -1.277 from u_solver.accumulator_re[39]
     u_condition             60 endpoints  -0.992 from u_condition.corrected_im[5]
