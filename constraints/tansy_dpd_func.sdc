@@ -24,7 +24,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # PORT ENVIRONMENT
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing models of the block are written without the driving cell, which write_timing_model
+# would otherwise count into every arc from an input.
+if {!([info exists ::timing_model] && $::timing_model)} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -63,6 +67,14 @@ set_input_delay {*}$core_clock -max $core_scan_budget $core_scan_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_clock -max $core_scan_budget $core_scan_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
+
+# With scan_en left free in the flow, its own paths to the scan enables would be held to the
+# functional clocks. They switch only at the scan clock and are timed in mode shift, so the flow
+# keeps their hold check alone, and none at all into fab_clk, which scan_en reaches from clk.
+if {[info exists ::scan_enable_free] && $::scan_enable_free} {
+    set_false_path -setup -from [get_ports scan_en]
+    set_false_path -from [get_ports scan_en] -to [get_clocks fab_clk]
+}
 
 set fabric_scan_budget [expr {0.2 * 20.0}]
 set_input_delay {*}$fabric_clock -max $fabric_scan_budget [get_ports {scan_in[7]}]

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-open_stage 3_place_global.odb
+open_stage 3_scan_stitch.odb
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
@@ -29,8 +29,6 @@ set report $build_dir/reports/3_place_detail.rpt
 report_design_area
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded > $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-set worst [sta::worst_slack -corner slow -max]
-set total [sta::total_negative_slack -corner slow -max]
-puts [format "slow corner: worst setup slack %.3f ns, total negative slack %.3f ns" $worst $total]
+report_stage 3_place_detail
 
 save_stage 3_place_detail

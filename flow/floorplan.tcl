@@ -85,4 +85,5 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # Signals stay on Metal1 to Metal5; TopMetal1 carries the supply pins and TopMetal2 is the chip's.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+report_stage 2_1_floorplan {} 0
 save_stage 2_1_floorplan

@@ -20,7 +20,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 estimate_parasitics -placement
 
 report_design_area
-puts [format "slow corner: worst setup slack %.3f ns, total negative slack %.3f ns" \
-    [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max]]
+report_stage 3_place_global
 
 save_stage 3_place_global

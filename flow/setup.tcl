@@ -38,3 +38,52 @@ proc save_stage {name} {
     write_db $build_dir/$name.odb
     puts "saved $build_dir/$name.odb"
 }
+
+# STAGE REPORT
+# Setup at the slow corner, hold at the fast one, cell area without fill, and what the stage adds
+# (overflow, router violations), to a short file per stage.
+proc report_stage {stage {figures {}} {timed 1}} {
+    global build_dir
+    set block [ord::get_db_block]
+    set cells 0
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller]} continue
+        incr cells
+        set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    set lines [list [format "stage                          %s" $stage]]
+    if {$timed} {
+        # accumulate loop, from an entry through the adder back to an entry
+        set entries [lmap cell [all_registers -cells] {
+            if {![regexp {^u_accum\.gen_entry.*\.value_(re|im)\[} [get_full_name $cell]]} continue
+            set cell
+        }]
+        if {![llength $entries]} { error "no accumulator entry register found" }
+        set loop [lindex [find_timing_paths -from $entries -to $entries -path_delay max -corner slow] 0]
+        if {$loop eq ""} { error "no timed path from an accumulator entry to an accumulator entry" }
+        set loop_slack [get_property $loop slack]
+
+        set clocks [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? "propagated" : "ideal"}]
+        lappend lines \
+            [format "clocks                         %s" $clocks] \
+            [format "setup_wns_slow_ns              %.3f" [sta::worst_slack -corner slow -max]] \
+            [format "setup_tns_slow_ns              %.3f" [sta::total_negative_slack -corner slow -max]] \
+            [format "accumulate_loop_slow_ns        %.3f" $loop_slack] \
+            [format "hold_wns_fast_ns               %.3f" [sta::worst_slack -corner fast -min]] \
+            [format "hold_tns_fast_ns               %.3f" [sta::total_negative_slack -corner fast -min]]
+    } else {
+        lappend lines "timing                         not judged before placement"
+    }
+    lappend lines \
+        [format "cells                          %d" $cells] \
+        [format "cell_area_um2                  %.0f" $cell_area]
+    dict for {name value} $figures {
+        lappend lines [format "%-30s %s" $name $value]
+    }
+    set file [open $build_dir/reports/$stage.txt w]
+    puts $file [join $lines "\n"]
+    close $file
+    puts [join $lines "\n"]
+}

@@ -89,6 +89,12 @@ def check_settings():
             note(f"flow setting {name} {found.group(1)}")
     if not re.search(r"set_routing_layers -signal Metal2-Metal5", floorplan):
         fail("flow does not set signal routing on Metal2 to Metal5")
+    routing = (PROJECT / "flow" / "global_route.tcl").read_text()
+    if not re.search(r"^set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5", routing, re.M):
+        fail("global routing is not held to Metal2 to Metal5")
+    detail = (PROJECT / "flow" / "detail_route.tcl").read_text()
+    if not re.search(r"^set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5", detail, re.M):
+        fail("detailed routing is not held to Metal2 to Metal5")
 
 
 # OUTLINE AND UTILIZATION
@@ -110,8 +116,9 @@ def check_outline(floorplan_block, placed_block):
     note(f"starting utilization {100 * start:.2f}% (cells and macros after scan replacement, over the core)")
     if abs(start - UTILIZATION) > UTILIZATION_TOLERANCE:
         fail(f"starting utilization {100 * start:.2f}% is not {100 * UTILIZATION:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}")
-    placed = sum(area(inst.getMaster(), placed_block) for inst in placed_block.getInsts())
-    note(f"placed utilization {100 * placed / core_area:.2f}% (with port, repair and tie cells)")
+    placed = sum(area(inst.getMaster(), placed_block) for inst in placed_block.getInsts()
+                 if not inst.getMaster().isFiller())
+    note(f"placed utilization {100 * placed / core_area:.2f}% (with port, repair, tie and clock cells; no fill)")
 
 
 # MACROS
@@ -340,40 +347,168 @@ def check_layers(block):
 
 
 # SCAN
+SYNCHRONIZERS = [
+    "u_rst_n_core", "u_grant_core", "u_fabric_running_core", "u_command_write_view", "u_response_read_view",
+    "u_core_reset", "u_rst_n_fabric", "u_core_ack_fabric", "u_core_running_fabric", "u_fabric_running_echo",
+    "u_command_read_view", "u_response_write_view", "u_fab_reset",
+]
+CHAIN_CLOCKS = ["clk"] * 7 + ["fab_clk"]
+PASSING = re.compile(r"sg13g2_(buf|inv|dlygate\w*)_\d+$")
+
+
+def is_scan_flop(inst):
+    return inst.getMaster().getName().startswith("sg13g2_sdf")
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def source(iterm):
+    """The cell and the port that drive a pin, seen back through buffers and inverters, with the
+    number of inversions on the way."""
+    net, inversions = iterm.getNet(), 0
+    while net is not None:
+        if net.getBTerms():
+            return None, net.getBTerms()[0].getName(), inversions
+        out = driver(net)
+        if out is None:
+            return None, None, inversions
+        inst = out.getInst()
+        master = inst.getMaster().getName()
+        if PASSING.match(master):
+            inversions += master.startswith("sg13g2_inv")
+            net = inst.findITerm("A").getNet()
+        elif re.match(r"sg13g2_s?lgcp", master):
+            net = inst.findITerm("CLK").getNet()
+        else:
+            return inst, None, inversions
+    return None, None, inversions
+
+
+def following(net):
+    """The scan inputs and scan outputs that a net reaches forward through buffers and inverters."""
+    found, frontier, seen = [], [(net, 0)], set()
+    while frontier:
+        net, inversions = frontier.pop()
+        if net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        found.extend((bterm.getName(), None, inversions) for bterm in net.getBTerms()
+                     if bterm.getName().startswith("scan_out"))
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if is_scan_flop(inst) and iterm.getMTerm().getName() == "SCD":
+                found.append((None, inst, inversions))
+            elif PASSING.match(master):
+                out = inst.findITerm("X") or inst.findITerm("Y")
+                if out is not None and out.getNet() is not None:
+                    frontier.append((out.getNet(), inversions + master.startswith("sg13g2_inv")))
+    return found
+
+
+def first_stages(flops):
+    """Synchronizer flops whose D comes from outside their own synchronizer."""
+    found = set()
+    for synchronizer in SYNCHRONIZERS:
+        prefix = f"u_bridge.{synchronizer}."
+        members = [inst for inst in flops if inst.getName().startswith(prefix)]
+        firsts = []
+        for inst in members:
+            cell, _, _ = source(inst.findITerm("D"))
+            if cell is None or not is_scan_flop(cell) or not cell.getName().startswith(prefix):
+                firsts.append(inst.getName())
+        if not firsts:
+            fail(f"no first stage found in u_bridge.{synchronizer}")
+        found.update(firsts)
+    return found
+
+
 def check_scan(block, chains_due):
     flops = [inst for inst in block.getInsts() if re.match(r"sg13g2_s?df", inst.getMaster().getName())]
-    plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("sg13g2_sdf")]
+    plain = [inst.getName() for inst in flops if not is_scan_flop(inst)]
     note(f"{len(flops) - len(plain)} of {len(flops)} flops are scan flops")
     if plain:
         fail(f"{len(plain)} flops are not scan flops, such as {plain[0]}")
+    if not chains_due:
+        return
+
+    clocks = {}
+    for inst in flops:
+        _, port, inversions = source(inst.findITerm("CLK"))
+        clocks[inst.getName()] = port if inversions % 2 == 0 else f"{port} inverted"
+    firsts = first_stages(flops)
+
+    # Every flop's scan enable comes from scan_en.
+    enables = {}
+    for inst in flops:
+        pin = inst.findITerm("SCE")
+        port = source(pin)[1] if pin.getNet() is not None else None
+        enables[port] = enables.get(port, 0) + 1
+    if set(enables) != {"scan_en"}:
+        fail(f"scan enables not all from scan_en: {enables}")
+
+    # Each chain from its scan_in to its scan_out, one scan input after another.
+    stitched = {}
     lengths = []
-    for index in range(8):
+    for index in range(chains_due):
         port = block.findBTerm(f"scan_in[{index}]")
         if port is None or port.getNet() is None:
+            fail(f"scan_in[{index}] is not connected")
             continue
-        length = 0
+        chain = []
         net = port.getNet()
-        seen = set()
-        while net is not None and net.getName() not in seen:
-            seen.add(net.getName())
-            following = None
-            for iterm in net.getITerms():
-                inst = iterm.getInst()
-                name = iterm.getMTerm().getName()
-                master = inst.getMaster().getName()
-                if master.startswith("sg13g2_sdf") and name == "SCD":
-                    length += 1
-                    following = inst.findITerm("Q").getNet()
-                    break
-                if iterm.isInputSignal() and re.match(r"sg13g2_(buf|inv|dlygate|dllrq)", master):
-                    outputs = [t for t in inst.getITerms() if t.isOutputSignal()]
-                    following = outputs[0].getNet() if outputs else None
-            net = following
-        if length:
-            lengths.append(length)
-    note(f"{len(lengths)} scan chains stitched" + (f", lengths {lengths}" if lengths else ""))
+        end = None
+        while net is not None:
+            reached = following(net)
+            cells = [inst for _, inst, _ in reached if inst is not None]
+            ports = [name for name, _, _ in reached if name is not None]
+            if any(inversions % 2 for _, _, inversions in reached):
+                fail(f"chain {index} inverts after {len(chain)} flops")
+            if len(cells) + len(ports) != 1:
+                where = chain[-1].getName() if chain else f"scan_in[{index}]"
+                fail(f"chain {index} branches or stops after {where}: "
+                     f"{len(cells)} scan inputs and ports {ports} follow")
+                break
+            if ports:
+                end = ports[0]
+                break
+            inst = cells[0]
+            if inst.getName() in stitched:
+                fail(f"{inst.getName()} is in chain {stitched[inst.getName()]} and chain {index}")
+                break
+            stitched[inst.getName()] = index
+            chain.append(inst)
+            net = inst.findITerm("Q").getNet()
+        if end != f"scan_out[{index}]":
+            fail(f"chain {index} ends at {end}, not scan_out[{index}]")
+        if not chain:
+            continue
+        chain_clocks = {clocks[inst.getName()] for inst in chain}
+        expected = CHAIN_CLOCKS[index] if index < len(CHAIN_CLOCKS) else None
+        if chain_clocks != {expected}:
+            fail(f"chain {index} is clocked by {sorted(chain_clocks)}, expected {expected}")
+        if chain[-1].getName() in firsts:
+            fail(f"chain {index} ends on the synchronizer first stage {chain[-1].getName()}")
+        lengths.append((expected, len(chain)))
+        note(f"chain {index} on {expected}: {len(chain)} flops, {chain[0].getName()} ... {chain[-1].getName()}")
+
+    missing = [inst.getName() for inst in flops if inst.getName() not in stitched]
+    if missing:
+        fail(f"{len(missing)} flops are in no chain, such as {missing[0]}")
+    for clock in sorted(set(CHAIN_CLOCKS)):
+        counts = [length for chain_clock, length in lengths if chain_clock == clock]
+        if counts and max(counts) - min(counts) > 1:
+            fail(f"chains on {clock} are not balanced: lengths {counts}")
+    note(f"{len(lengths)} scan chains traced, {len(stitched)} flops, {len(firsts)} synchronizer first stages")
     if len(lengths) < chains_due:
-        fail(f"{len(lengths)} scan chains stitched, {chains_due} due")
+        fail(f"{len(lengths)} scan chains traced, {chains_due} due")
 
 
 def main():

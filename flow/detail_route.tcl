@@ -1,0 +1,50 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set ::clock_tree_built 1
+open_stage 5_global_route.odb
+set_thread_count 8
+
+# DETAILED ROUTE
+# Signals stay on Metal2 to Metal5, reaching the cell pins on Metal1. A fixed thread count and seed
+# keep the result the same from run to run.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set drc_report $build_dir/reports/6_final_drc.rpt
+set route_arguments [list -output_drc $drc_report -droute_end_iter 64 -or_seed 42 -verbose 1]
+detailed_route {*}$route_arguments
+
+# ANTENNAS
+# Any antenna left by the router's own wire order gets a diode and a reroute, a few rounds at most.
+for {set round 1} {$round <= 3} {incr round} {
+    set antenna_nets [check_antennas -report_file $build_dir/reports/6_final_antennas.rpt]
+    if {!$antenna_nets} break
+    puts "antenna round $round: $antenna_nets nets"
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    detailed_route {*}$route_arguments
+}
+set antenna_nets [check_antennas -report_file $build_dir/reports/6_final_antennas.rpt]
+
+global_connect
+check_placement -verbose
+set violations [drt::detailed_route_num_drvs]
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+
+# FINAL DATABASE
+# Written before extraction, which drops the router's patches.
+save_stage 6_final
+write_def $build_dir/6_final.def
+
+# TIMING ON EXTRACTED PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \
+    > $build_dir/reports/6_final.rpt
+report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded \
+    >> $build_dir/reports/6_final.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/reports/6_final.rpt
+report_stage 6_final [dict create router_violations $violations antenna_nets $antenna_nets \
+    unrouted_nets $unrouted parasitics "extracted, nominal rules"]
+if {$unrouted} { error "$unrouted nets are left unrouted" }
