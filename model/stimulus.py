@@ -44,6 +44,33 @@ def quantize(v, bits):
     return (np.clip(np.round(v.real), low, high) + 1j * np.clip(np.round(v.imag), low, high))
 
 
+# ENVELOPE-LOCKED FM
+# The frequency follows the envelope, so the previous-sample terms carry the envelope deviation
+# times the coupling where the third-order term carries it once. The factor entries L[i][1]
+# (i from 3 to 5) then reach about coupling/4, near the 8 that the solver's 24 bits hold.
+@dataclass(frozen=True)
+class EnvelopeFm:
+    level_dbfs: float = -8.0
+    depth: float = 0.006                # rms envelope deviation, relative
+    coupling: float = 30.0              # phase step per unit of deviation, radians
+    width: float = 0.01                 # band of the deviation, in units of the sample rate
+    turns: int = 7                      # carrier turns over the period
+
+
+def envelope_fm(rng, shape=EnvelopeFm()):
+    bins = np.fft.fftfreq(PERIOD)
+    spectrum = np.where(np.abs(bins) <= shape.width / 2,
+                        rng.standard_normal(PERIOD) + 1j * rng.standard_normal(PERIOD), 0)
+    spectrum[0] = 0
+    deviation = np.fft.ifft(spectrum).real
+    deviation *= shape.depth / np.sqrt(np.mean(deviation ** 2))
+    steps = shape.coupling * deviation
+    steps += (2 * np.pi * shape.turns - steps.sum()) / PERIOD
+    x = (1 + deviation) * np.exp(1j * np.cumsum(steps))
+    x *= FULL_SCALE * 10 ** (shape.level_dbfs / 20) / np.sqrt(np.mean(np.abs(x) ** 2))
+    return quantize(x, 16)
+
+
 # ACTUATOR
 def actuator(x16, w_words):
     w = [complex(*tm.coefficient_value(word)) / tm.ONE for word in w_words]

@@ -22,6 +22,8 @@ MILD = st.Amplifier(saturation=0.8, am_pm=0.3, memory=0.05 * np.exp(0.5j), snr_d
 LINEAR = st.Amplifier(snr_db=45.0)
 LOW_LEVEL = st.Amplifier(gain=10 ** (-18 / 20) * np.exp(-1.1j), snr_db=40.0)
 STRONG = st.Amplifier(saturation=0.45, am_pm=0.5, memory=0.05 * np.exp(0.5j), snr_db=45.0)
+# 1/gain is about 447 at -63 degrees, while g holds at most 128 in each part.
+QUIET = dataclasses.replace(MILD, gain=10 ** (-53 / 20) * np.exp(1.107j), delay=1.0)
 
 
 def delayed(delay):
@@ -35,8 +37,11 @@ class Planned:
     configuration: tm.Configuration = tm.Configuration()
     amplifier: st.Amplifier = MILD
     shape: st.Composite = st.Composite()
-    signal: str = "composite"           # composite, zero or decorrelated
+    signal: str = "composite"           # composite, zero, decorrelated or envelope_fm
     held: Optional[bool] = None         # the committed lag must be held, or not, for the alignment
+    reset: bool = False                 # a core reset comes before the update
+    load: Optional[tuple] = None        # six coefficient words loaded before the trigger
+    saturates: tuple = ()               # divisions that must saturate: gain, L, y, inv
 
 
 @dataclass
@@ -59,6 +64,8 @@ def planned_captures(rng, plan, state):
         other = st.composite(rng, plan.shape)
         y12 = st.amplify(st.actuator(other, state.w), plan.amplifier, rng)
         return st.tx_words(st.capture(x16)), st.fb_words(st.capture(y12), rng)
+    if plan.signal == "envelope_fm":
+        return st.captures(rng, state, plan.amplifier, x16=st.envelope_fm(rng, plan.shape))
     raise ValueError(plan.signal)
 
 
@@ -68,6 +75,11 @@ def run_case(case, lanes):
     lag_register = 0
     blocks = []
     for number, plan in enumerate(case.updates):
+        if plan.reset:
+            state = tm.State()
+            lag_register = 0
+        if plan.load is not None:
+            state = dataclasses.replace(state, w=plan.load)
         tx, fb = planned_captures(rng, plan, state)
         result = tm.update(tx, fb, plan.configuration, state, lanes)
         if result.error != plan.expected:
@@ -75,6 +87,10 @@ def run_case(case, lanes):
                              f"model gives {result.error_name}; change the seed or the plan")
         if plan.held is not None:
             check_hold(case, number, plan, result, state, tx, fb, lanes)
+        missing = set(plan.saturates) - saturated_divisions(result)
+        if missing:
+            raise SystemExit(f"{case.name} update {number}: {', '.join(sorted(missing))} not saturated; "
+                             f"change the seed or the plan")
         if result.lag32 is not None:
             lag_register = result.lag32
         state = result.state
@@ -96,6 +112,16 @@ def check_hold(case, number, plan, result, state, tx, fb, lanes):
             raise SystemExit(f"{case.name} update {number}: the held lag does not change the committed set")
 
 
+def saturated_divisions(result):
+    debug = result.debug
+    found = {name for name in ("L", "y", "inv") if debug.clips[name]}
+    if debug.na:
+        quotients = [tm.rdiv((debug.pxx * part) << 16, debug.na) for part in debug.a]
+        if all(not tm.fits(quotient, tm.GAIN_BITS) for quotient in quotients):
+            found.add("gain")
+    return found
+
+
 def block_words(plan, result, lag_register, tx, fb, lanes):
     state = result.state
     words = plan.configuration.registers()
@@ -104,6 +130,9 @@ def block_words(plan, result, lag_register, tx, fb, lanes):
     words += [tm.signed_word(part) for part in state.g]
     words += list(state.w)
     words.append(tm.result_cycles(result, plan.configuration, lanes))
+    words.append(int(plan.reset))
+    words.append(int(plan.load is not None))
+    words += list(plan.load or (0,) * tm.COEFFICIENTS)
     words += [0] * (HEADER_WORDS - len(words))
     words += list(tx) + list(fb)
     assert len(words) == BLOCK_WORDS
@@ -138,6 +167,10 @@ def cases():
     defaults = tm.Configuration()
     strong = tm.Configuration(damping=0x0010, step_shift=0)
     loud = st.Composite(level_dbfs=-5.0)
+    quiet = tm.Configuration(window=2, feedback_floor=0x100, correlation_floor=0xC000)
+    # With w3 at 1.0 the actuator drives x[n-1] alone, so the update still aligns, and step
+    # shift 15 leaves n0 at w0.
+    small_w0 = (tm.coefficient_word((-3, -2)), 0, 0, tm.coefficient_word((tm.ONE, 0)), 0, 0)
     return [
         Case("workload", 11, [
             Planned("compressive amplifier, W 16", tm.OK),
@@ -188,6 +221,19 @@ def cases():
             Planned("strongly compressive amplifier, step shift 0, damping 0x0010", tm.OK, strong, STRONG),
             Planned("strongly compressive amplifier, step shift 0, damping 0x0010", tm.OK, strong, STRONG),
             Planned("strongly compressive amplifier, step shift 0, damping 0x0010", tm.OK, strong, STRONG),
+        ]),
+        Case("division", 8, [
+            Planned("feedback 53 dB below the drive, W 2: g_est saturates", tm.OK, quiet, QUIET,
+                    st.Composite(level_dbfs=-8.0), reset=True, saturates=("gain",)),
+            Planned("the same feedback, envelope-locked FM, damping 4: L saturates", tm.OK,
+                    dataclasses.replace(quiet, damping=4), QUIET, st.EnvelopeFm(), "envelope_fm",
+                    saturates=("gain", "L")),
+            Planned("core reset, one narrow carrier, W 8, damping 0: y saturates", tm.OK,
+                    tm.Configuration(window=8, damping=0), delayed(1.4), st.Composite(carriers=1, width=0.005),
+                    reset=True, saturates=("y",)),
+            Planned("w0 of (-3, -2)/2**14 loaded, W 2, step shift 15: inv saturates", tm.OK,
+                    tm.Configuration(window=2, step_shift=15), delayed(0.0), load=small_w0,
+                    saturates=("inv",)),
         ]),
     ]
 

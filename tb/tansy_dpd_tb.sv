@@ -796,8 +796,10 @@ module tansy_dpd_tb;
       "saturation":     name = "saturation";
       default:          name = "";
     endcase
-    if (name != "") run_file(name);
-    else if (test_name == "workload") run_workload();
+    if (name != "") begin
+      run_file(name);
+      if (name == "saturation") run_next_file("division");
+    end else if (test_name == "workload") run_workload();
     else if (test_name == "capture") run_capture();
     else if (test_name == "races") run_races();
     else if (test_name == "resets") run_resets();

@@ -155,6 +155,18 @@
       end
       default: ;
     endcase
+    file_updates(name);
+  endtask
+
+  // A file whose first update asks for a core reset can follow another file in the same run.
+  task automatic run_next_file(input string name);
+    load_vectors(name);
+    watchdog_cycles = core_cycle + 20000 + longint'(update_count) * 45000;
+    if (block_word(0, 17) != 32'd1) fail($sformatf("%s follows another file, but its first update has no core reset", name));
+    file_updates(name);
+  endtask
+
+  task automatic file_updates(input string name);
     for (int u = 0; u < update_count; u++) begin
       // update 5 of edge is the first to hold a negative committed lag
       if (name == "edge" && u == 5) file_aborts(u);

@@ -531,6 +531,7 @@
   task automatic file_update(input int u);
     logic [31:0] status;
     logic [31:0] want [6];
+    logic [31:0] loaded [6];
     int          id;
     int          error;
     int          writes;
@@ -540,6 +541,14 @@
     error = int'(block_word(u, 6));
     what = $sformatf("update %0d (expected error %0d)", u, error);
     for (int k = 0; k < 6; k++) want[k] = block_word(u, 10 + k);
+    if (block_word(u, 17) == 32'd1) begin
+      pulse_resets(1'b1, 1'b0, 0.0);
+      check_core_reset($sformatf("core reset before update %0d", u));
+    end
+    if (block_word(u, 18) == 32'd1) begin
+      for (int k = 0; k < 6; k++) loaded[k] = block_word(u, 19 + k);
+      load_coef(loaded);
+    end
     write_file_config(u);
     writes = write_cycles;
     count = commit_count;

@@ -19,6 +19,7 @@ EXPECTED = {
     "decorrelated": [tm.LOW_CORRELATION, tm.OK],
     "zero_composite": [tm.PEAK_ON_EDGE, tm.LOW_COMPOSITE, tm.OK],
     "saturation": [tm.OK] * 4,
+    "division": [tm.OK] * 4,
 }
 
 
@@ -46,9 +47,17 @@ def check_case(path, expected):
     assert len(words) == 1 + BLOCK_WORDS * updates
     state = tm.State()
     lag_register = 0
-    parts = set()
+    results = []
     for u in range(updates):
         block = words[1 + BLOCK_WORDS * u:1 + BLOCK_WORDS * (u + 1)]
+        assert block[17] in (0, 1) and block[18] in (0, 1), f"update {u}"
+        if block[17]:
+            state = tm.State()
+            lag_register = 0
+        if block[18]:
+            state = dataclasses.replace(state, w=tuple(block[19:25]))
+        else:
+            assert block[19:25] == [0] * 6, f"update {u}"
         configuration = tm.Configuration.from_registers(*block[0:6])
         assert configuration.registers() == block[0:6]
         result = tm.update(block[32:1056], block[1056:2080], configuration, state)
@@ -60,16 +69,37 @@ def check_case(path, expected):
         assert block[8:10] == [tm.signed_word(part) for part in state.g], f"update {u}"
         assert block[10:16] == list(state.w), f"update {u}"
         assert block[16] == tm.result_cycles(result, configuration), f"update {u}"
-        assert block[17:32] == [0] * 15, f"update {u}"
-        parts |= {part for value in state.coefficients() for part in value}
-    return parts
+        assert block[25:32] == [0] * 7, f"update {u}"
+        results.append(result)
+    return results
 
 
 @pytest.mark.parametrize("name", sorted(EXPECTED))
 def test_case_matches_model(name):
-    parts = check_case(CASES / f"{name}.memh", EXPECTED[name])
+    results = check_case(CASES / f"{name}.memh", EXPECTED[name])
     if name == "saturation":
+        parts = {part for result in results for value in result.state.coefficients() for part in value}
         assert 32767 in parts and -32768 in parts
+
+
+# Quotients of the gain estimate before its saturation to 24 bits.
+def gain_quotients(result):
+    debug = result.debug
+    return [tm.rdiv((debug.pxx * part) << 16, debug.na) for part in debug.a]
+
+
+def test_divisions_saturate():
+    results = check_case(CASES / "division.memh", EXPECTED["division"])
+    high = (1 << 23) - 1
+    for u in (0, 1):
+        quotients = gain_quotients(results[u])
+        assert quotients[0] > high and quotients[1] < -high - 1, f"update {u}: {quotients}"
+        assert results[u].debug.g_est == (high, -high - 1)
+    assert results[0].state.g == (high, -high - 1)
+    assert results[1].debug.clips["L"] > 0
+    assert results[2].debug.clips["y"] > 0
+    assert results[3].debug.clips["inv"] == 2
+    assert results[3].debug.inv == (-high - 1, high)
 
 
 # Longest run of consecutive committing updates aligned on a negative lag, and the number of
