@@ -5,7 +5,8 @@ SIGNOFF := signoff run signoff/tansy_dpd.toml
 NUM_CORES ?= 8
 PYTHON ?= python3
 
-.PHONY: all test model-test cases bench function synth floorplan place accumulate-loop check-floorplan early ci clean
+.PHONY: all test model-test cases bench function synth floorplan place layout views accumulate-loop check-floorplan early
+.PHONY: own-checks signoff ci clean
 
 all: place
 
@@ -28,6 +29,12 @@ function:
 synth floorplan place:
 	$(MAKE) -C flow $@ NUM_CORES=$(NUM_CORES)
 
+layout:
+	$(MAKE) -C flow final NUM_CORES=$(NUM_CORES)
+
+views: layout
+	$(MAKE) -C flow views NUM_CORES=$(NUM_CORES)
+
 accumulate-loop: place
 	$(MAKE) -C flow accumulate_loop NUM_CORES=$(NUM_CORES)
 
@@ -36,6 +43,15 @@ check-floorplan: place
 
 early: place
 	$(SIGNOFF) --early build/flow/3_place_detail.odb
+
+# SIGN-OFF
+# Every stage from synthesis to the views, the project's own checks on the final layout, then the
+# whole sign-off run. Each miss must stand in signoff/pending.
+own-checks: views
+	bash scripts/run_own_checks.sh
+
+signoff: views
+	bash scripts/run_own_checks.sh; status=$$?; $(SIGNOFF) -j 4; exit $$(( status || $$? ))
 
 # CI
 ci: test place check-floorplan accumulate-loop early

@@ -57,7 +57,8 @@ proc place_buffer {name x y input} {
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
+    # A net never takes its buffer's name, which the written Verilog netlist could not declare twice.
+    set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     [$inst findITerm X] connect $output
     return $output
@@ -107,7 +108,7 @@ foreach tap $taps {
     foreach iterm [$tap getITerms] {
         if {[$iterm isOutputSignal]} { [$iterm getInst] rename clock_tap_$index }
     }
-    $tap rename clock_tap_$index
+    $tap rename clock_tap_${index}_out
     incr index
 }
 set region_width [expr {$core_width / 8.0}]
@@ -212,7 +213,7 @@ foreach net [clock_nets] {
         set buffer [odb::dbInst_create $block [$driver getMaster] clock_split_[incr split_count]]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        set branch [odb::dbNet_create $block clock_split_$split_count]
+        set branch [odb::dbNet_create $block clock_split_${split_count}_out]
         $branch setSigType CLOCK
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $branch

@@ -12,13 +12,20 @@ set drc_report $build_dir/reports/6_final_drc.rpt
 set route_arguments [list -output_drc $drc_report -droute_end_iter 64 -or_seed 42 -verbose 1]
 detailed_route {*}$route_arguments
 
+save_stage 6_1_detail_route
+
 # ANTENNAS
 # Any antenna left by the router's own wire order gets a diode and a reroute, a few rounds at most.
+# The fill leaves no room for a diode, so it is taken out for each round and placed again.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 for {set round 1} {$round <= 3} {incr round} {
     set antenna_nets [check_antennas -report_file $build_dir/reports/6_final_antennas.rpt]
     if {!$antenna_nets} break
     puts "antenna round $round: $antenna_nets nets"
+    remove_fillers
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    filler_placement $fill_cells
+    check_placement -verbose
     detailed_route {*}$route_arguments
 }
 set antenna_nets [check_antennas -report_file $build_dir/reports/6_final_antennas.rpt]
@@ -38,8 +45,12 @@ save_stage 6_final
 write_def $build_dir/6_final.def
 
 # TIMING ON EXTRACTED PARASITICS
+# The extraction is read back into each corner; left as extracted, it annotated neither corner and
+# the report came out without wire delays.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/6_final.spef }
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \
     > $build_dir/reports/6_final.rpt
 report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded \

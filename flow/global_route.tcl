@@ -47,8 +47,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_global_route_congestion.rpt
 estimate_parasitics -global_routing
 
+# The routed wires are shorter than the global routes' estimate: in run r1, fast-corner hold went
+# from +0.050 ns here to -0.019 ns on the extracted layout, so hold is repaired with 0.15 ns to
+# spare.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone"
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_global_route_congestion.rpt

@@ -155,8 +155,18 @@ puts "scan enable net [$scan_enable getName] has [llength [$scan_enable getITerm
 
 # PORT BUFFERS
 # Each scan port gets a buffer at its pin, as the other ports have. The RTL ties every scan_out
-# low, so that tie cell goes and the buffer drives the port from the chain's last flop.
+# low, so that tie cell goes, and an AND with scan_mode drives the port from the chain's last flop.
+# Outside scan the port then stays low as in the RTL, not unknown until the last flop is loaded.
 set port_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set port_gate [[ord::get_db] findMaster sg13g2_and2_2]
+set scan_mode [[$block findBTerm scan_mode] getNet]
+foreach iterm [$scan_mode getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set scan_mode [[[$iterm getInst] findITerm X] getNet]
+        break
+    }
+}
+puts "scan_out gated by [$scan_mode getName]"
 proc place_at_port {inst port} {
     global core block
     set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
@@ -204,8 +214,9 @@ foreach chain $chains {
         }
         odb::dbInst_destroy $tie
     }
-    set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$index]
+    set buffer [odb::dbInst_create $block $port_gate scan_out_gate_$index]
     [$buffer findITerm A] connect $previous
+    [$buffer findITerm B] connect $scan_mode
     [$buffer findITerm X] connect $port_net
     place_at_port $buffer "scan_out\[$index\]"
 

@@ -1,0 +1,41 @@
+#!/bin/bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/own_checks
+rm -rf "$logs"
+mkdir -p "$logs"
+openroad_python="openroad -no_init -no_splash -python -exit"
+
+declare -A commands=(
+    [scan_shift]="python3 scripts/run_scan_shift.py"
+    [four_state]="python3 scripts/run_four_state.py"
+    [accumulate_loop]="make -C flow accumulate_loop DATABASE=6_final.odb"
+    [floorplan]="$openroad_python scripts/check_floorplan.py --placed build/flow/6_final.odb --chains 8"
+)
+order=(scan_shift four_state accumulate_loop floorplan)
+
+# CHECKS
+# Every check runs, each to its own log. The script fails on a miss that does not stand in
+# signoff/pending under the check's own name.
+passed=0
+failed=0
+unlisted=()
+for name in "${order[@]}"; do
+    if ${commands[$name]} >"$logs/$name.log" 2>&1; then
+        echo "PASS $name"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name (log in $logs/$name.log)"
+        failed=$((failed + 1))
+        if ! grep -Eq "^$name[[:space:]]" signoff/pending 2>/dev/null; then
+            unlisted+=("$name")
+        fi
+    fi
+done
+
+echo "$passed passed, $failed failed"
+if [ ${#unlisted[@]} -gt 0 ]; then
+    echo "not in signoff/pending: ${unlisted[*]}"
+    exit 1
+fi
