@@ -15,7 +15,7 @@ ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/config.mk WORK_
 ORFS_RESULTS := $(BUILD)/orfs/results/ihp-sg13g2/tansy_dpd/base
 ORFS_REPORTS := $(BUILD)/orfs/reports/ihp-sg13g2/tansy_dpd/base
 
-.PHONY: synth floorplan place_global scan place_detail place cts global_route detail_route gds final views
+.PHONY: synth floorplan place_global scan place_detail place cts global_route detail_route eco gds final views
 .PHONY: accumulate_loop check_floorplan clean FORCE
 
 synth: $(BUILD)/1_synth.v
@@ -26,7 +26,8 @@ place_detail: $(BUILD)/3_place_detail.odb
 place: place_detail
 cts: $(BUILD)/4_cts.odb $(BUILD)/reports/4_cts_clock_tree.txt
 global_route: $(BUILD)/5_global_route.odb
-detail_route: $(BUILD)/6_final.odb
+detail_route: $(BUILD)/6_route.odb
+eco: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 final: $(BUILD)/6_final.gds $(BUILD)/reports/6_final.png
 views: $(BUILD)/views/tansy_dpd.lef
@@ -53,7 +54,8 @@ $(STAMPS)/3_place_detail.sha256: $(STAMPS)/3_scan_stitch.sha256 setup.tcl detail
 $(STAMPS)/4_cts.sha256: $(STAMPS)/3_place_detail.sha256 setup.tcl cts.tcl
 $(STAMPS)/4_cts_clock_tree.sha256: $(STAMPS)/4_cts.sha256 setup.tcl report_clock_tree.tcl
 $(STAMPS)/5_global_route.sha256: $(STAMPS)/4_cts.sha256 setup.tcl global_route.tcl
-$(STAMPS)/6_final.sha256: $(STAMPS)/5_global_route.sha256 setup.tcl detail_route.tcl
+$(STAMPS)/6_route.sha256: $(STAMPS)/5_global_route.sha256 setup.tcl detail_route.tcl
+$(STAMPS)/6_final.sha256: $(STAMPS)/6_route.sha256 setup.tcl eco.tcl
 $(STAMPS)/6_final_gds.sha256: $(STAMPS)/6_final.sha256 stream_gds.py save_image.tcl
 $(STAMPS)/views.sha256: $(STAMPS)/6_final.sha256 setup.tcl views.tcl timing_model.tcl $(CONSTRAINTS)
 
@@ -109,8 +111,14 @@ $(BUILD)/reports/4_cts_clock_tree.txt: $(STAMPS)/4_cts_clock_tree.sha256 | $(BUI
 $(BUILD)/5_global_route.odb: $(STAMPS)/5_global_route.sha256 | $(BUILD)/4_cts.odb
 	$(OPENROAD) global_route.tcl 2>&1 | tee $(LOGS)/5_1_global_route.log
 
-$(BUILD)/6_final.odb: $(STAMPS)/6_final.sha256 | $(BUILD)/5_global_route.odb
+$(BUILD)/6_route.odb: $(STAMPS)/6_route.sha256 | $(BUILD)/5_global_route.odb
 	$(OPENROAD) detail_route.tcl 2>&1 | tee $(LOGS)/5_2_detail_route.log
+
+# ECO
+# The last slew, hold and setup misses are repaired on the routed database with its extracted
+# parasitics, and the changed nets routed again.
+$(BUILD)/6_final.odb: $(STAMPS)/6_final.sha256 | $(BUILD)/6_route.odb
+	$(OPENROAD) eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 
 # GDS AND PICTURE
 $(BUILD)/6_final.gds: $(STAMPS)/6_final_gds.sha256 | $(BUILD)/6_final.odb
@@ -135,4 +143,4 @@ check_floorplan:
 	openroad -no_init -no_splash -python -exit $(PROJECT)/scripts/check_floorplan.py --chains 8 2>&1 | tee $(LOGS)/check_floorplan.log
 
 clean:
-	rm -rf $(BUILD)/orfs $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.gds $(BUILD)/1_synth.v $(BUILD)/views $(LOGS) $(BUILD)/reports $(STAMPS)
+	rm -rf $(BUILD)/orfs $(BUILD)/*.odb $(BUILD)/*.spef $(BUILD)/*.def $(BUILD)/*.gds $(BUILD)/1_synth.v $(BUILD)/views $(LOGS) $(BUILD)/reports $(STAMPS)

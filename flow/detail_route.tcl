@@ -8,7 +8,7 @@ set_thread_count 8
 # Signals stay on Metal2 to Metal5, reaching the cell pins on Metal1. A fixed thread count and seed
 # keep the result the same from run to run.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set drc_report $build_dir/reports/6_final_drc.rpt
+set drc_report $build_dir/reports/6_route_drc.rpt
 set route_arguments [list -output_drc $drc_report -droute_end_iter 64 -or_seed 42 -verbose 1]
 detailed_route {*}$route_arguments
 
@@ -19,7 +19,7 @@ save_stage 6_1_detail_route
 # The fill leaves no room for a diode, so it is taken out for each round and placed again.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 for {set round 1} {$round <= 3} {incr round} {
-    set antenna_nets [check_antennas -report_file $build_dir/reports/6_final_antennas.rpt]
+    set antenna_nets [check_antennas -report_file $build_dir/reports/6_route_antennas.rpt]
     if {!$antenna_nets} break
     puts "antenna round $round: $antenna_nets nets"
     remove_fillers
@@ -28,7 +28,7 @@ for {set round 1} {$round <= 3} {incr round} {
     check_placement -verbose
     detailed_route {*}$route_arguments
 }
-set antenna_nets [check_antennas -report_file $build_dir/reports/6_final_antennas.rpt]
+set antenna_nets [check_antennas -report_file $build_dir/reports/6_route_antennas.rpt]
 
 global_connect
 check_placement -verbose
@@ -39,23 +39,15 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] eq "NULL"} { incr unrouted }
 }
 
-# FINAL DATABASE
-# Written before extraction, which drops the router's patches.
-save_stage 6_final
-write_def $build_dir/6_final.def
-
-# TIMING ON EXTRACTED PARASITICS
-# The extraction is read back into each corner; left as extracted, it annotated neither corner and
-# the report came out without wire delays.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/6_final.spef }
+# ROUTED DATABASE
+# Written before extraction, which drops the router's patches. The ECO stage starts from it.
+save_stage 6_route
+extract_corners $build_dir/6_route
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \
-    > $build_dir/reports/6_final.rpt
+    > $build_dir/reports/6_route.rpt
 report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded \
-    >> $build_dir/reports/6_final.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/reports/6_final.rpt
-report_stage 6_final [dict create router_violations $violations antenna_nets $antenna_nets \
-    unrouted_nets $unrouted parasitics "extracted, nominal rules"]
+    >> $build_dir/reports/6_route.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/reports/6_route.rpt
+report_stage 6_route [dict create router_violations $violations antenna_nets $antenna_nets \
+    unrouted_nets $unrouted parasitics "extracted, corner-scaled"]
 if {$unrouted} { error "$unrouted nets are left unrouted" }

@@ -87,3 +87,25 @@ proc report_stage {stage {figures {}} {timed 1}} {
     close $file
     puts [join $lines "\n"]
 }
+
+# EXTRACTED PARASITICS
+# One extraction with the platform's nominal rules, written for each corner with its capacitance
+# scaled as sign-off scales it (12% up at the slow corner, 12% down at the fast one), and read back
+# into that corner. Left as extracted, the parasitics annotated neither corner.
+proc extract_corners {prefix} {
+    global platform_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $prefix.spef
+    set file [open $prefix.spef]
+    set nominal [read $file]
+    close $file
+    file delete $prefix.spef
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        if {![regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF" scaled]} { error "no *C_UNIT 1 PF line in the SPEF" }
+        set file [open ${prefix}_$corner.spef w]
+        puts -nonewline $file $scaled
+        close $file
+        read_spef -corner $corner ${prefix}_$corner.spef
+    }
+}

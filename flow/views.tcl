@@ -18,25 +18,10 @@ write_abstract_lef -bloat_occupied_layers $views/tansy_dpd.lef
 write_verilog $views/tansy_dpd.v
 
 # PARASITICS
-# One extraction with the platform's rules, written for each corner with its capacitance scaled
-# as sign-off scales it: 12% up at the slow corner and 12% down at the fast one.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views/tansy_dpd_nominal.spef
-set file [open $views/tansy_dpd_nominal.spef]
-set nominal [read $file]
-close $file
-foreach {corner scale} {slow 1.12 fast 0.88} {
-    if {![regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF" scaled]} { error "no *C_UNIT 1 PF line in the SPEF" }
-    set file [open $views/tansy_dpd_$corner.spef w]
-    puts -nonewline $file $scaled
-    close $file
-}
-file delete $views/tansy_dpd_nominal.spef
+extract_corners $views/tansy_dpd
 
 # CONSTRAINTS
 # The SDC as sign-off applies it, with the port delays referred to the mean clock arrival.
-foreach corner {slow fast} { read_spef -corner $corner $views/tansy_dpd_$corner.spef }
 write_sdc -digits 4 $views/tansy_dpd_func.sdc
 
 # PIN ORDER
