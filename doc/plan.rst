@@ -343,7 +343,10 @@ unit                    job
 accumulator_file        27 entries of 34-bit complex in flops, one clock gate
                         per entry, entry ``e`` owned by lane ``e mod LANES``,
                         a second write path for the solver
-accumulate_adder        exact 34-bit conditional-sum adder in the loop
+accumulate_adder        exact conditional-sum adder of a set width: 34 bits
+                        in the accumulate loop, and the wide sums of the
+                        solver (divider step, multiplier total, its
+                        accumulator, gain smoothing)
 mac_lane                operand select, four 12x12 products, rounding
 basis                   ``|x|**2``, ``|x|**4`` and the six basis terms
 condition               interpolator with its 32-phase table, gain multiply,

@@ -279,16 +279,19 @@ module tansy_solver #(
     mac_control_t       control_1;
     mac_control_t       control_2;
     mac_control_t       control_3;
-    mac_result_t        control_4;
+    mac_control_t       control_4;
+    mac_result_t        control_5;
     logic signed [49:0] accumulator_re;
     logic signed [49:0] accumulator_im;
 
     scale_destination_t scale_destination_1;
     scale_destination_t scale_destination_2;
     scale_destination_t scale_destination_3;
+    scale_destination_t scale_destination_4;
     logic [4:0]         scale_index_1;
     logic [4:0]         scale_index_2;
     logic [4:0]         scale_index_3;
+    logic [2:0]         scale_index_4;
 
     logic signed [23:0] v_re [0:4];
     logic signed [23:0] v_im [0:4];
@@ -382,7 +385,6 @@ module tansy_solver #(
     logic               store_result_im;
     logic               gain_update;
     logic               smooth_step;
-    logic               smooth_round;
     logic               load_current_im;
     logic               write_identity;
 
@@ -392,6 +394,7 @@ module tansy_solver #(
     logic signed [49:0] term;
     logic [50:0]        addend;
     logic signed [49:0] accumulator_base;
+    logic [50:0]        accumulator_sum;
     logic signed [49:0] accumulated;
     logic signed [23:0] stored_re;
     logic signed [23:0] stored_im;
@@ -404,18 +407,24 @@ module tansy_solver #(
     logic signed [23:0] operand_a_value;
     logic signed [23:0] operand_b_value;
     logic signed [33:0] scale_value;
-    logic [34:0]        scale_magnitude;
+    logic [34:0]        scale_ones;
+    logic               scale_power;          // the result is minus a power of two
     logic [5:0]         scale_length;
+    logic [5:0]         scale_length_4;
     logic               pivot_error;
     logic [5:0]         gain_shift;
+    logic [25:0]        gain_difference_sum_re;
+    logic [25:0]        gain_difference_sum_im;
     logic signed [24:0] gain_difference_re;
     logic signed [24:0] gain_difference_im;
     logic signed [23:0] gain_half_re;
     logic signed [23:0] gain_half_im;
     logic               gain_low_re;          // bit 0 of g_est - g
     logic               gain_low_im;
-    logic signed [23:0] gain_rounded_re;
-    logic signed [23:0] gain_rounded_im;
+    logic               gain_carry_re;        // rounding carry of rnd(g_est - g, 2)
+    logic               gain_carry_im;
+    logic [26:0]        gain_smoothed_sum_re;
+    logic [26:0]        gain_smoothed_sum_im;
     logic signed [49:0] gain_smoothed_re;
     logic signed [49:0] gain_smoothed_im;
     logic signed [40:0] coefficient_value;
@@ -428,6 +437,7 @@ module tansy_solver #(
     logic [31:0]        committed_word [0:5];
     logic signed [15:0] committed_part;
     logic signed [17:0] step_sum;
+    logic signed [15:0] step_saturated;
     logic signed [15:0] step_value;
 
     logic [2:0]         list_j;
@@ -439,7 +449,7 @@ module tansy_solver #(
     logic               following_y;
     logic               last_slot;
 
-    assign drained = !control_1.valid && !control_2.valid && !control_3.valid && !control_4.valid;
+    assign drained = !control_1.valid && !control_2.valid && !control_3.valid && !control_4.valid && !control_5.valid;
     assign gain_shift = (length_max > 6'd23) ? length_max - 6'd23 : 6'd0;
 
     // SLOT ORDER
@@ -804,7 +814,6 @@ module tansy_solver #(
         store_result_im = 1'b0;
         gain_update = 1'b0;
         smooth_step = 1'b0;
-        smooth_round = 1'b0;
         load_current_im = 1'b0;
         write_identity = 1'b0;
 
@@ -857,7 +866,7 @@ module tansy_solver #(
                     end
                 end
                 // the last magnitude reaches the peak tracker in this cycle
-                if (count == 7'(2 * LANES + 9)) begin
+                if (count == 7'(2 * LANES + 10)) begin
                     finish = 1'b1;
                 end
             end
@@ -1098,14 +1107,11 @@ module tansy_solver #(
                 end
             end
 
-            // (g_est - g) / 2 replaces g_est in the first cycle, rnd(g_est - g, 2) in the
-            // second, g plus it in the third
+            // (g_est - g) / 2 replaces g_est in the first cycle, and g + rnd(g_est - g, 2)
+            // follows from it in the second
             GAIN_SMOOTH: begin
                 if (count == 7'd0) begin
                     smooth_step = gain_valid;
-                end else if (count == 7'd1) begin
-                    smooth_step = gain_valid;
-                    smooth_round = 1'b1;
                 end else begin
                     gain_update = 1'b1;
                     finish = 1'b1;
@@ -1798,24 +1804,29 @@ module tansy_solver #(
             control_2 <= '0;
             control_3 <= '0;
             control_4 <= '0;
+            control_5 <= '0;
         end else if (finish || solver_abort) begin
             control_1 <= '0;
             control_2 <= '0;
             control_3 <= '0;
             control_4 <= '0;
+            control_5 <= '0;
         end else begin
             control_1 <= op_control;
             control_2 <= control_1;
             control_3 <= control_2;
-            control_4.valid <= control_3.valid;
-            control_4.store <= control_3.store;
-            control_4.destination <= control_3.destination;
-            control_4.index <= control_3.index;
+            control_4 <= control_3;
+            control_5.valid <= control_4.valid;
+            control_5.store <= control_4.store;
+            control_5.destination <= control_4.destination;
+            control_5.index <= control_4.index;
         end
     end
 
     // One adder serves both accumulators. The carry-in bit below the sum makes it
-    // add or subtract the term.
+    // add or subtract the term. The term is selected and inverted a cycle ahead, and
+    // the adder is the conditional-sum adder, because the selection and a plain
+    // addition together missed the clock.
     always_comb begin
         case ({control_3.peak, control_3.peak_term})
             {1'b1, PEAK_CENTRE}: term = 50'(peak_magnitude);
@@ -1825,9 +1836,35 @@ module tansy_solver #(
         endcase
     end
 
-    assign accumulator_base = control_3.first ? 50'sd0 : (control_3.imaginary ? accumulator_im : accumulator_re);
-    assign addend = {term ^ {50{control_3.negate}}, control_3.negate};
-    assign accumulated = 50'(({accumulator_base, 1'b1} + addend) >> 1);
+    logic addend_clock;
+
+    tansy_clock_gate u_addend_gate (
+        .clk         (clk),
+        .reset_n     (core_reset_n),
+        .enable      (control_3.valid),
+        .test_enable (scan_enable),
+        .gated_clk   (addend_clock)
+    );
+
+    always_ff @(posedge addend_clock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            addend <= '0;
+        end else begin
+            addend <= {term ^ {50{control_3.negate}}, control_3.negate};
+        end
+    end
+
+    assign accumulator_base = control_4.first ? 50'sd0 : (control_4.imaginary ? accumulator_im : accumulator_re);
+
+    tansy_accumulate_adder #(
+        .WIDTH (51)
+    ) u_accumulator_adder (
+        .a   ({accumulator_base, 1'b1}),
+        .b   (addend),
+        .sum (accumulator_sum)
+    );
+
+    assign accumulated = accumulator_sum[50:1];
 
     logic accumulator_re_clock;
     logic accumulator_im_clock;
@@ -1835,7 +1872,7 @@ module tansy_solver #(
     tansy_clock_gate u_accumulator_re_gate (
         .clk         (clk),
         .reset_n     (core_reset_n),
-        .enable      (control_3.valid && !control_3.imaginary),
+        .enable      (control_4.valid && !control_4.imaginary),
         .test_enable (scan_enable),
         .gated_clk   (accumulator_re_clock)
     );
@@ -1843,7 +1880,7 @@ module tansy_solver #(
     tansy_clock_gate u_accumulator_im_gate (
         .clk         (clk),
         .reset_n     (core_reset_n),
-        .enable      (control_3.valid && control_3.imaginary),
+        .enable      (control_4.valid && control_4.imaginary),
         .test_enable (scan_enable),
         .gated_clk   (accumulator_im_clock)
     );
@@ -1865,15 +1902,15 @@ module tansy_solver #(
     end
 
     // RESULTS OF THE ACCUMULATION
-    assign mac_store = control_4.valid && control_4.store;
+    assign mac_store = control_5.valid && control_5.store;
     assign stored_re = saturate_24(accumulator_re);
     assign stored_im = saturate_24(accumulator_im);
-    assign pivot_error = mac_store && (control_4.destination == MAC_PIVOT) && (accumulator_re <= 0);
+    assign pivot_error = mac_store && (control_5.destination == MAC_PIVOT) && (accumulator_re <= 0);
 
     // An n[k] inv sum needs 41 bits. rnd(v, 14) is floor(v / 2**14) plus a rounding bit
     // from the low bits and the sign, so only a 16-bit increment follows the register; a
     // value outside 16 bits before the increment saturates all the same.
-    assign coefficient_value = (control_4.destination == MAC_COEFFICIENT_IM) ? accumulator_im[40:0] : accumulator_re[40:0];
+    assign coefficient_value = (control_5.destination == MAC_COEFFICIENT_IM) ? accumulator_im[40:0] : accumulator_re[40:0];
     assign coefficient_high = coefficient_value[40:14];
     assign coefficient_round = coefficient_value[13] & (!coefficient_value[40] | (coefficient_value[12:0] != '0));
 
@@ -1933,9 +1970,29 @@ module tansy_solver #(
         end
     end
 
-    assign scale_magnitude = scale_result[34] ? 35'(-scale_result) : 35'(scale_result);
-    assign scale_length = bit_length(scale_magnitude);
     assign scale_stored = saturate_24(50'(scale_result));
+
+    // Bit lengths and steps take one more register before they are applied, because
+    // each of them missed the clock together with the update that it feeds. The bit
+    // length of -v is that of ~v, or one more where v is minus a power of two, so no
+    // negation comes first.
+    assign scale_ones = scale_result[34] ? ~scale_result : scale_result;
+    assign scale_power = scale_result[34] && ((scale_ones >> 1) & ~scale_ones) == '0;
+    assign scale_length = bit_length(scale_power ? {scale_ones[33:0], 1'b1} : scale_ones);
+
+    always_ff @(posedge clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            scale_destination_4 <= SCALE_NONE;
+            scale_index_4 <= '0;
+            scale_length_4 <= '0;
+            step_value <= '0;
+        end else begin
+            scale_destination_4 <= scale_destination_3;
+            scale_index_4 <= scale_index_3[2:0];
+            scale_length_4 <= scale_length;
+            step_value <= step_saturated;
+        end
+    end
 
     // DIVIDER
     always_comb begin
@@ -1979,7 +2036,7 @@ module tansy_solver #(
         tansy_clock_gate u_gate (
             .clk         (clk),
             .reset_n     (core_reset_n),
-            .enable      (mac_store && control_4.destination == MAC_PIVOT && control_4.index[2:0] == 3'(k)),
+            .enable      (mac_store && control_5.destination == MAC_PIVOT && control_5.index[2:0] == 3'(k)),
             .test_enable (scan_enable),
             .gated_clk   (pivot_clock)
         );
@@ -2004,7 +2061,7 @@ module tansy_solver #(
         tansy_clock_gate u_re_gate (
             .clk         (clk),
             .reset_n     (core_reset_n),
-            .enable      (mac_store && control_4.destination == MAC_V_RE && control_4.index[2:0] == 3'(k)),
+            .enable      (mac_store && control_5.destination == MAC_V_RE && control_5.index[2:0] == 3'(k)),
             .test_enable (scan_enable),
             .gated_clk   (re_clock)
         );
@@ -2012,7 +2069,7 @@ module tansy_solver #(
         tansy_clock_gate u_im_gate (
             .clk         (clk),
             .reset_n     (core_reset_n),
-            .enable      (mac_store && control_4.destination == MAC_V_IM && control_4.index[2:0] == 3'(k)),
+            .enable      (mac_store && control_5.destination == MAC_V_IM && control_5.index[2:0] == 3'(k)),
             .test_enable (scan_enable),
             .gated_clk   (im_clock)
         );
@@ -2049,7 +2106,7 @@ module tansy_solver #(
     tansy_clock_gate u_numerator_gate (
         .clk         (clk),
         .reset_n     (core_reset_n),
-        .enable      (mac_store && (control_4.destination == MAC_NUMERATOR || control_4.destination == MAC_FILE_NUMERATOR)),
+        .enable      (mac_store && (control_5.destination == MAC_NUMERATOR || control_5.destination == MAC_FILE_NUMERATOR)),
         .test_enable (scan_enable),
         .gated_clk   (numerator_clock)
     );
@@ -2103,7 +2160,7 @@ module tansy_solver #(
             if (store_result_re) begin
                 result_re <= quotient;
             end else if (smooth_step) begin
-                result_re <= smooth_round ? gain_rounded_re : gain_half_re;
+                result_re <= gain_half_re;
             end else begin
                 result_re <= scale_stored;
             end
@@ -2115,7 +2172,7 @@ module tansy_solver #(
             result_im <= '0;
         end else begin
             if (smooth_step) begin
-                result_im <= smooth_round ? gain_rounded_im : gain_half_im;
+                result_im <= gain_half_im;
             end else begin
                 result_im <= quotient;
             end
@@ -2134,13 +2191,13 @@ module tansy_solver #(
             if (state == IDLE) begin
                 length_max <= '0;
             end
-            if (scale_destination_3 == SCALE_RANGE && scale_length > length_max) begin
-                length_max <= scale_length;
+            if (scale_destination_4 == SCALE_RANGE && scale_length_4 > length_max) begin
+                length_max <= scale_length_4;
             end
-            if (scale_destination_3 == SCALE_EXPONENT) begin
-                exponent[scale_index_3[2:0]] <= 5'((scale_length - 6'd1) >> 1);
+            if (scale_destination_4 == SCALE_EXPONENT) begin
+                exponent[scale_index_4] <= 5'((scale_length_4 - 6'd1) >> 1);
             end
-            if (state == SOLVE_RANGE && count == 7'd17) begin
+            if (state == SOLVE_RIGHT_SIDE && count == 7'd0) begin
                 rhs_shift <= (length_max == '0) ? 6'sd0 : 6'(7'sd16 - $signed({1'b0, length_max}));
             end
         end
@@ -2152,7 +2209,7 @@ module tansy_solver #(
     logic mac_file_write;
     logic scale_file_write;
 
-    assign mac_file_write = mac_store && (control_4.destination == MAC_FILE || control_4.destination == MAC_FILE_NUMERATOR);
+    assign mac_file_write = mac_store && (control_5.destination == MAC_FILE || control_5.destination == MAC_FILE_NUMERATOR);
     assign scale_file_write = (scale_destination_3 == SCALE_FILE);
     assign write_enable = mac_file_write || scale_file_write || write_result;
 
@@ -2178,7 +2235,7 @@ module tansy_solver #(
             solver_write_re <= '0;
             solver_write_im <= '0;
         end else if (mac_file_write) begin
-            solver_write_index <= control_4.index;
+            solver_write_index <= control_5.index;
             solver_write_re <= 34'(stored_re);
             solver_write_im <= 34'(stored_im);
         end else if (scale_file_write) begin
@@ -2204,8 +2261,8 @@ module tansy_solver #(
     logic              after_clock;
     logic              previous_clock;
 
-    assign magnitude_valid = mac_store && (control_4.destination == MAC_MAGNITUDE);
-    assign magnitude_lag = job_lag0 + $signed({1'b0, control_4.index});
+    assign magnitude_valid = mac_store && (control_5.destination == MAC_MAGNITUDE);
+    assign magnitude_lag = job_lag0 + $signed({1'b0, control_5.index});
     assign magnitude_value = accumulator_re[45:0];
     assign new_peak = magnitude_valid && (!peak_valid || magnitude_value > peak_magnitude);
     assign after_peak = magnitude_valid && !new_peak && (magnitude_lag == peak_lag + 6'sd1);
@@ -2276,28 +2333,62 @@ module tansy_solver #(
     logic lag_clock;
     logic gain_new_clock;
 
-    // With h = (g_est - g) >> 1 held in the result, rnd(g_est - g, 2) = (h + c) >> 1, where
-    // c is 0 only for a negative difference with a clear bit 0, so no carry chain follows
-    // the other in one cycle.
-    assign gain_difference_re = 25'(result_re) - 25'(gain_re);
-    assign gain_difference_im = 25'(result_im) - 25'(gain_im);
+    // With h = (g_est - g) >> 1 held in the result, g + rnd(g_est - g, 2) = (2g + h + c) >> 1,
+    // where c is 0 only for a negative difference with a clear bit 0. Both sums use the
+    // conditional-sum adder, with the carry-in as a bit below the operands, because plain
+    // ones are mapped as carry chains that missed the clock.
+    tansy_accumulate_adder #(
+        .WIDTH (26)
+    ) u_difference_re_adder (
+        .a   ({result_re[23], result_re, 1'b1}),
+        .b   ({~{gain_re[23], gain_re}, 1'b1}),
+        .sum (gain_difference_sum_re)
+    );
+
+    tansy_accumulate_adder #(
+        .WIDTH (26)
+    ) u_difference_im_adder (
+        .a   ({result_im[23], result_im, 1'b1}),
+        .b   ({~{gain_im[23], gain_im}, 1'b1}),
+        .sum (gain_difference_sum_im)
+    );
+
+    assign gain_difference_re = gain_difference_sum_re[25:1];
+    assign gain_difference_im = gain_difference_sum_im[25:1];
     assign gain_half_re = gain_difference_re[24:1];
     assign gain_half_im = gain_difference_im[24:1];
-    assign gain_rounded_re = 24'((25'(result_re) + 25'(!result_re[23] | gain_low_re)) >>> 1);
-    assign gain_rounded_im = 24'((25'(result_im) + 25'(!result_im[23] | gain_low_im)) >>> 1);
 
     always_ff @(posedge clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
             gain_low_re <= 1'b0;
             gain_low_im <= 1'b0;
-        end else if (smooth_step && !smooth_round) begin
+        end else if (smooth_step) begin
             gain_low_re <= gain_difference_re[0];
             gain_low_im <= gain_difference_im[0];
         end
     end
 
-    assign gain_smoothed_re = 50'(26'(gain_re) + 26'(result_re));
-    assign gain_smoothed_im = 50'(26'(gain_im) + 26'(result_im));
+    assign gain_carry_re = !result_re[23] | gain_low_re;
+    assign gain_carry_im = !result_im[23] | gain_low_im;
+
+    tansy_accumulate_adder #(
+        .WIDTH (27)
+    ) u_smoothed_re_adder (
+        .a   ({gain_re[23], gain_re, 1'b0, gain_carry_re}),
+        .b   ({{2{result_re[23]}}, result_re, gain_carry_re}),
+        .sum (gain_smoothed_sum_re)
+    );
+
+    tansy_accumulate_adder #(
+        .WIDTH (27)
+    ) u_smoothed_im_adder (
+        .a   ({gain_im[23], gain_im, 1'b0, gain_carry_im}),
+        .b   ({{2{result_im[23]}}, result_im, gain_carry_im}),
+        .sum (gain_smoothed_sum_im)
+    );
+
+    assign gain_smoothed_re = 50'($signed(gain_smoothed_sum_re[26:2]));
+    assign gain_smoothed_im = 50'($signed(gain_smoothed_sum_im[26:2]));
 
     tansy_clock_gate u_lag_gate (
         .clk         (clk),
@@ -2387,9 +2478,9 @@ module tansy_solver #(
 
     always_comb begin
         if (scale_result[34:16] != '0 && scale_result[34:16] != '1) begin
-            step_value = scale_result[34] ? 16'sh8000 : 16'sh7FFF;
+            step_saturated = scale_result[34] ? 16'sh8000 : 16'sh7FFF;
         end else begin
-            step_value = saturate_16(50'(step_sum));
+            step_saturated = saturate_16(50'(step_sum));
         end
     end
 
@@ -2407,12 +2498,12 @@ module tansy_solver #(
         assign load_hit = load_write && (load_index == 3'(k));
         assign high_write = load_hit
             || (write_identity && k == 0)
-            || (scale_destination_3 == SCALE_STEP_RE && scale_index_3[2:0] == 3'(k))
-            || (mac_store && control_4.destination == MAC_COEFFICIENT_RE && control_4.index[2:0] == 3'(k));
+            || (scale_destination_4 == SCALE_STEP_RE && scale_index_4 == 3'(k))
+            || (mac_store && control_5.destination == MAC_COEFFICIENT_RE && control_5.index[2:0] == 3'(k));
         assign low_write = load_hit
             || (write_identity && k == 0)
-            || (scale_destination_3 == SCALE_STEP_IM && scale_index_3[2:0] == 3'(k))
-            || (mac_store && control_4.destination == MAC_COEFFICIENT_IM && control_4.index[2:0] == 3'(k));
+            || (scale_destination_4 == SCALE_STEP_IM && scale_index_4 == 3'(k))
+            || (mac_store && control_5.destination == MAC_COEFFICIENT_IM && control_5.index[2:0] == 3'(k));
 
         always_comb begin
             if (load_hit) begin
@@ -2421,7 +2512,7 @@ module tansy_solver #(
             end else if (write_identity) begin
                 high_value = IDENTITY_WORD[31:16];
                 low_value = IDENTITY_WORD[15:0];
-            end else if (scale_destination_3 == SCALE_STEP_RE || scale_destination_3 == SCALE_STEP_IM) begin
+            end else if (scale_destination_4 == SCALE_STEP_RE || scale_destination_4 == SCALE_STEP_IM) begin
                 high_value = step_value;
                 low_value = step_value;
             end else begin

@@ -15,15 +15,19 @@ module tansy_solver_divider (
 
     localparam int STEPS = 25;
 
-    logic [48:0] magnitude;
+    logic [24:0] low_magnitude;
+    logic [23:0] high_magnitude;
     logic [48:0] magnitude_held;
     logic [52:0] remainder_start;
     logic [24:0] dividend_low;
 
     logic        busy;
-    logic        loading;                 // first cycle: magnitude of the held numerator
-    logic        shifting;                // second cycle: shift of the magnitude
-    logic        checking;                // third cycle: is the quotient 2**25 or more
+    logic        loading;                 // first cycle: low half of the magnitude
+    logic        completing;              // second cycle: high half of the magnitude
+    logic        shifting;                // third cycle: shift of the magnitude
+    logic        checking;                // fourth cycle: is the quotient 2**25 or more
+    logic        rounding;                // after the last step: register the quotient
+    logic        low_set;                 // a bit of the numerator's low half is set
     logic        start_clock;
     logic        step_clock;
     logic [47:0] divisor;
@@ -38,8 +42,10 @@ module tansy_solver_divider (
     logic        result_negative;
     logic        overflow;
     logic [4:0]  step;
+    logic signed [23:0] rounded;
 
     logic [48:0] trial;
+    logic [49:0] difference_sum;
     logic [48:0] difference;
     logic        fits;
     logic        step_fits;
@@ -47,10 +53,27 @@ module tansy_solver_divider (
     // START
     // The divider finds Q = floor(2|n| / d) to 25 bits, so that the rounded
     // quotient floor((Q + 1) / 2) and its negation come from the Q + 1 and Q - 1
-    // registers without an adder. The operands are held at the start, and the
-    // negation and the shift of the numerator each take a cycle after it, because
-    // the 49-bit negation and the shift together missed the slow corner.
-    assign magnitude = numerator_held[48] ? 49'(-numerator_held) : 49'(numerator_held);
+    // registers without an adder. The operands are held at the start. The negation
+    // of the numerator takes the two cycles after it, a half in each, and its shift
+    // a third, because synthesis maps the negation's carry as a chain of gates.
+    // Bit i of -x is bit i of x inverted where a lower bit of x is set.
+    always_comb begin
+        logic lower_set;
+        lower_set = 1'b0;
+        for (int i = 0; i < 25; i++) begin
+            low_magnitude[i] = numerator_held[i] ^ (numerator_held[48] & lower_set);
+            lower_set = lower_set | numerator_held[i];
+        end
+    end
+
+    always_comb begin
+        logic lower_set;
+        lower_set = low_set;
+        for (int i = 0; i < 24; i++) begin
+            high_magnitude[i] = numerator_held[25 + i] ^ (numerator_held[48] & lower_set);
+            lower_set = lower_set | numerator_held[25 + i];
+        end
+    end
 
     always_comb begin
         case (shift_held)
@@ -77,9 +100,20 @@ module tansy_solver_divider (
     // The start remainder is loaded one bit to the right, with its low bit at the
     // top of the dividend (whose own low bit is always zero), so that the check cycle
     // compares it with the divisor as an ordinary step. The check keeps the quotient
-    // and takes the trial value.
+    // and takes the trial value. The subtraction is the conditional-sum adder,
+    // because a plain one is mapped as a carry chain that missed the clock. A one
+    // below both operands is the carry-in of trial - divisor.
     assign trial = {remainder, dividend[24]};
-    assign difference = trial - {1'b0, divisor};
+
+    tansy_accumulate_adder #(
+        .WIDTH (50)
+    ) u_step_adder (
+        .a   ({trial, 1'b1}),
+        .b   ({~{1'b0, divisor}, 1'b1}),
+        .sum (difference_sum)
+    );
+
+    assign difference = difference_sum[49:1];
     assign fits = !difference[48];
     assign step_fits = fits & !checking;
 
@@ -110,7 +144,7 @@ module tansy_solver_divider (
             busy <= 1'b1;
             done <= 1'b0;
         end else if (busy) begin
-            if (!loading && !shifting && !checking && step == 5'(STEPS - 1)) begin
+            if (rounding) begin
                 busy <= 1'b0;
                 done <= 1'b1;
             end
@@ -136,8 +170,11 @@ module tansy_solver_divider (
     always_ff @(posedge step_clock or negedge reset_n) begin
         if (!reset_n) begin
             loading <= 1'b0;
+            completing <= 1'b0;
             shifting <= 1'b0;
             checking <= 1'b0;
+            rounding <= 1'b0;
+            low_set <= 1'b0;
             overflow <= 1'b0;
             magnitude_held <= '0;
             remainder_high <= 1'b0;
@@ -147,30 +184,42 @@ module tansy_solver_divider (
             quotient_bits <= '0;
             quotient_plus <= '0;
             quotient_minus <= '0;
+            quotient <= '0;
         end else if (start) begin
             loading <= 1'b1;
+            completing <= 1'b0;
             shifting <= 1'b0;
             checking <= 1'b0;
+            rounding <= 1'b0;
             step <= '0;
             quotient_bits <= '0;
             quotient_plus <= 26'd1;
             quotient_minus <= '1;
         end else if (loading) begin
             loading <= 1'b0;
+            completing <= 1'b1;
+            low_set <= numerator_held[24:0] != '0;
+            magnitude_held[24:0] <= low_magnitude;
+        end else if (completing) begin
+            completing <= 1'b0;
             shifting <= 1'b1;
-            magnitude_held <= magnitude;
+            magnitude_held[48:25] <= high_magnitude;
         end else if (shifting) begin
             shifting <= 1'b0;
             checking <= 1'b1;
             remainder_high <= remainder_start[52:48] != '0;
             remainder <= {1'b0, remainder_start[47:1]};
             dividend <= {remainder_start[0], dividend_low[24:1]};
+        end else if (rounding) begin
+            rounding <= 1'b0;
+            quotient <= rounded;
         end else begin
             if (checking) begin
                 checking <= 1'b0;
                 overflow <= remainder_high || fits;
             end else begin
                 step <= step + 5'd1;
+                rounding <= step == 5'(STEPS - 1);
             end
             remainder <= step_fits ? difference[47:0] : trial[47:0];
             dividend <= {dividend[23:0], 1'b0};
@@ -182,21 +231,22 @@ module tansy_solver_divider (
 
     // QUOTIENT
     // rdiv rounds half away from zero: (Q + 1) / 2, and for a negative result
-    // -(Q + 1) / 2 = ~((Q - 1) / 2).
+    // -(Q + 1) / 2 = ~((Q - 1) / 2). The rounded quotient is registered in a cycle
+    // of its own, because its compares in the solver missed the clock behind this mux.
     always_comb begin
         if (result_negative) begin
             if (quotient_minus[25]) begin
-                quotient = '0;
+                rounded = '0;
             end else if (overflow || quotient_minus[24]) begin
-                quotient = 24'sh800000;
+                rounded = 24'sh800000;
             end else begin
-                quotient = ~quotient_minus[24:1];
+                rounded = ~quotient_minus[24:1];
             end
         end else begin
             if (overflow || quotient_plus[25:24] != '0) begin
-                quotient = 24'sh7FFFFF;
+                rounded = 24'sh7FFFFF;
             end else begin
-                quotient = quotient_plus[24:1];
+                rounded = quotient_plus[24:1];
             end
         end
     end

@@ -211,7 +211,15 @@ module tansy_solver_multiplier (
     end
 
     // FINAL ADD AND ROUNDING
-    assign total = sum_1 + carry_1;
+    // The conditional-sum adder is used here, because a plain addition is mapped as a
+    // carry chain that missed the clock together with the rounding shift.
+    tansy_accumulate_adder #(
+        .WIDTH (48)
+    ) u_final_adder (
+        .a   (sum_1),
+        .b   (carry_1),
+        .sum (total)
+    );
 
     always_comb begin
         case (rounding_2)
