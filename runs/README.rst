@@ -3,9 +3,11 @@ Runs
 
 Each row is one run of the flow on a committed state of the RTL and scripts.
 Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.22 ns setup
-uncertainty, ideal clocks before the clock tree. Hold is at the fast corner.
-The accumulate loop is the worst setup slack of paths that start and end in
-the accumulator file. Area is the standard-cell area placed (no macros).
+uncertainty, with ideal clocks for the runs that stop at placement. For a run
+that reaches GDS, slack, hold and DRC are the sign-off run's in mode func, and
+hold is the worst of its three corners. The accumulate loop is the worst setup
+slack of paths that start and end in the accumulator file. Area is the placed
+standard-cell area with the eight SRAMs, without fill.
 
 .. list-table::
    :header-rows: 1
@@ -65,3 +67,14 @@ the accumulator file. Area is the standard-cell area placed (no macros).
      - 1,589,165 (with macros)
      - +0.117
      - ``p4_divider_shift.rst``
+   * - r1
+     - 2026-12-24
+     - GDS and sign-off run
+     - -0.507
+     - -7.374
+     - -0.045
+     - 0
+     - 0
+     - 1,686,861 (with macros)
+     - +0.077
+     - ``r1_first_full_pass.rst``
