@@ -73,8 +73,10 @@ What followed
 * Hold is repaired at global route with 0.15 ns to spare, and slew with 25%.
 * An ECO stage on the routed database. On this database it took fast hold
   from -0.027 to +0.032 ns with 119 nets rerouted and no routing violation,
-  but its setup sizing left the divider's path at -0.853 ns, worse than the
-  -0.507 ns it started from; the cause was not found, and the ECO's setup
-  result is not relied on.
+  but the divider's path came out at -0.853 ns, worse than the -0.507 ns it
+  started from (a fresh extraction of the ECO database gave the same), with
+  every stage of the path slower by 0.01 to 0.08 ns. The cause was not found.
+  The ECO stage now runs only for hold, slew or capacitance misses, and
+  repairs no setup.
 * The solver was repipelined (commit c024340).
 * ``runs/signoff.csv`` must be written by a run with ``--record``.
