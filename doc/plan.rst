@@ -456,8 +456,28 @@ fills 52% of the core.
   the SRAMs, crossing their Metal4 supply pins in both supply bands. TopMetal2
   is left to the chip.
 
-The sizes and margins are derived in the run records (``runs/``) from the first
-synthesis and are entered here at RTL freeze.
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit c024340, with ``LANES`` = 2. Its synthesis at the
+slow corner gave 70,336 cells once the synthesis buffers are removed, 7,965 of
+them flops, and 1,137,196 um2 of standard cells with the scan flops (1,021,582
+um2 before scan replacement, and 115,614 um2 more for the scan flops). With
+the eight SRAMs (395,908 um2) that fills 52.37% of the core below.
+
+==========  ================================  ===================
+outline     corners (um)                      size (um)
+==========  ================================  ===================
+die         (0, 0) to (3477.60, 869.40)       3477.60 x 869.40
+core        (10.08, 11.34) to (3467.52,       3457.44 x 846.72
+            858.06)
+==========  ================================  ===================
+
+The core is 224 rows of 3.78 um. The margins round the core are 10.08 um at the
+sides and three rows (11.34 um) at the top and bottom, so that every core edge
+lies on the placement grid. The outline does not change after the freeze, and
+the floorplan check fails on any other. A later RTL change needs a reason from a
+report, a review or a failing test, given in its commit.
 
 Test
 ----

@@ -22,10 +22,11 @@ repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tiehi/L_HI]
 
 # CORE SIZE
-# The cells with their scan flops, as scan_replace will swap them, and the eight SRAMs fill 52% of
-# the core. The die is a 4:1 strip, with a margin round the core of 10.08 um at the sides and three
-# rows (11.34 um) at the top and bottom, and an even number of rows high, so that every core edge
-# falls on the placement grid.
+# The die is a 4:1 strip, with a margin round the core of 10.08 um at the sides and three rows
+# (11.34 um) at the top and bottom, and an even number of rows high, so that every core edge falls
+# on the placement grid. It was sized at RTL freeze (commit c024340) so that the cells with their
+# scan flops and the eight SRAMs filled 52% of the core, which gave 224 rows, and is fixed there.
+# The starting utilization of the netlist is printed against it.
 set block [ord::get_db_block]
 set cell_area 0.0
 set scan_area 0.0
@@ -53,13 +54,7 @@ set utilization 0.52
 set side_margin 10.08
 set end_margin 11.34
 set row_height 3.78
-set target_core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-
-# (4 h - 2 s) (h - 2 e) = A for die height h
-set b [expr {-(8.0 * $end_margin + 2.0 * $side_margin)}]
-set c [expr {4.0 * $side_margin * $end_margin - $target_core_area}]
-set die_height [expr {(-$b + sqrt($b ** 2 - 16.0 * $c)) / 8.0}]
-set core_rows [expr {2 * round(($die_height - 2.0 * $end_margin) / $row_height / 2.0)}]
+set core_rows 224
 set die_height [expr {$core_rows * $row_height + 2.0 * $end_margin}]
 set die_width [expr {4.0 * $die_height}]
 

@@ -16,6 +16,9 @@ UTILIZATION = 0.52
 # scan flops that scan_replace picks against those the floorplan counted.
 UTILIZATION_TOLERANCE = 0.01
 ASPECT = 4.0
+# The outline fixed at RTL freeze: die, then core, as (x0, y0, x1, y1) in um.
+FROZEN_DIE_UM = (0.0, 0.0, 3477.60, 869.40)
+FROZEN_CORE_UM = (10.08, 11.34, 3467.52, 858.06)
 CHANNEL_UM = (100.0, 140.0)
 KEEP_OUT_UM = 20.0
 BANK_REGISTER_UM = 50.0
@@ -105,6 +108,10 @@ def check_outline(floorplan_block, placed_block):
     note(f"die {width:.2f} x {height:.2f} um, core {microns(placed_block, core.dx()):.2f} x {microns(placed_block, core.dy()):.2f} um")
     if abs(width / height - ASPECT) > 1e-3:
         fail(f"die is {width / height:.4f}:1, not {ASPECT:.0f}:1")
+    for name, box, frozen in (("die", die, FROZEN_DIE_UM), ("core", core, FROZEN_CORE_UM)):
+        corners = tuple(microns(placed_block, value) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        if any(abs(value - limit) > 1e-3 for value, limit in zip(corners, frozen)):
+            fail(f"{name} {corners} differs from the outline fixed at RTL freeze, {frozen}")
     start_die = floorplan_block.getDieArea()
     start_core = floorplan_block.getCoreArea()
     if (start_die.ll(), start_die.ur(), start_core.ll(), start_core.ur()) != (die.ll(), die.ur(), core.ll(), core.ur()):
