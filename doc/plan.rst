@@ -381,11 +381,13 @@ A0      address registers of both captures
 A1      SRAM access (clock to output about 5.4 ns at the slow corner)
 A2      bank output register, placed next to the macro's pins
 A3      four-bank mux and register at the centre of the row
-C1..C5  feedback delay line, interpolator, gain multiply, error, rounding;
-        the basis unit runs beside it
+C1..C7  feedback delay line, interpolator, gain multiply, error, rounding;
+        each multiply registers its carry-save sum and carry rows, and the
+        next stage adds them; the basis unit runs beside it in the same way
 L1      lane operand select register
-L2      four 12x12 products
-L3      complex sums rounded to 24 bits
+L2      partial products of each complex part reduced to a carry-save
+        sum and carry row
+L3      the rows added, complex sums rounded to 24 bits
 L4      accumulate: entry select, 34-bit add, write-back in one cycle
 ======  ==================================================================
 

@@ -31,6 +31,8 @@ module tansy_accumulator_file #(
     logic [WIDTH-1:0] lane_sum_im [0:LANES-1];
     logic [WIDTH-1:0] lane_selected_re [0:LANES-1];
     logic [WIDTH-1:0] lane_selected_im [0:LANES-1];
+    logic [WIDTH-1:0] lane_write_re [0:LANES-1];
+    logic [WIDTH-1:0] lane_write_im [0:LANES-1];
     logic [2*WIDTH-1:0] entry_mask [0:ENTRIES-1];
 
     // ENTRIES
@@ -90,13 +92,8 @@ module tansy_accumulator_file #(
         );
 
         always_ff @(posedge entry_clock) begin
-            if (solver_hit) begin
-                value_re <= solver_write_re;
-                value_im <= solver_write_im;
-            end else begin
-                value_re <= lane_sum_re[OWNER];
-                value_im <= lane_sum_im[OWNER];
-            end
+            value_re <= lane_write_re[OWNER];
+            value_im <= lane_write_im[OWNER];
         end
 
         assign entry_re[entry] = value_re;
@@ -115,7 +112,17 @@ module tansy_accumulator_file #(
         end
     end
 
-    // ACCUMULATE ADDERS
+    // ACCUMULATE ADDERS AND WRITE DATA
+    // The solver writes only between passes, so its data is selected once for each lane rather
+    // than at every entry, and the clock enables alone pick the entry written.
+    logic [LANES-1:0] solver_lane;
+
+    always_ff @(posedge clk) begin
+        if (reset_n) begin
+            assert (!(accumulate && solver_write));
+        end
+    end
+
     for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
         logic [WIDTH-1:0] addend_re;
         logic [WIDTH-1:0] addend_im;
@@ -138,6 +145,10 @@ module tansy_accumulator_file #(
             .b   (addend_im),
             .sum (lane_sum_im[lane])
         );
+
+        assign solver_lane[lane] = solver_write & (32'(solver_write_index) % LANES == lane);
+        assign lane_write_re[lane] = solver_lane[lane] ? solver_write_re : lane_sum_re[lane];
+        assign lane_write_im[lane] = solver_lane[lane] ? solver_write_im : lane_sum_im[lane];
     end
 
     // SOLVER READ PORT

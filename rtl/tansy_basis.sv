@@ -5,6 +5,13 @@ module tansy_basis (
     output logic [143:0] basis_terms        // phi0 .. phi5, term k in bits 24k+23:24k
 );
 
+    // CARRY-SAVE ROWS
+    localparam int WIDTH = 27;
+    localparam int ROW_LIMIT = 25;
+
+    typedef logic [WIDTH-1:0] row_t;
+    typedef row_t [ROW_LIMIT-1:0] rows_t;
+
     // B1 OPERAND
     logic signed [11:0] x1_re;
     logic signed [11:0] x1_im;
@@ -14,22 +21,27 @@ module tansy_basis (
         x1_im <= composite[11:0];
     end
 
-    // B2 SQUARES
+    // B2 SQUARES IN CARRY-SAVE FORM
+    // |x|**2 + 1,024 is reduced to a sum and a carry row, and the carry-propagate add waits for B3.
+    localparam row_t  POWER_OFFSET = 27'd1024 - row_total(power_rows('0, '0));
+    localparam rows_t POWER_USED = power_rows('1, '1) ^ power_rows('0, '0);
+    localparam int    POWER_COUNT = row_count(POWER_USED, POWER_OFFSET, 24);
+
     logic signed [11:0] x2_re;
     logic signed [11:0] x2_im;
-    logic signed [23:0] square_re;
-    logic signed [23:0] square_im;
-    logic signed [23:0] square_re_product;
-    logic signed [23:0] square_im_product;
+    rows_t              power_terms;
+    row_t [1:0]         power_reduced;
+    logic [23:0]        power_save;
+    logic [23:0]        power_carry;
 
-    assign square_re_product = x1_re * x1_re;
-    assign square_im_product = x1_im * x1_im;
+    assign power_terms = with_constant(power_rows(x1_re, x1_im), POWER_USED, POWER_OFFSET, 24);
+    assign power_reduced = carry_save(power_terms, POWER_COUNT);
 
     always_ff @(posedge clk) begin
         x2_re <= x1_re;
         x2_im <= x1_im;
-        square_re <= square_re_product;
-        square_im <= square_im_product;
+        power_save <= 24'(power_reduced[0]);
+        power_carry <= 24'(power_reduced[1]);
     end
 
     // B3 POWER
@@ -40,99 +52,132 @@ module tansy_basis (
     logic [12:0]        power;
     logic [23:0]        power_sum;
 
-    assign power_sum = square_re + square_im + 24'sd1024;
+    assign power_sum = power_save + power_carry;
 
     always_ff @(posedge clk) begin
         x3_re <= x2_re;
         x3_im <= x2_im;
-        power <= 13'(power_sum >> 11);
+        power <= power_sum[23:11];
     end
 
-    // B4 PRODUCTS WITH THE POWER
+    // B4 PRODUCTS WITH THE POWER IN CARRY-SAVE FORM
+    // rnd(v, 11) adds 1,024, less one for a negative v, and the rows take this bias. The sign of
+    // v is taken from x, because v is zero wherever the power is, and zero rounds to zero with
+    // either bias. Only bits 11 and up are kept, with the carry that the low bits send into bit 11.
+    localparam row_t  POWER_SQUARE_OFFSET = 27'd1024 - row_total(power_square_rows('0));
+    localparam rows_t POWER_SQUARE_USED = power_square_rows('1) ^ power_square_rows('0);
+    localparam int    POWER_SQUARE_COUNT = row_count(POWER_SQUARE_USED, POWER_SQUARE_OFFSET, 13);
+    localparam row_t  CUBIC_OFFSET = 27'd1023 - row_total(scaled_rows('0, '0, 13));
+    localparam rows_t CUBIC_USED = scaled_rows('1, '1, 13) ^ scaled_rows('0, '0, 13) | sign_bias(1'b0);
+    localparam int    CUBIC_COUNT = row_count(CUBIC_USED, CUBIC_OFFSET, 12);
+
     logic signed [11:0] x4_re;
     logic signed [11:0] x4_im;
-    logic signed [24:0] cubic_re_product;
-    logic signed [24:0] cubic_im_product;
-    logic [25:0]        power_square;
-    logic signed [13:0] power_signed;
-    logic signed [24:0] cubic_re_full;
-    logic signed [24:0] cubic_im_full;
-    logic [25:0]        power_square_full;
+    rows_t              cubic_re_terms;
+    rows_t              cubic_im_terms;
+    rows_t              power_square_terms;
+    row_t [1:0]         cubic_re_reduced;
+    row_t [1:0]         cubic_im_reduced;
+    row_t [1:0]         power_square_reduced;
+    logic [13:0]        cubic_re_save;
+    logic [13:0]        cubic_re_carry;
+    logic               cubic_re_low;
+    logic [13:0]        cubic_im_save;
+    logic [13:0]        cubic_im_carry;
+    logic               cubic_im_low;
+    logic [15:0]        power_square_save;
+    logic [15:0]        power_square_carry;
+    logic               power_square_low;
 
-    assign power_signed = {1'b0, power};
-    assign cubic_re_full = x3_re * power_signed;
-    assign cubic_im_full = x3_im * power_signed;
-    assign power_square_full = power * power;
+    assign cubic_re_terms = with_constant(scaled_rows(x3_re, 14'(power), 13), CUBIC_USED, CUBIC_OFFSET, 12) | sign_bias(x3_re[11]);
+    assign cubic_im_terms = with_constant(scaled_rows(x3_im, 14'(power), 13), CUBIC_USED, CUBIC_OFFSET, 12) | sign_bias(x3_im[11]);
+    assign power_square_terms = with_constant(power_square_rows(power), POWER_SQUARE_USED, POWER_SQUARE_OFFSET, 13);
+    assign cubic_re_reduced = carry_save(cubic_re_terms, CUBIC_COUNT);
+    assign cubic_im_reduced = carry_save(cubic_im_terms, CUBIC_COUNT);
+    assign power_square_reduced = carry_save(power_square_terms, POWER_SQUARE_COUNT);
 
     always_ff @(posedge clk) begin
         x4_re <= x3_re;
         x4_im <= x3_im;
-        cubic_re_product <= cubic_re_full;
-        cubic_im_product <= cubic_im_full;
-        power_square <= power_square_full;
+        cubic_re_save <= cubic_re_reduced[0][24:11];
+        cubic_re_carry <= cubic_re_reduced[1][24:11];
+        cubic_re_low <= low_carry(cubic_re_reduced);
+        cubic_im_save <= cubic_im_reduced[0][24:11];
+        cubic_im_carry <= cubic_im_reduced[1][24:11];
+        cubic_im_low <= low_carry(cubic_im_reduced);
+        power_square_save <= power_square_reduced[0][26:11];
+        power_square_carry <= power_square_reduced[1][26:11];
+        power_square_low <= low_carry(power_square_reduced);
     end
 
     // B5 THIRD ORDER AND SQUARED POWER
+    // {s, 1} + {c, k} is the sum of s, c and the carry k.
     logic signed [11:0] x5_re;
     logic signed [11:0] x5_im;
     logic signed [11:0] cubic5_re;
     logic signed [11:0] cubic5_im;
     logic [13:0]        power_squared;
-    logic [26:0]        power_square_sum;
-    logic signed [24:0] cubic_re_biased;
-    logic signed [24:0] cubic_im_biased;
-    logic signed [13:0] cubic_re_rounded;
-    logic signed [13:0] cubic_im_rounded;
+    logic [14:0]        cubic_re_sum;
+    logic [14:0]        cubic_im_sum;
+    logic [16:0]        power_square_sum;
 
-    // rnd(v, 11) adds 1,024, less one for a negative v, so that ties go away from zero.
-    assign cubic_re_biased = cubic_re_product + 25'sd1024 - 25'(cubic_re_product[24]);
-    assign cubic_im_biased = cubic_im_product + 25'sd1024 - 25'(cubic_im_product[24]);
-    assign cubic_re_rounded = 14'(cubic_re_biased >>> 11);
-    assign cubic_im_rounded = 14'(cubic_im_biased >>> 11);
-    assign power_square_sum = 27'(power_square) + 27'd1024;
+    assign cubic_re_sum = ({cubic_re_save, 1'b1} + {cubic_re_carry, cubic_re_low}) >> 1;
+    assign cubic_im_sum = ({cubic_im_save, 1'b1} + {cubic_im_carry, cubic_im_low}) >> 1;
+    assign power_square_sum = ({power_square_save, 1'b1} + {power_square_carry, power_square_low}) >> 1;
 
     always_ff @(posedge clk) begin
         x5_re <= x4_re;
         x5_im <= x4_im;
-        cubic5_re <= saturate(15'(cubic_re_rounded));
-        cubic5_im <= saturate(15'(cubic_im_rounded));
-        power_squared <= 14'(power_square_sum >> 11);
+        cubic5_re <= saturate(15'(signed'(cubic_re_sum[13:0])));
+        cubic5_im <= saturate(15'(signed'(cubic_im_sum[13:0])));
+        power_squared <= power_square_sum[13:0];
     end
 
-    // B6 PRODUCTS WITH THE SQUARED POWER
+    // B6 PRODUCTS WITH THE SQUARED POWER IN CARRY-SAVE FORM
+    // The bias of B4 once more, with the sign of x.
+    localparam row_t  FIFTH_OFFSET = 27'd1023 - row_total(scaled_rows('0, '0, 14));
+    localparam rows_t FIFTH_USED = scaled_rows('1, '1, 14) ^ scaled_rows('0, '0, 14) | sign_bias(1'b0);
+    localparam int    FIFTH_COUNT = row_count(FIFTH_USED, FIFTH_OFFSET, 12);
+
     logic signed [11:0] x6_re;
     logic signed [11:0] x6_im;
     logic signed [11:0] cubic6_re;
     logic signed [11:0] cubic6_im;
-    logic signed [25:0] fifth_re_product;
-    logic signed [25:0] fifth_im_product;
-    logic signed [14:0] power_squared_signed;
-    logic signed [25:0] fifth_re_full;
-    logic signed [25:0] fifth_im_full;
+    rows_t              fifth_re_terms;
+    rows_t              fifth_im_terms;
+    row_t [1:0]         fifth_re_reduced;
+    row_t [1:0]         fifth_im_reduced;
+    logic [14:0]        fifth_re_save;
+    logic [14:0]        fifth_re_carry;
+    logic               fifth_re_low;
+    logic [14:0]        fifth_im_save;
+    logic [14:0]        fifth_im_carry;
+    logic               fifth_im_low;
 
-    assign power_squared_signed = {1'b0, power_squared};
-    assign fifth_re_full = x5_re * power_squared_signed;
-    assign fifth_im_full = x5_im * power_squared_signed;
+    assign fifth_re_terms = with_constant(scaled_rows(x5_re, power_squared, 14), FIFTH_USED, FIFTH_OFFSET, 12) | sign_bias(x5_re[11]);
+    assign fifth_im_terms = with_constant(scaled_rows(x5_im, power_squared, 14), FIFTH_USED, FIFTH_OFFSET, 12) | sign_bias(x5_im[11]);
+    assign fifth_re_reduced = carry_save(fifth_re_terms, FIFTH_COUNT);
+    assign fifth_im_reduced = carry_save(fifth_im_terms, FIFTH_COUNT);
 
     always_ff @(posedge clk) begin
         x6_re <= x5_re;
         x6_im <= x5_im;
         cubic6_re <= cubic5_re;
         cubic6_im <= cubic5_im;
-        fifth_re_product <= fifth_re_full;
-        fifth_im_product <= fifth_im_full;
+        fifth_re_save <= fifth_re_reduced[0][25:11];
+        fifth_re_carry <= fifth_re_reduced[1][25:11];
+        fifth_re_low <= low_carry(fifth_re_reduced);
+        fifth_im_save <= fifth_im_reduced[0][25:11];
+        fifth_im_carry <= fifth_im_reduced[1][25:11];
+        fifth_im_low <= low_carry(fifth_im_reduced);
     end
 
     // B7 FIFTH ORDER AND TERMS
-    logic signed [25:0] fifth_re_biased;
-    logic signed [25:0] fifth_im_biased;
-    logic signed [14:0] fifth_re_rounded;
-    logic signed [14:0] fifth_im_rounded;
+    logic [15:0] fifth_re_sum;
+    logic [15:0] fifth_im_sum;
 
-    assign fifth_re_biased = fifth_re_product + 26'sd1024 - 26'(fifth_re_product[25]);
-    assign fifth_im_biased = fifth_im_product + 26'sd1024 - 26'(fifth_im_product[25]);
-    assign fifth_re_rounded = 15'(fifth_re_biased >>> 11);
-    assign fifth_im_rounded = 15'(fifth_im_biased >>> 11);
+    assign fifth_re_sum = ({fifth_re_save, 1'b1} + {fifth_re_carry, fifth_re_low}) >> 1;
+    assign fifth_im_sum = ({fifth_im_save, 1'b1} + {fifth_im_carry, fifth_im_low}) >> 1;
 
     logic [23:0] term [0:5];
 
@@ -140,7 +185,7 @@ module tansy_basis (
     always_ff @(posedge clk) begin
         term[0] <= {x6_re, x6_im};
         term[1] <= {cubic6_re, cubic6_im};
-        term[2] <= {saturate(fifth_re_rounded), saturate(fifth_im_rounded)};
+        term[2] <= {saturate(fifth_re_sum[14:0]), saturate(fifth_im_sum[14:0])};
         term[3] <= term[0];
         term[4] <= term[1];
         term[5] <= term[2];
@@ -159,6 +204,154 @@ module tansy_basis (
             return -12'sd2048;
         end
         return 12'(value);
+    endfunction
+
+    // CARRY-SAVE ARITHMETIC
+    // Partial-product rows of two's complement or unsigned operands. Bits of negative weight are
+    // inverted, which leaves a constant that the caller adds in free positions of the rows.
+    function automatic rows_t add_product(input rows_t rows, input int first, input logic [13:0] x, input int x_bits, input logic x_signed, input logic [13:0] y, input int y_bits, input logic y_signed);
+        for (int j = 0; j < y_bits; j++) begin
+            for (int i = 0; i < x_bits; i++) begin
+                rows[first + j][i + j] = (x[i] & y[j]) ^ ((x_signed && i == x_bits - 1) != (y_signed && j == y_bits - 1));
+            end
+        end
+        return rows;
+    endfunction
+
+    function automatic rows_t power_rows(input logic [11:0] x_re, input logic [11:0] x_im);
+        rows_t rows;
+        rows = '0;
+        rows = add_product(rows, 0, 14'(x_re), 12, 1'b1, 14'(x_re), 12, 1'b1);
+        rows = add_product(rows, 12, 14'(x_im), 12, 1'b1, 14'(x_im), 12, 1'b1);
+        return rows;
+    endfunction
+
+    function automatic rows_t power_square_rows(input logic [12:0] power_value);
+        rows_t rows;
+        rows = '0;
+        rows = add_product(rows, 0, 14'(power_value), 13, 1'b0, 14'(power_value), 13, 1'b0);
+        return rows;
+    endfunction
+
+    // x * m for a non-negative m; x selects the rows.
+    function automatic rows_t scaled_rows(input logic [11:0] x, input logic [13:0] magnitude, input int magnitude_bits);
+        rows_t rows;
+        rows = '0;
+        rows = add_product(rows, 0, magnitude, magnitude_bits, 1'b0, 14'(x), 12, 1'b1);
+        return rows;
+    endfunction
+
+    // The one of bias 1,024 - s, beside the 1,023 of the offset. Bit 0 of row 1 is free.
+    function automatic rows_t sign_bias(input logic sign);
+        rows_t rows;
+        rows = '0;
+        rows[1][0] = !sign;
+        return rows;
+    endfunction
+
+    function automatic logic low_carry(input row_t [1:0] reduced);
+        logic [11:0] low_sum;
+        low_sum = 12'(reduced[0][10:0]) + 12'(reduced[1][10:0]);
+        return low_sum[11];
+    endfunction
+
+    function automatic row_t row_total(input rows_t rows);
+        row_t total;
+        total = '0;
+        for (int row = 0; row < ROW_LIMIT; row++) begin
+            total = total + rows[row];
+        end
+        return total;
+    endfunction
+
+    // Each bit of the constant goes to the first of the count rows that has no product bit in its
+    // column, or else to one more row.
+    function automatic rows_t with_constant(input rows_t rows, input rows_t used, input row_t constant, input int count);
+        logic placed;
+        for (int column = 0; column < WIDTH; column++) begin
+            placed = !constant[column];
+            for (int row = 0; row < count; row++) begin
+                if (!placed && !used[row][column]) begin
+                    rows[row][column] = 1'b1;
+                    placed = 1'b1;
+                end
+            end
+            if (!placed) begin
+                rows[count][column] = 1'b1;
+            end
+        end
+        return rows;
+    endfunction
+
+    function automatic int row_count(input rows_t used, input row_t constant, input int count);
+        logic placed;
+        int   total;
+        total = count;
+        for (int column = 0; column < WIDTH; column++) begin
+            placed = !constant[column];
+            for (int row = 0; row < count; row++) begin
+                if (!used[row][column]) begin
+                    placed = 1'b1;
+                end
+            end
+            if (!placed) begin
+                total = count + 1;
+            end
+        end
+        return total;
+    endfunction
+
+    // Three rows become a sum and a carry row until two are left. The rows are taken in order of
+    // their logic depth, and the deepest of each three enters its sum last.
+    function automatic row_t [1:0] carry_save(input rows_t rows, input int count);
+        rows_t level;
+        rows_t next;
+        int    depth [0:ROW_LIMIT-1];
+        int    next_depth [0:ROW_LIMIT-1];
+        int    size;
+        int    used;
+        row_t  row_swap;
+        int    depth_swap;
+        level = rows;
+        next = '0;
+        size = count;
+        for (int row = 0; row < ROW_LIMIT; row++) begin
+            depth[row] = 0;
+            next_depth[row] = 0;
+        end
+        while (size > 2) begin
+            for (int pass = 0; pass < size; pass++) begin
+                for (int row = 0; row + 1 < size - pass; row++) begin
+                    if (depth[row] > depth[row+1]) begin
+                        row_swap = level[row];
+                        level[row] = level[row+1];
+                        level[row+1] = row_swap;
+                        depth_swap = depth[row];
+                        depth[row] = depth[row+1];
+                        depth[row+1] = depth_swap;
+                    end
+                end
+            end
+
+            used = 0;
+            for (int row = 0; row + 2 < size; row += 3) begin
+                next[used] = (level[row] ^ level[row+1]) ^ level[row+2];
+                next[used+1] = ((level[row] & level[row+1]) | (level[row] & level[row+2]) | (level[row+1] & level[row+2])) << 1;
+                next_depth[used] = ((depth[row+1] + 1 > depth[row+2]) ? depth[row+1] + 1 : depth[row+2]) + 1;
+                next_depth[used+1] = depth[row+2] + 1;
+                used += 2;
+            end
+            for (int row = size - size % 3; row < size; row++) begin
+                next[used] = level[row];
+                next_depth[used] = depth[row];
+                used += 1;
+            end
+
+            level = next;
+            depth = next_depth;
+            size = used;
+        end
+        return {level[1], level[0]};
     endfunction
 
 endmodule

@@ -30,24 +30,33 @@ module tansy_condition #(
         return (numerator < 0) ? -magnitude : magnitude;
     endfunction
 
-    // Each tap's register and multipliers are as wide as its largest weight needs: the outer taps
-    // stay within 10 bits.
+    // The outer taps' weights are never positive and the inner taps' never negative, so each tap
+    // keeps the magnitude, in as many bits as its largest weight needs.
     function automatic int weight_bits(input int tap);
-        int low;
         int high;
         int bits;
-        low = 0;
         high = 0;
         for (int phase = 0; phase < 32; phase++) begin
-            low = (lagrange_weight(tap, phase) < low) ? lagrange_weight(tap, phase) : low;
             high = (lagrange_weight(tap, phase) > high) ? lagrange_weight(tap, phase) : high;
+            high = (-lagrange_weight(tap, phase) > high) ? -lagrange_weight(tap, phase) : high;
         end
         bits = 1;
-        while ((low < -(1 << (bits - 1))) || (high >= (1 << (bits - 1)))) begin
+        while (high >= (1 << bits)) begin
             bits = bits + 1;
         end
         return bits;
     endfunction
+
+    // CARRY-SAVE ROWS
+    localparam int WIDTH = 37;
+    localparam int INTERPOLATOR_ROWS = weight_bits(0) + 12 + 12 + weight_bits(3);
+    localparam int GAIN_ROWS = 24;
+    localparam int ROW_LIMIT = INTERPOLATOR_ROWS + 1;
+
+    typedef logic [WIDTH-1:0] row_t;
+    typedef row_t [ROW_LIMIT-1:0] rows_t;
+    typedef logic [12:0] weights_t [0:3];
+    typedef logic [11:0] samples_t [0:3];
 
     // C1 FEEDBACK DELAY LINE
     // Delay 1 holds y[n+L+2] while the composite path holds x[n]. The taps past delay 4 serve
@@ -76,25 +85,22 @@ module tansy_condition #(
         end
     end
 
-    // C2 INTERPOLATOR PRODUCTS
-    logic signed [27:0] tap_product_re [0:3];
-    logic signed [27:0] tap_product_im [0:3];
+    // C2 INTERPOLATOR PRODUCTS IN CARRY-SAVE FORM
+    // The four tap products of each component are reduced to a sum and a carry row, and the
+    // carry-propagate add waits for C3. The outer taps enter negated.
+    logic [12:0] weight_value [0:3];
+    logic [11:0] tap_sample_re [0:3];
+    logic [11:0] tap_sample_im [0:3];
 
     for (genvar tap = 0; tap < 4; tap++) begin : gen_interpolator
         localparam int BITS = weight_bits(tap);
 
-        logic signed [BITS-1:0]    weight_table [0:31];
-        logic signed [BITS-1:0]    weight;
-        logic signed [11:0]        sample_re;
-        logic signed [11:0]        sample_im;
-        logic signed [BITS+11:0]   product_re_full;
-        logic signed [BITS+11:0]   product_im_full;
-        logic signed [BITS+11:0]   product_re;
-        logic signed [BITS+11:0]   product_im;
+        logic [BITS-1:0] weight_table [0:31];
+        logic [BITS-1:0] weight;
 
         for (genvar phase = 0; phase < 32; phase++) begin : gen_phase
             localparam int WEIGHT = lagrange_weight(tap, phase);
-            assign weight_table[phase] = BITS'(WEIGHT);
+            assign weight_table[phase] = BITS'((WEIGHT < 0) ? -WEIGHT : WEIGHT);
         end
 
         // The fraction is fixed for a whole pass, so the weight is registered once here.
@@ -102,32 +108,43 @@ module tansy_condition #(
             weight <= weight_table[lag_fraction];
         end
 
-        assign sample_re = feedback_line[4 - tap][23:12];
-        assign sample_im = feedback_line[4 - tap][11:0];
-        assign product_re_full = weight * sample_re;
-        assign product_im_full = weight * sample_im;
+        assign weight_value[tap] = 13'(weight);
+        assign tap_sample_re[tap] = feedback_line[4 - tap][23:12];
+        assign tap_sample_im[tap] = feedback_line[4 - tap][11:0];
+    end
 
-        always_ff @(posedge clk) begin
-            product_re <= product_re_full;
-            product_im <= product_im_full;
-        end
+    localparam row_t  INTERPOLATOR_OFFSET = -row_total(interpolator_rows('{default: '0}, '{default: '0}));
+    localparam rows_t INTERPOLATOR_USED = interpolator_rows('{default: '1}, '{default: '1}) ^ interpolator_rows('{default: '0}, '{default: '0});
+    localparam int    INTERPOLATOR_COUNT = row_count(INTERPOLATOR_USED, INTERPOLATOR_OFFSET, INTERPOLATOR_ROWS);
 
-        assign tap_product_re[tap] = 28'(product_re);
-        assign tap_product_im[tap] = 28'(product_im);
+    rows_t       interpolator_re_terms;
+    rows_t       interpolator_im_terms;
+    row_t [1:0]  interpolator_reduced_re;
+    row_t [1:0]  interpolator_reduced_im;
+    logic [27:0] interpolated_save_re;
+    logic [27:0] interpolated_carry_re;
+    logic [27:0] interpolated_save_im;
+    logic [27:0] interpolated_carry_im;
+
+    assign interpolator_re_terms = with_constant(interpolator_rows(weight_value, tap_sample_re), INTERPOLATOR_USED, INTERPOLATOR_OFFSET, INTERPOLATOR_ROWS);
+    assign interpolator_im_terms = with_constant(interpolator_rows(weight_value, tap_sample_im), INTERPOLATOR_USED, INTERPOLATOR_OFFSET, INTERPOLATOR_ROWS);
+    assign interpolator_reduced_re = carry_save(interpolator_re_terms, INTERPOLATOR_COUNT);
+    assign interpolator_reduced_im = carry_save(interpolator_im_terms, INTERPOLATOR_COUNT);
+
+    always_ff @(posedge clk) begin
+        interpolated_save_re <= 28'(interpolator_reduced_re[0]);
+        interpolated_carry_re <= 28'(interpolator_reduced_re[1]);
+        interpolated_save_im <= 28'(interpolator_reduced_im[0]);
+        interpolated_carry_im <= 28'(interpolator_reduced_im[1]);
     end
 
     // C3 INTERPOLATOR SUM
     logic signed [27:0] interpolated_re;
     logic signed [27:0] interpolated_im;
-    logic signed [27:0] interpolated_re_sum;
-    logic signed [27:0] interpolated_im_sum;
-
-    assign interpolated_re_sum = tap_product_re[0] + tap_product_re[1] + tap_product_re[2] + tap_product_re[3];
-    assign interpolated_im_sum = tap_product_im[0] + tap_product_im[1] + tap_product_im[2] + tap_product_im[3];
 
     always_ff @(posedge clk) begin
-        interpolated_re <= interpolated_re_sum;
-        interpolated_im <= interpolated_im_sum;
+        interpolated_re <= interpolated_save_re + interpolated_carry_re;
+        interpolated_im <= interpolated_save_im + interpolated_carry_im;
     end
 
     // C4 ALIGNED FEEDBACK
@@ -151,9 +168,9 @@ module tansy_condition #(
         aligned_im <= round_saturate(interpolated_im_high, interpolated_im_round);
     end
 
-    // C5 GAIN PRODUCTS
-    // g_new is fixed for a whole pass and is registered here first. Each product is split at
-    // bit 12 of the gain into two 12-bit products, which C6 adds.
+    // C5 GAIN PRODUCTS IN CARRY-SAVE FORM
+    // g_new is fixed for a whole pass and is registered here first. Each part of g_new * y_a is
+    // reduced to a sum and a carry row, and the carry-propagate add waits for C6.
     logic signed [23:0] gain_held_re;
     logic signed [23:0] gain_held_im;
 
@@ -162,84 +179,74 @@ module tansy_condition #(
         gain_held_im <= gain_im;
     end
 
-    logic signed [23:0] gain_high_product [0:3];
-    logic signed [23:0] gain_low_product [0:3];
-    logic signed [23:0] gain_high_product_full [0:3];
-    logic signed [23:0] gain_low_product_full [0:3];
-    logic signed [11:0] gain_factor_high [0:3];
-    logic signed [12:0] gain_factor_low [0:3];
-    logic signed [11:0] aligned_factor [0:3];
+    localparam row_t  CORRECTED_RE_OFFSET = -row_total(gain_rows('0, '0, '0, '0, 1'b1));
+    localparam rows_t CORRECTED_RE_USED = gain_rows('1, '1, '1, '1, 1'b1) ^ gain_rows('0, '0, '0, '0, 1'b1);
+    localparam int    CORRECTED_RE_COUNT = row_count(CORRECTED_RE_USED, CORRECTED_RE_OFFSET, GAIN_ROWS);
+    localparam row_t  CORRECTED_IM_OFFSET = -row_total(gain_rows('0, '0, '0, '0, 1'b0));
+    localparam rows_t CORRECTED_IM_USED = gain_rows('1, '1, '1, '1, 1'b0) ^ gain_rows('0, '0, '0, '0, 1'b0);
+    localparam int    CORRECTED_IM_COUNT = row_count(CORRECTED_IM_USED, CORRECTED_IM_OFFSET, GAIN_ROWS);
 
-    assign gain_factor_high[0] = gain_held_re[23:12];
-    assign gain_factor_high[1] = gain_held_im[23:12];
-    assign gain_factor_high[2] = gain_held_re[23:12];
-    assign gain_factor_high[3] = gain_held_im[23:12];
-    assign gain_factor_low[0] = {1'b0, gain_held_re[11:0]};
-    assign gain_factor_low[1] = {1'b0, gain_held_im[11:0]};
-    assign gain_factor_low[2] = {1'b0, gain_held_re[11:0]};
-    assign gain_factor_low[3] = {1'b0, gain_held_im[11:0]};
-    assign aligned_factor[0] = aligned_re;
-    assign aligned_factor[1] = aligned_im;
-    assign aligned_factor[2] = aligned_im;
-    assign aligned_factor[3] = aligned_re;
+    rows_t       corrected_re_terms;
+    rows_t       corrected_im_terms;
+    row_t [1:0]  corrected_reduced_re;
+    row_t [1:0]  corrected_reduced_im;
+    logic [36:0] corrected_save_re;
+    logic [36:0] corrected_carry_re;
+    logic [36:0] corrected_save_im;
+    logic [36:0] corrected_carry_im;
 
-    for (genvar k = 0; k < 4; k++) begin : gen_gain_product
-        assign gain_high_product_full[k] = gain_factor_high[k] * aligned_factor[k];
-        assign gain_low_product_full[k] = gain_factor_low[k] * aligned_factor[k];
-    end
+    assign corrected_re_terms = with_constant(gain_rows(gain_held_re, aligned_re, gain_held_im, aligned_im, 1'b1), CORRECTED_RE_USED, CORRECTED_RE_OFFSET, GAIN_ROWS);
+    assign corrected_im_terms = with_constant(gain_rows(gain_held_re, aligned_im, gain_held_im, aligned_re, 1'b0), CORRECTED_IM_USED, CORRECTED_IM_OFFSET, GAIN_ROWS);
+    assign corrected_reduced_re = carry_save(corrected_re_terms, CORRECTED_RE_COUNT);
+    assign corrected_reduced_im = carry_save(corrected_im_terms, CORRECTED_IM_COUNT);
 
     always_ff @(posedge clk) begin
-        for (int k = 0; k < 4; k++) begin
-            gain_high_product[k] <= gain_high_product_full[k];
-            gain_low_product[k] <= gain_low_product_full[k];
-        end
+        corrected_save_re <= corrected_reduced_re[0];
+        corrected_carry_re <= corrected_reduced_re[1];
+        corrected_save_im <= corrected_reduced_im[0];
+        corrected_carry_im <= corrected_reduced_im[1];
     end
 
     // C6 CORRECTED FEEDBACK
-    // g_new * y_a: the low 12 bits come from the low products alone, and the sum above them is
-    // formed for both borrows and picked by the low difference.
-    logic signed [36:0] corrected_re;
-    logic signed [36:0] corrected_im;
-    logic [12:0]        corrected_re_low;
-    logic [12:0]        corrected_im_low;
-    logic signed [24:0] corrected_re_high;
-    logic signed [24:0] corrected_im_high;
-    logic signed [24:0] corrected_re_high_borrow;
-    logic signed [24:0] corrected_im_high_carry;
+    // c = g_new * y_a, kept as h = floor(c / 2**16) and the two low-bit terms of its rounding.
+    logic [36:0]        corrected_re;
+    logic [36:0]        corrected_im;
+    logic signed [20:0] corrected_re_high;
+    logic signed [20:0] corrected_im_high;
+    logic               corrected_re_half;
+    logic               corrected_im_half;
+    logic               corrected_re_tail;
+    logic               corrected_im_tail;
 
-    assign corrected_re_low = {1'b0, gain_low_product[0][11:0]} - {1'b0, gain_low_product[1][11:0]};
-    assign corrected_im_low = {1'b0, gain_low_product[2][11:0]} + {1'b0, gain_low_product[3][11:0]};
-    assign corrected_re_high = 25'(gain_high_product[0]) + 25'($signed(gain_low_product[0][23:12])) - 25'(gain_high_product[1]) - 25'($signed(gain_low_product[1][23:12]));
-    assign corrected_im_high = 25'(gain_high_product[2]) + 25'($signed(gain_low_product[2][23:12])) + 25'(gain_high_product[3]) + 25'($signed(gain_low_product[3][23:12]));
-    assign corrected_re_high_borrow = 25'(gain_high_product[0]) + 25'($signed(gain_low_product[0][23:12])) - 25'(gain_high_product[1]) - 25'($signed(gain_low_product[1][23:12])) - 25'sd1;
-    assign corrected_im_high_carry = 25'(gain_high_product[2]) + 25'($signed(gain_low_product[2][23:12])) + 25'(gain_high_product[3]) + 25'($signed(gain_low_product[3][23:12])) + 25'sd1;
+    assign corrected_re = corrected_save_re + corrected_carry_re;
+    assign corrected_im = corrected_save_im + corrected_carry_im;
 
     always_ff @(posedge clk) begin
-        corrected_re <= {corrected_re_low[12] ? corrected_re_high_borrow : corrected_re_high, corrected_re_low[11:0]};
-        corrected_im <= {corrected_im_low[12] ? corrected_im_high_carry : corrected_im_high, corrected_im_low[11:0]};
+        corrected_re_high <= corrected_re[36:16];
+        corrected_im_high <= corrected_im[36:16];
+        corrected_re_half <= corrected_re[15];
+        corrected_im_half <= corrected_im[15];
+        corrected_re_tail <= corrected_re[14:0] != '0;
+        corrected_im_tail <= corrected_im[14:0] != '0;
     end
 
     // C7 ERROR
-    // e = sat(x12 - rnd(g_new * y_a, 16), 12). With h = floor(c / 2**16) and the rounding bit r,
-    // e = sat(x12 - h - r, 12) in one subtraction; an h outside 14 bits saturates e all the same.
-    logic signed [20:0] corrected_re_high_part;
-    logic signed [20:0] corrected_im_high_part;
+    // e = sat(x12 - rnd(c, 16), 12) = sat(x12 - h - r, 12) with the rounding bit r; an h outside
+    // 14 bits saturates e all the same.
     logic               corrected_re_round;
     logic               corrected_im_round;
     logic signed [11:0] composite_re;
     logic signed [11:0] composite_im;
 
-    assign corrected_re_high_part = corrected_re[36:16];
-    assign corrected_im_high_part = corrected_im[36:16];
-    assign corrected_re_round = corrected_re[15] & (!corrected_re[36] | (corrected_re[14:0] != '0));
-    assign corrected_im_round = corrected_im[15] & (!corrected_im[36] | (corrected_im[14:0] != '0));
+    assign corrected_re_round = corrected_re_half & (!corrected_re_high[20] | corrected_re_tail);
+    assign corrected_im_round = corrected_im_half & (!corrected_im_high[20] | corrected_im_tail);
     assign composite_re = composite_line[6][23:12];
     assign composite_im = composite_line[6][11:0];
 
     logic [23:0] error_register;
 
     always_ff @(posedge clk) begin
-        error_register <= {error_value(composite_re, corrected_re_high_part, corrected_re_round), error_value(composite_im, corrected_im_high_part, corrected_im_round)};
+        error_register <= {error_value(composite_re, corrected_re_high, corrected_re_round), error_value(composite_im, corrected_im_high, corrected_im_round)};
     end
 
     assign error_term = error_register;
@@ -267,16 +274,148 @@ module tansy_condition #(
         return high[11:0] + 12'(round);
     endfunction
 
+    // x12 - h - r is one add, {x12, 1} + {~h, !r}, with r in the carry into bit 1.
     function automatic logic signed [11:0] error_value(input logic signed [11:0] composite_part, input logic signed [20:0] high, input logic round);
-        logic signed [14:0] difference;
+        logic signed [15:0] difference;
         if (high[20:13] != '0 && high[20:13] != '1) begin
             return high[20] ? 12'sd2047 : -12'sd2048;
         end
-        difference = 15'(composite_part) + ~15'($signed(high[13:0])) + 15'(!round);
-        if (difference[14:11] != '0 && difference[14:11] != '1) begin
-            return difference[14] ? -12'sd2048 : 12'sd2047;
+        difference = {{3{composite_part[11]}}, composite_part, 1'b1} + {~high[13], ~high[13:0], !round};
+        if (difference[15:12] != '0 && difference[15:12] != '1) begin
+            return difference[15] ? -12'sd2048 : 12'sd2047;
         end
-        return difference[11:0];
+        return difference[12:1];
+    endfunction
+
+    // CARRY-SAVE ARITHMETIC
+    // Partial-product rows of two's complement or unsigned operands. Bits of negative weight are
+    // inverted, which leaves a constant that the caller adds in free positions of the rows.
+    function automatic rows_t add_product(input rows_t rows, input int first, input logic [23:0] x, input int x_bits, input logic x_signed, input logic [12:0] y, input int y_bits, input logic y_signed, input logic negate);
+        for (int j = 0; j < y_bits; j++) begin
+            for (int i = 0; i < x_bits; i++) begin
+                rows[first + j][i + j] = (x[i] & y[j]) ^ (((x_signed && i == x_bits - 1) != (y_signed && j == y_bits - 1)) != negate);
+            end
+        end
+        return rows;
+    endfunction
+
+    // Tap 0 and tap 3 weight y_a by their magnitudes; taps 1 and 2 are weighted by the sample.
+    function automatic rows_t interpolator_rows(input weights_t weights, input samples_t samples);
+        rows_t rows;
+        rows = '0;
+        rows = add_product(rows, 0, 24'(samples[0]), 12, 1'b1, weights[0], weight_bits(0), 1'b0, 1'b1);
+        rows = add_product(rows, weight_bits(0), 24'(weights[1]), weight_bits(1), 1'b0, 13'(samples[1]), 12, 1'b1, 1'b0);
+        rows = add_product(rows, weight_bits(0) + 12, 24'(weights[2]), weight_bits(2), 1'b0, 13'(samples[2]), 12, 1'b1, 1'b0);
+        rows = add_product(rows, weight_bits(0) + 24, 24'(samples[3]), 12, 1'b1, weights[3], weight_bits(3), 1'b0, 1'b1);
+        return rows;
+    endfunction
+
+    // g_re * y_p + g_im * y_q, or g_re * y_p - g_im * y_q.
+    function automatic rows_t gain_rows(input logic [23:0] gain_p, input logic [11:0] aligned_p, input logic [23:0] gain_q, input logic [11:0] aligned_q, input logic subtract);
+        rows_t rows;
+        rows = '0;
+        rows = add_product(rows, 0, gain_p, 24, 1'b1, 13'(aligned_p), 12, 1'b1, 1'b0);
+        rows = add_product(rows, 12, gain_q, 24, 1'b1, 13'(aligned_q), 12, 1'b1, subtract);
+        return rows;
+    endfunction
+
+    function automatic row_t row_total(input rows_t rows);
+        row_t total;
+        total = '0;
+        for (int row = 0; row < ROW_LIMIT; row++) begin
+            total = total + rows[row];
+        end
+        return total;
+    endfunction
+
+    // Each bit of the constant goes to the first of the count rows that has no product bit in its
+    // column, or else to one more row.
+    function automatic rows_t with_constant(input rows_t rows, input rows_t used, input row_t constant, input int count);
+        logic placed;
+        for (int column = 0; column < WIDTH; column++) begin
+            placed = !constant[column];
+            for (int row = 0; row < count; row++) begin
+                if (!placed && !used[row][column]) begin
+                    rows[row][column] = 1'b1;
+                    placed = 1'b1;
+                end
+            end
+            if (!placed) begin
+                rows[count][column] = 1'b1;
+            end
+        end
+        return rows;
+    endfunction
+
+    function automatic int row_count(input rows_t used, input row_t constant, input int count);
+        logic placed;
+        int   total;
+        total = count;
+        for (int column = 0; column < WIDTH; column++) begin
+            placed = !constant[column];
+            for (int row = 0; row < count; row++) begin
+                if (!used[row][column]) begin
+                    placed = 1'b1;
+                end
+            end
+            if (!placed) begin
+                total = count + 1;
+            end
+        end
+        return total;
+    endfunction
+
+    // Three rows become a sum and a carry row until two are left. The rows are taken in order of
+    // their logic depth, and the deepest of each three enters its sum last.
+    function automatic row_t [1:0] carry_save(input rows_t rows, input int count);
+        rows_t level;
+        rows_t next;
+        int    depth [0:ROW_LIMIT-1];
+        int    next_depth [0:ROW_LIMIT-1];
+        int    size;
+        int    used;
+        row_t  row_swap;
+        int    depth_swap;
+        level = rows;
+        next = '0;
+        size = count;
+        for (int row = 0; row < ROW_LIMIT; row++) begin
+            depth[row] = 0;
+            next_depth[row] = 0;
+        end
+        while (size > 2) begin
+            for (int pass = 0; pass < size; pass++) begin
+                for (int row = 0; row + 1 < size - pass; row++) begin
+                    if (depth[row] > depth[row+1]) begin
+                        row_swap = level[row];
+                        level[row] = level[row+1];
+                        level[row+1] = row_swap;
+                        depth_swap = depth[row];
+                        depth[row] = depth[row+1];
+                        depth[row+1] = depth_swap;
+                    end
+                end
+            end
+
+            used = 0;
+            for (int row = 0; row + 2 < size; row += 3) begin
+                next[used] = (level[row] ^ level[row+1]) ^ level[row+2];
+                next[used+1] = ((level[row] & level[row+1]) | (level[row] & level[row+2]) | (level[row+1] & level[row+2])) << 1;
+                next_depth[used] = ((depth[row+1] + 1 > depth[row+2]) ? depth[row+1] + 1 : depth[row+2]) + 1;
+                next_depth[used+1] = depth[row+2] + 1;
+                used += 2;
+            end
+            for (int row = size - size % 3; row < size; row++) begin
+                next[used] = level[row];
+                next_depth[used] = depth[row];
+                used += 1;
+            end
+
+            level = next;
+            depth = next_depth;
+            size = used;
+        end
+        return {level[1], level[0]};
     endfunction
 
 endmodule
