@@ -461,21 +461,22 @@ fills 52% of the core.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL was frozen at commit c024340, with ``LANES`` = 2. Its synthesis at the
-slow corner gave 70,336 cells once the synthesis buffers are removed, 7,965 of
-them flops, and 1,137,196 um2 of standard cells with the scan flops (1,021,582
-um2 before scan replacement, and 115,614 um2 more for the scan flops). With
-the eight SRAMs (395,908 um2) that fills 52.37% of the core below.
+The RTL was frozen at commit b587254, with ``LANES`` = 2. Its synthesis at the
+slow corner gave 65,299 cells once the synthesis buffers are removed, 7,838 of
+them flops, and 1,052,056 um2 of standard cells with the scan flops (938,286
+um2 before scan replacement, and 113,770 um2 more for the scan flops). With the
+eight SRAMs (395,908 um2) that is 52.19% of the core below, the nearest to 52%
+that the placement grid allows.
 
 ==========  ================================  ===================
 outline     corners (um)                      size (um)
 ==========  ================================  ===================
-die         (0, 0) to (3477.60, 869.40)       3477.60 x 869.40
-core        (10.08, 11.34) to (3467.52,       3457.44 x 846.72
-            858.06)
+die         (0, 0) to (3386.88, 846.72)       3386.88 x 846.72
+core        (10.08, 11.34) to (3376.80,       3366.72 x 824.04
+            835.38)
 ==========  ================================  ===================
 
-The core is 224 rows of 3.78 um. The margins round the core are 10.08 um at the
+The core is 218 rows of 3.78 um. The margins round the core are 10.08 um at the
 sides and three rows (11.34 um) at the top and bottom, so that every core edge
 lies on the placement grid. The outline does not change after the freeze, and
 the floorplan check fails on any other. A later RTL change needs a reason from a

@@ -24,8 +24,8 @@ repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tiehi/L_HI]
 # CORE SIZE
 # The die is a 4:1 strip, with a margin round the core of 10.08 um at the sides and three rows
 # (11.34 um) at the top and bottom, and an even number of rows high, so that every core edge falls
-# on the placement grid. It was sized at RTL freeze (commit c024340) so that the cells with their
-# scan flops and the eight SRAMs filled 52% of the core, which gave 224 rows, and is fixed there.
+# on the placement grid. It was sized at RTL freeze (commit b587254) so that the cells with their
+# scan flops and the eight SRAMs filled 52% of the core, which gave 218 rows, and is fixed there.
 # The starting utilization of the netlist is printed against it.
 set block [ord::get_db_block]
 set cell_area 0.0
@@ -54,7 +54,7 @@ set utilization 0.52
 set side_margin 10.08
 set end_margin 11.34
 set row_height 3.78
-set core_rows 224
+set core_rows 218
 set die_height [expr {$core_rows * $row_height + 2.0 * $end_margin}]
 set die_width [expr {4.0 * $die_height}]
 

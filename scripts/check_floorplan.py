@@ -17,8 +17,8 @@ UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
 ASPECT = 4.0
 # The outline fixed at RTL freeze: die, then core, as (x0, y0, x1, y1) in um.
-FROZEN_DIE_UM = (0.0, 0.0, 3477.60, 869.40)
-FROZEN_CORE_UM = (10.08, 11.34, 3467.52, 858.06)
+FROZEN_DIE_UM = (0.0, 0.0, 3386.88, 846.72)
+FROZEN_CORE_UM = (10.08, 11.34, 3376.80, 835.38)
 CHANNEL_UM = (100.0, 140.0)
 KEEP_OUT_UM = 20.0
 BANK_REGISTER_UM = 50.0
@@ -397,7 +397,8 @@ def source(iterm):
 
 
 def following(net):
-    """The scan inputs and scan outputs that a net reaches forward through buffers and inverters."""
+    """The scan inputs and scan outputs that a net reaches forward through buffers and inverters,
+    and through an AND with scan_mode."""
     found, frontier, seen = [], [(net, 0)], set()
     while frontier:
         net, inversions = frontier.pop()
@@ -417,6 +418,12 @@ def following(net):
                 out = inst.findITerm("X") or inst.findITerm("Y")
                 if out is not None and out.getNet() is not None:
                     frontier.append((out.getNet(), inversions + master.startswith("sg13g2_inv")))
+            elif re.match(r"sg13g2_and2_\d+$", master):
+                # the gate that holds a scan output low outside scan_mode
+                other = inst.findITerm("B" if iterm.getMTerm().getName() == "A" else "A")
+                out = inst.findITerm("X")
+                if source(other)[1] == "scan_mode" and out.getNet() is not None:
+                    frontier.append((out.getNet(), inversions))
     return found
 
 
