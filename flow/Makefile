@@ -29,7 +29,7 @@ global_route: $(BUILD)/5_global_route.odb
 detail_route: $(BUILD)/6_route.odb
 eco: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
-final: $(BUILD)/6_final.gds $(BUILD)/reports/6_final.png
+final: $(BUILD)/6_final.gds $(BUILD)/reports/6_final.png $(BUILD)/reports/4_cts_clock_tree.txt
 views: $(BUILD)/views/tansy_dpd.lef
 
 # STAMPS

@@ -78,3 +78,25 @@ standard-cell area with the eight SRAMs, without fill.
      - 1,686,861 (with macros)
      - +0.077
      - ``r1_first_full_pass.rst``
+   * - r2
+     - 2026-12-24
+     - global route, stopped in its repair
+     - -0.833 (before repair)
+     - -211.843
+     - -0.076
+     - 0
+     - not run
+     - not measured
+     - -0.370
+     - ``r2_solver_only.rst``
+   * - r3
+     - 2026-12-24
+     - GDS, views and sign-off run
+     - -0.623
+     - -4.105
+     - +0.075
+     - 0
+     - 0
+     - 1,609,067 (with macros)
+     - +0.381
+     - ``r3_frozen_rtl.rst``

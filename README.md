@@ -11,41 +11,77 @@ writes the six new coefficients to the predistortion actuator in the transmit
 path. It is one flat IHP SG13G2 hard macro, top module `tansy_dpd`, clocked at
 135 MHz, with eight 256x32 SRAMs.
 
-![Placement of run p4](runs/p4_placement.png)
+![Routed layout of run r3](runs/r3_routed.png)
 
-The design is **not signed off**. The RTL passes its bench bit-exact against
-the model. The layout has been taken to detailed placement, where the slow
-corner misses by 0.136 ns on 7 endpoints with ideal clocks. The clock tree,
-routing, GDS, the hand-off views and a full sign-off run are not done yet.
+The design is **not signed off**. Run r3 took the frozen RTL through every
+stage to GDS and the hand-off views and ran the whole sign-off: 26 checks
+pass, among them LVS, DRC, antennas, equivalence, crossings, gatesim, the bench
+and hold at every corner. Two misses remain, both in `signoff/pending`: setup
+at the slow corner by 0.623 ns on 24 endpoints, and slew on six SRAM data pins.
+The IR check of that run failed on feed points left from the previous outline;
+rerun on the regenerated points it passed.
 
 ## Targets and results
 
-Each figure names the run that gave it and the commit it ran on. The run
-records are in `runs/`.
+Each figure names the run that gave it. The run records are in `runs/`; run
+r3 is commit a82a4a4, the RTL frozen at b587254.
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| update latency, trigger to `coef_commit` | 38,000 cycles | 36,319 cycles | p4 (signoff bench), 27bd4bd |
-| full updates bit-exact against the model | all | 7 vector files, 27 updates, all bit-exact | p4 (signoff bench), 27bd4bd |
-| accumulate loop setup slack, slow corner | >= 0 ns, no exception | +0.117 ns at placement, ideal clocks | p4, 27bd4bd |
-| accumulate loop hold slack, fast corner | >= 0 ns | not run yet | |
-| core clock, slow corner with OCV | 7.407 ns | WNS -0.136 ns, TNS -0.487 ns at placement, ideal clocks | p4, 27bd4bd |
-| fabric clock | 20 ns | no violation at placement | p4, 27bd4bd |
-| starting utilization | 52% | 51.78% | p4, 27bd4bd |
-| outline | 4:1 strip, fixed at RTL freeze | 3477.60 x 869.40 um (RTL not frozen yet) | p4, 27bd4bd |
-| static IR drop | 3% per rail | not run yet | |
-| line and branch coverage | 90% | 98.2% and 97.1% | p4 (signoff coverage), 27bd4bd |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | p4 (signoff mutants), 27bd4bd |
-| standard cells (estimate) | about 32,000 planned | 69,111 logic cells at synthesis | p4, 27bd4bd |
+| update latency, trigger to `coef_commit` | 38,000 cycles | 36,441 cycles | r3 (sign-off bench) |
+| full updates bit-exact against the model | all | 8 vector files, 31 updates, all bit-exact, on RTL and on the synthesized and final netlists | r3 (bench, gatesim 24 of 24) |
+| accumulate loop setup slack, slow corner | >= 0 ns, no exception | +0.381 ns, extracted | r3 (own check) |
+| accumulate loop hold slack, fast corner | >= 0 ns | +0.120 ns, extracted | r3 (own check) |
+| core clock, slow corner with OCV | 7.407 ns | WNS -0.623 ns, TNS -4.105 ns, 24 endpoints (**miss**) | r3 (sign-off slack) |
+| hold, every corner and mode | >= 0 ns | worst +0.075 ns | r3 (sign-off slack) |
+| fabric clock and scan shift | 20 ns, 50 ns | met | r3 (sign-off slack) |
+| slew, capacitance, fanout | Liberty's | 6 SRAM data pins over in slew, worst 0.878 against 0.595 ns (**miss**) | r3 (sign-off electrical) |
+| starting utilization | 52% | 52.19% | r3 (floorplan) |
+| outline | 4:1 strip, fixed at RTL freeze | 3386.88 x 846.72 um, unchanged since the freeze | r3 (floorplan check) |
+| static IR drop | 3% per rail | 0.11% and 0.10% | r3 database, `--only ir` rerun |
+| DRC, LVS, antennas | clean | clean | r3 (sign-off) |
+| line and branch coverage | 90% | 98.6% and 97.6% | r3 (sign-off coverage) |
+| mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | r3 (sign-off mutants) |
+| standard cells (estimate) | about 32,000 planned | 65,299 logic cells at synthesis, 83,352 placed with buffers and clock tree | r3 |
+| power, workload | | 72.6 mW | r3 (sign-off power) |
 
 The planned cell count was an estimate; the arithmetic (the solver's multiplier
 and divider, the twelve multipliers of the conditioning unit) takes more than
 it assumed. The size stays within the specification's bar of 96,000 cells.
 
-Two mutants survive the bench and are listed as weaknesses: an abort
-condition in the sequencer's pass request whose effect no port shows, and the
-divider's power-saving clock-gate enable held open, which changes nothing at
-the ports. The bench has no update whose divisions saturate.
+## RTL freeze
+
+The RTL was frozen at commit b587254 with `LANES` = 2. Synthesis gave 65,299
+cells without its buffers (7,838 flops) and 1,052,056 um2 of standard cells with
+the scan flops. With the eight SRAMs that fills 52.19% of a core of 218 rows,
+so the outline is fixed at a die of 3386.88 x 846.72 um (0,0 to 3386.88,846.72)
+and a core from (10.08, 11.34) to (3376.80, 835.38), a 4:1 strip. The
+floorplan check fails on any other outline. The specification (doc/plan.rst,
+section RTL freeze) derives it.
+
+## Open items and weaknesses
+
+* Setup at the slow corner misses by 0.623 ns, worst in the sequencer's lane
+  select decode, which crosses the strip from the sequencer to the lanes on weak
+  drivers, then in the solver's gain smoothing (-0.424 ns) and the
+  conditioning unit's error rows (-0.152 ns). Global route read the same design
+  at -0.014 ns, so the flow's last repair sees too little of these wires.
+* Six SRAM data pins are over their slew limit. One write-data register
+  drives the same pin of the four banks of a capture; the ECO stage's repair
+  did not mend them.
+* The ECO stage repairs no setup, since on run r1 a round cost 0.35 ns on the
+  worst path for a cause not found. It ran in r3 for slew and raised TNS from
+  -1.794 to -4.106 ns at the same WNS.
+* Three mutants survive, each shown at no port: the sequencer's abort constant
+  in the pass request (it reloads pass registers that no later pass reads
+  before reloading them), the divider's step clock-gate enable held open
+  (power only), and an unused top carry of the multiplier's final adder.
+* The carry-save helper functions are repeated, with their own widths, in the
+  lane, conditioning and basis files.
+* The bench's runs take longer than the 40 s the sign-off asks for on a loaded
+  machine (250 s in r3, with other runs beside it).
+* `signoff/tansy_dpd.power.toml` is generated from the routed database of the
+  frozen outline and must be written again if the supply pins move.
 
 ## Building and testing
 
@@ -60,8 +96,35 @@ when the content of its inputs changes:
 
     make synth          # ORFS synthesis, slow and fast corners
     make floorplan      # outline, macros, pins, scan replacement, power grid
-    make place          # global and detailed placement with repair
+    make place          # global placement, scan stitching, detailed placement
+    make layout         # clock tree, global and detailed routing, ECO, GDS
+    make views          # hand-off views in build/flow/views
     make check-floorplan accumulate-loop early
+
+The hand-off views are the GDS (`build/flow/6_final.gds`), the abstract LEF,
+Liberty models for the slow and the fast corner (each written in a session with
+only its own corner loaded), the final netlist, SPEF for both corners, the SDC
+as sign-off applies it, and the pin order of the north and south edges for the
+two neighbours.
+
+`make signoff` rebuilds every stage from synthesis to the views, runs the
+project's own checks on the final layout and then the whole `signoff run`. Its
+own checks are
+
+* a scan shift simulation through all eight chains on the final netlist
+  (Icarus, `scripts/run_scan_shift.py`),
+* a four-state simulation of the final netlist in which no control output may
+  be unknown after reset (Icarus, `scripts/run_four_state.py`),
+* the accumulate loop's setup slack at the slow corner and hold slack at the
+  fast corner on the extracted layout (`flow/report_accumulate_loop.tcl`),
+* the floorplan check: frozen outline, starting utilization, macro rows and
+  orientation, keep-outs, pin sides, supply and routing layers, scan chains
+  (`scripts/check_floorplan.py`).
+
+Each was seen to fail on a bad input. The SDC sets no limit on clock-path slew,
+so there is no own clock-slew script; sign-off's clocks check reads the slew at
+the registers' clock pins. A check that fails must stand in `signoff/pending`,
+or `make signoff` fails.
 
 `make ci` is what `.ci/run` calls: the tests, the flow through detailed
 placement with its design checks, the floorplan check, the accumulate-loop
@@ -86,12 +149,12 @@ The project needs these installed tools, and copies none of them:
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `tansy_dpd` |
-| `tb/` | the self-checking bench `tansy_dpd_tb` |
+| `tb/` | the self-checking bench `tansy_dpd_tb`, and the scan-shift and four-state benches of the final netlist |
 | `model/` | the bit-exact Python model |
 | `tests/` | model tests, and `tests/cases/` with the bench vectors and their generator's README |
-| `scripts/` | the vector generator and the floorplan check |
+| `scripts/` | the vector generator, the floorplan check, the gate-level simulations, the power feed points |
 | `constraints/` | one SDC per mode, `func` and `shift` |
-| `flow/` | ORFS configuration and the OpenROAD stages |
-| `signoff/` | the sign-off configuration and the specification's limits |
+| `flow/` | ORFS configuration and the OpenROAD stages, including the ECO |
+| `signoff/` | the sign-off configuration, the specification's limits, the feed points and the pending list |
 | `doc/` | specification, interface notes, design review |
 | `runs/` | the run table and the records of runs that decided something |
