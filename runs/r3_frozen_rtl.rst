@@ -86,6 +86,10 @@ through two ``nand2_1`` on long wires (0.74 and 1.06 ns). Hold now passes at
 every corner, where r1 missed by 0.045 ns, after the repair at global route
 with 0.15 ns to spare.
 
+Electrical also failed its port-buffer item: the eight ``scan_out`` ports
+are driven straight by the AND with ``scan_mode`` that scan stitching put in
+place of their port buffers.
+
 Slew: six SRAM data pins over the macro's 0.595 ns at the slow corner, worst
 ``u_capture.gen_bank[2].u_composite.u_macro/A_DIN[20]`` at 0.878 ns. One
 write-data register drives the same pin of all four banks of a capture. The

@@ -16,8 +16,9 @@ path. It is one flat IHP SG13G2 hard macro, top module `tansy_dpd`, clocked at
 The design is **not signed off**. Run r3 took the frozen RTL through every
 stage to GDS and the hand-off views and ran the whole sign-off: 26 checks
 pass, among them LVS, DRC, antennas, equivalence, crossings, gatesim, the bench
-and hold at every corner. Two misses remain, both in `signoff/pending`: setup
-at the slow corner by 0.623 ns on 24 endpoints, and slew on six SRAM data pins.
+and hold at every corner. Three misses remain, all in `signoff/pending`: setup
+at the slow corner by 0.623 ns on 24 endpoints, slew on six SRAM data pins, and
+the eight `scan_out` ports, which lack a port buffer.
 The IR check of that run failed on feed points left from the previous outline;
 rerun on the regenerated points it passed.
 
@@ -36,6 +37,7 @@ r3 is commit a82a4a4, the RTL frozen at b587254.
 | hold, every corner and mode | >= 0 ns | worst +0.075 ns | r3 (sign-off slack) |
 | fabric clock and scan shift | 20 ns, 50 ns | met | r3 (sign-off slack) |
 | slew, capacitance, fanout | Liberty's | 6 SRAM data pins over in slew, worst 0.878 against 0.595 ns (**miss**) | r3 (sign-off electrical) |
+| a buffer at each port | every port | 8 `scan_out` ports driven by a gate (**miss**) | r3 (sign-off electrical) |
 | starting utilization | 52% | 52.19% | r3 (floorplan) |
 | outline | 4:1 strip, fixed at RTL freeze | 3386.88 x 846.72 um, unchanged since the freeze | r3 (floorplan check) |
 | static IR drop | 3% per rail | 0.11% and 0.10% | r3 database, `--only ir` rerun |
@@ -69,6 +71,8 @@ section RTL freeze) derives it.
 * Six SRAM data pins are over their slew limit. One write-data register
   drives the same pin of the four banks of a capture; the ECO stage's repair
   did not mend them.
+* Each `scan_out` is driven straight by the AND with `scan_mode` that holds it
+  low outside scan, with no port buffer after it.
 * The ECO stage repairs no setup, since on run r1 a round cost 0.35 ns on the
   worst path for a cause not found. It ran in r3 for slew and raised TNS from
   -1.794 to -4.106 ns at the same WNS.
