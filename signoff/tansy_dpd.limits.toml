@@ -67,3 +67,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_update_cycles"    # FIGURE update_cycles, trigger to commit, workload run
 max = 38000
+
+# OUTLINE
+# Fixed at RTL freeze from the 52% starting utilization: a 4:1 die of 3386.88 x 846.72 um.
+[[goal]]
+figure = "die_area_um2"
+min = 2867738
+max = 2867740
