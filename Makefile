@@ -6,7 +6,7 @@ NUM_CORES ?= 8
 PYTHON ?= python3
 
 .PHONY: all test model-test cases bench function synth floorplan place layout views accumulate-loop check-floorplan early
-.PHONY: own-checks signoff ci clean
+.PHONY: power-sources own-checks signoff ci clean
 
 all: place
 
@@ -50,7 +50,16 @@ early: place
 own-checks: views
 	bash scripts/run_own_checks.sh
 
-signoff: views
+# The IR check's feed points come from the supply pins of the final database. They are written
+# again before every sign-off run, which stops here if the committed copy differs; copy the new
+# file over it once the pins have moved for a reason.
+power-sources: layout
+	openroad -no_init -no_splash -python -exit scripts/report_power_sources.py --pitch 150 \
+		> build/flow/tansy_dpd.power.toml
+	diff signoff/tansy_dpd.power.toml build/flow/tansy_dpd.power.toml > /dev/null || \
+		{ echo "signoff/tansy_dpd.power.toml differs from build/flow/tansy_dpd.power.toml"; exit 1; }
+
+signoff: views power-sources
 	bash scripts/run_own_checks.sh; status=$$?; $(SIGNOFF) -j 4; exit $$(( status || $$? ))
 
 # CI

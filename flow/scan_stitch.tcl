@@ -155,8 +155,9 @@ puts "scan enable net [$scan_enable getName] has [llength [$scan_enable getITerm
 
 # PORT BUFFERS
 # Each scan port gets a buffer at its pin, as the other ports have. The RTL ties every scan_out
-# low, so that tie cell goes, and an AND with scan_mode drives the port from the chain's last flop.
-# Outside scan the port then stays low as in the RTL, not unknown until the last flop is loaded.
+# low, so that tie cell goes, and an AND with scan_mode gates the chain's last flop ahead of the
+# port buffer. Outside scan the port then stays low as in the RTL, not unknown until the last flop
+# is loaded.
 set port_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set port_gate [[ord::get_db] findMaster sg13g2_and2_2]
 set scan_mode [[$block findBTerm scan_mode] getNet]
@@ -214,9 +215,15 @@ foreach chain $chains {
         }
         odb::dbInst_destroy $tie
     }
-    set buffer [odb::dbInst_create $block $port_gate scan_out_gate_$index]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm B] connect $scan_mode
+    set gate [odb::dbInst_create $block $port_gate scan_out_gate_$index]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_mode
+    set gated [odb::dbNet_create $block scan_out_${index}_gated]
+    [$gate findITerm X] connect $gated
+    place_at_port $gate "scan_out\[$index\]"
+
+    set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$index]
+    [$buffer findITerm A] connect $gated
     [$buffer findITerm X] connect $port_net
     place_at_port $buffer "scan_out\[$index\]"
 
