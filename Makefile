@@ -2,6 +2,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 SIGNOFF := signoff run signoff/tansy_dpd.toml
+# --record for a run whose figures go to runs/signoff.csv, --release for the release bars
+SIGNOFF_FLAGS ?=
 NUM_CORES ?= 8
 PYTHON ?= python3
 
@@ -60,7 +62,7 @@ power-sources: layout
 		{ echo "signoff/tansy_dpd.power.toml differs from build/flow/tansy_dpd.power.toml"; exit 1; }
 
 signoff: views power-sources
-	bash scripts/run_own_checks.sh; status=$$?; $(SIGNOFF) -j 4; exit $$(( status || $$? ))
+	bash scripts/run_own_checks.sh; status=$$?; $(SIGNOFF) -j 4 $(SIGNOFF_FLAGS); exit $$(( status || $$? ))
 
 # CI
 ci: test place check-floorplan accumulate-loop early
