@@ -61,3 +61,20 @@ scheme = "qualified"
 from = ["u_bridge.response_fifo_word"]
 to = ["u_bridge.pkt_out_data", "u_bridge.pkt_out_last", "u_bridge.out_open"]
 reason = "response FIFO words, read only at entries that the synchronized write pointer shows written"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/flow/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/*.txt"
+built = "build/flow/views/*.txt"
