@@ -12,8 +12,9 @@ declare -A commands=(
     [four_state]="python3 scripts/run_four_state.py"
     [accumulate_loop]="make -C flow accumulate_loop DATABASE=6_final.odb"
     [floorplan]="$openroad_python scripts/check_floorplan.py --placed build/flow/6_final.odb --chains 8"
+    [timing_model]="python3 scripts/check_timing_model.py"
 )
-order=(scan_shift four_state accumulate_loop floorplan)
+order=(scan_shift four_state accumulate_loop floorplan timing_model)
 
 # CHECKS
 # Every check runs, each to its own log. The script fails on a miss that does not stand in

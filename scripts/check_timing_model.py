@@ -1,0 +1,411 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+VIEWS = ROOT / "build/flow/views"
+WORK = ROOT / "build/timing_model"
+GROUPS = ["tx", "fb", "coef", "pkt", "scan"]
+TOLERANCE_NS = 0.010
+TOLERANCE_RELATIVE = 0.02
+SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+CORNER_LIBRARIES = {
+    "slow": ["sg13g2_stdcell_slow_1p08V_125C.lib", f"{SRAM}_slow_1p08V_125C.lib"],
+    "fast": ["sg13g2_stdcell_fast_1p32V_m40C.lib", f"{SRAM}_fast_1p32V_m55C.lib"],
+}
+
+
+class CheckError(Exception):
+    pass
+
+
+# LIBERTY READER
+# A whole-file parse of groups, simple and complex attributes. Anything else stops the check.
+TOKEN = re.compile(r'\s*(?:(/\*.*?\*/)|("(?:[^"\\]|\\.)*")|([{}();:,])|(\\\n)|([^\s{}();:,"]+))', re.S)
+
+
+def tokens(text):
+    """(kind, text, line) of each token."""
+    position = 0
+    found = []
+    while position < len(text):
+        match = TOKEN.match(text, position)
+        if not match:
+            if text[position:].strip() == "":
+                break
+            line = text.count("\n", 0, position) + 1
+            raise CheckError(f"unparsed Liberty text at line {line}")
+        line = text.count("\n", 0, match.start(match.lastindex)) + 1
+        position = match.end()
+        comment, string, symbol, continuation, word = match.groups()
+        if comment is not None or continuation is not None:
+            continue
+        if string is not None:
+            found.append(("string", string[1:-1], line))
+        elif symbol is not None:
+            found.append(("symbol", symbol, line))
+        else:
+            found.append(("word", word, line))
+    return found
+
+
+def parse_group(items, index):
+    """Statements up to the closing brace: (name, arguments, body or None, value)."""
+    statements = []
+
+    def symbol(position, text):
+        return position < len(items) and items[position][0] == "symbol" and items[position][1] == text
+
+    while index < len(items):
+        if symbol(index, "}"):
+            return statements, index + 1
+        kind, name, line = items[index]
+        if kind == "symbol":
+            raise CheckError(f"unexpected '{name}' at line {line} of the Liberty file")
+        index += 1
+        if symbol(index, ":"):
+            # A simple attribute ends at its semicolon or, where that is left out, at the end of the line.
+            index += 1
+            words = []
+            while index < len(items) and not symbol(index, ";"):
+                kind, word, word_line = items[index]
+                if word_line != line:
+                    break
+                if kind == "symbol":
+                    raise CheckError(f"unparsed value of {name} at line {line}")
+                words.append(word)
+                index += 1
+            if symbol(index, ";"):
+                index += 1
+            statements.append((name, [], None, " ".join(words)))
+        elif symbol(index, "("):
+            index += 1
+            arguments = []
+            while not symbol(index, ")"):
+                if index >= len(items):
+                    raise CheckError(f"unclosed arguments of {name} at line {line}")
+                if not symbol(index, ","):
+                    arguments.append(items[index][1])
+                index += 1
+            index += 1
+            if symbol(index, "{"):
+                body, index = parse_group(items, index + 1)
+                statements.append((name, arguments, body, None))
+            else:
+                if symbol(index, ";"):
+                    index += 1
+                statements.append((name, arguments, None, None))
+        else:
+            raise CheckError(f"unparsed statement {name} at line {line}")
+    raise CheckError("the Liberty file ends inside a group")
+
+
+def numbers(text):
+    try:
+        return [float(value) for value in re.split(r"[,\s]+", text.strip()) if value]
+    except ValueError:
+        raise CheckError(f"not a list of numbers: {text}")
+
+
+def read_liberty(path):
+    """{(port, clock, kind, edge): value or [(load, value)]} of the block's cell."""
+    items = tokens(path.read_text())
+    heading = [(kind, text) for kind, text, _ in items[:5]]
+    if len(heading) < 5 or heading[0] != ("word", "library") or heading[1] != ("symbol", "(") \
+            or heading[3:] != [("symbol", ")"), ("symbol", "{")]:
+        raise CheckError(f"{path} is not a Liberty library")
+    statements, end = parse_group(items[5:], 0)
+    if 5 + end != len(items):
+        raise CheckError(f"{path} has text after its library group")
+    cells = [statement for statement in statements if statement[0] == "cell" and statement[1] == ["tansy_dpd"]]
+    if len(cells) != 1:
+        raise CheckError(f"{path} has no single cell tansy_dpd")
+
+    pins = []
+    for name, arguments, body, _ in cells[0][2]:
+        if name == "pin":
+            pins.append((arguments[0], body))
+        elif name == "bus":
+            pins.extend((inner_arguments[0], inner_body) for inner, inner_arguments, inner_body, _ in body if inner == "pin")
+
+    arcs = {}
+    for port, body in pins:
+        for name, _, timing, _ in body:
+            if name != "timing":
+                continue
+            attributes = {statement[0]: statement for statement in timing}
+            timing_type = attributes.get("timing_type", (None, None, None, ""))[3]
+            if timing_type in ("min_clock_tree_path", "max_clock_tree_path"):
+                continue
+            clock = attributes.get("related_pin", (None, None, None, ""))[3]
+            if timing_type in ("setup_rising", "hold_rising"):
+                side = "max" if timing_type == "setup_rising" else "min"
+                for table, edge in (("rise_constraint", "rise"), ("fall_constraint", "fall")):
+                    if table in attributes:
+                        values = [numbers(statement[1][0]) for statement in attributes[table][2] if statement[0] == "values"]
+                        if len(values) != 1 or len(values[0]) != 1:
+                            raise CheckError(f"{port}: {timing_type} {table} is not a single value")
+                        arcs[(port, clock, side, edge)] = values[0][0]
+            elif timing_type == "rising_edge":
+                for table, edge in (("cell_rise", "rise"), ("cell_fall", "fall")):
+                    if table not in attributes:
+                        continue
+                    fields = {statement[0]: statement[1] for statement in attributes[table][2]}
+                    if "index_1" not in fields or "values" not in fields:
+                        raise CheckError(f"{port}: {table} has no index_1 or values")
+                    loads = numbers(fields["index_1"][0])
+                    values = numbers(fields["values"][0])
+                    if len(loads) != len(values):
+                        raise CheckError(f"{port}: {table} has {len(loads)} loads and {len(values)} values")
+                    arcs[(port, clock, "output", edge)] = list(zip(loads, values))
+            else:
+                raise CheckError(f"{port}: timing type '{timing_type}' is not one this check reads")
+    return arcs
+
+
+# FLAT TIMING
+# The final netlist with its SPEF and the functional SDC without driving cell, as the model was
+# written. Each input figure is the model's: data delay from the port, less the capture clock's
+# latency, plus the register's own setup (for hold the other way round). Uncertainty and the
+# input delays' reference are left out, as the model leaves them out.
+FLAT_SCRIPT = r"""
+foreach library {LIBRARIES} { read_liberty $library }
+read_verilog {NETLIST}
+link_design tansy_dpd
+read_spef {SPEF}
+set ::clock_tree_built 1
+set ::timing_model 1
+read_sdc {SDC}
+if {{WITHOUT_DERATES}} {
+    foreach kind {cell_delay net_delay} { foreach side {early late} { set_timing_derate -$side 1.0 -$kind } }
+}
+
+proc ns {seconds} { format %.5f [expr {$seconds * 1e9}] }
+set groups {GROUPS}
+proc in_group {port} {
+    global groups
+    foreach group $groups { if {[string match ${group}_* $port]} { return 1 } }
+    return 0
+}
+
+# INPUTS
+foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {![in_group $name]} continue
+    foreach clock {clk fab_clk} {
+        foreach edge {rise fall} {
+            foreach side {max min} {
+                set ends [find_timing_paths -${edge}_from $port -to [get_clocks $clock] -path_delay $side]
+                if {![llength $ends]} continue
+                set end [lindex $ends 0]
+                set points [get_property $end points]
+                set data [expr {[$end data_arrival_time] - 1e-9 * [get_property [lindex $points 0] arrival]}]
+                set latency [$end target_clk_delay]
+                set check [$end margin]
+                set figure [expr {$side eq "max" ? $data - $latency + $check : $latency - $data + $check}]
+                puts "input $name $clock $side $edge [ns $figure]"
+            }
+        }
+    }
+}
+
+# OUTPUTS
+# Clock to output from the clock port's edge, at each load of the model's table.
+set outputs [lmap port [get_ports -filter "direction == output"] { if {![in_group [get_full_name $port]]} continue; set port }]
+foreach load {LOADS} {
+    set_load $load $outputs
+    foreach port $outputs {
+        set name [get_full_name $port]
+        foreach clock {clk fab_clk} {
+            foreach edge {rise fall} {
+                set ends [find_timing_paths -from [get_clocks $clock] -${edge}_to $port -path_delay max]
+                if {![llength $ends]} continue
+                set end [lindex $ends 0]
+                if {[get_property $end startpoint] eq [get_property $end endpoint] || [get_property [get_property $end startpoint] direction] eq "input"} {
+                    puts "feedthrough $name"
+                }
+                puts "output $name $clock $edge $load [ns [$end data_arrival_time]]"
+            }
+        }
+    }
+}
+puts "flat timing done"
+"""
+
+
+def library_paths(corner):
+    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/lib"
+    sram = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
+    paths = [platform / CORNER_LIBRARIES[corner][0], sram / CORNER_LIBRARIES[corner][1]]
+    for path in paths:
+        if not path.is_file():
+            raise CheckError(f"missing {path}")
+    return paths
+
+
+def flat_timing(corner, views, loads, timeout, without_derates):
+    netlist = views / "tansy_dpd.v"
+    spef = views / f"tansy_dpd_{corner}.spef"
+    sdc = ROOT / "constraints/tansy_dpd_func.sdc"
+    for path in (netlist, spef, sdc):
+        if not path.is_file():
+            raise CheckError(f"missing {path}")
+    script = FLAT_SCRIPT
+    for key, value in {
+        "{LIBRARIES}": "{" + " ".join(str(path) for path in library_paths(corner)) + "}",
+        "{NETLIST}": str(netlist), "{SPEF}": str(spef), "{SDC}": str(sdc),
+        "{GROUPS}": "{" + " ".join(GROUPS) + "}",
+        "{WITHOUT_DERATES}": "1" if without_derates else "0",
+        "{LOADS}": "{" + " ".join(f"{load:g}" for load in loads) + "}",
+    }.items():
+        script = script.replace(key, value)
+    WORK.mkdir(parents=True, exist_ok=True)
+    script_path = WORK / f"flat_{corner}.tcl"
+    script_path.write_text(script)
+    log_path = WORK / f"flat_{corner}.log"
+    try:
+        run = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(script_path)],
+                             capture_output=True, text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"flat timing at the {corner} corner ran past {timeout} s")
+    except FileNotFoundError:
+        raise CheckError("sta is not installed")
+    log_path.write_text(run.stdout + run.stderr)
+    if run.returncode != 0 or "flat timing done" not in run.stdout:
+        raise CheckError(f"flat timing at the {corner} corner stopped (log in {log_path})")
+
+    figures = {}
+    for line in run.stdout.splitlines():
+        fields = line.split()
+        if fields[:1] == ["input"] and len(fields) == 6:
+            _, port, clock, side, edge, value = fields
+            figures[(port, clock, side, edge)] = float(value)
+        elif fields[:1] == ["output"] and len(fields) == 6:
+            _, port, clock, edge, load, value = fields
+            figures.setdefault((port, clock, "output", edge), []).append((float(load), float(value)))
+        elif fields[:1] == ["feedthrough"]:
+            raise CheckError(f"{fields[1]} is reached from an input port, which the model has no arc for")
+    return figures
+
+
+# COMPARISON
+def group_of(port):
+    for group in GROUPS:
+        if port.startswith(group + "_"):
+            return group
+    return None
+
+
+def within(model, flat):
+    return abs(model - flat) <= max(TOLERANCE_NS, TOLERANCE_RELATIVE * abs(flat))
+
+
+KINDS = {"max": "setup", "min": "hold", "output": "clock to output"}
+
+
+def compare(corner, model, flat):
+    rows = {}
+    faults = []
+    keys = {key for key in list(model) + list(flat) if group_of(key[0])}
+    for key in sorted(keys):
+        port, clock, side, edge = key
+        group = group_of(port)
+        if key not in model or key not in flat:
+            where = "the model" if key not in model else "flat timing"
+            faults.append(f"{corner} {port} {KINDS[side]} ({edge}, {clock}) is missing from {where}")
+            continue
+        if side == "output":
+            model_table = dict(model[key])
+            pairs = []
+            for load, value in flat[key]:
+                if load not in model_table:
+                    raise CheckError(f"{port}: no model entry at load {load}")
+                pairs.append((model_table[load], value, f" at {load:g} pF"))
+        else:
+            pairs = [(model[key], flat[key], "")]
+        for model_value, flat_value, where in pairs:
+            row = rows.setdefault((group, KINDS[side]), {"count": 0, "worst": 0.0, "model": 0.0, "flat": 0.0})
+            row["count"] += 1
+            difference = model_value - flat_value
+            if abs(difference) >= abs(row["worst"]):
+                row.update(worst=difference, model=model_value, flat=flat_value)
+            if not within(model_value, flat_value):
+                faults.append(f"{corner} {port} {KINDS[side]} ({edge}, {clock}){where}: model {model_value:.4f} ns, "
+                              f"flat {flat_value:.4f} ns")
+    return rows, faults
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--views", type=Path, default=VIEWS)
+    parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=sorted(CORNER_LIBRARIES))
+    parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=FILE",
+                        help="a model file to judge in place of the views' own")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for each flat timing run")
+    parser.add_argument("--without-derates", action="store_true",
+                        help="diagnosis only: flat timing without the SDC's derates, which write_timing_model leaves out")
+    args = parser.parse_args()
+
+    try:
+        models = {}
+        for corner in args.corners:
+            models[corner] = args.views / f"tansy_dpd_{corner}.lib"
+        for entry in args.liberty:
+            corner, _, path = entry.partition("=")
+            if corner not in models or not path:
+                raise CheckError(f"--liberty {entry}: give one of {', '.join(models)} and a file")
+            models[corner] = Path(path)
+        arcs = {}
+        for corner, path in models.items():
+            if not path.is_file():
+                raise CheckError(f"missing {path}")
+            arcs[corner] = read_liberty(path)
+            print(f"{corner}: model {path}, {sum(1 for key in arcs[corner] if group_of(key[0]))} arcs at the port groups")
+
+        def loads_of(corner):
+            tables = [dict(value) for key, value in arcs[corner].items() if key[2] == "output"]
+            if not tables:
+                raise CheckError(f"the {corner} model has no clock-to-output arc")
+            return sorted(set().union(*tables))
+
+        with ThreadPoolExecutor(len(args.corners)) as pool:
+            futures = {corner: pool.submit(flat_timing, corner, args.views, loads_of(corner), args.timeout,
+                                               args.without_derates)
+                       for corner in args.corners}
+            flats = {corner: future.result() for corner, future in futures.items()}
+    except (CheckError, OSError) as error:
+        print(f"FAIL timing model check: {error}")
+        return 2
+
+    failed = False
+    print(f"{'corner':<6} {'group':<6} {'figure':<16} {'arcs':>5} {'model ns':>9} {'flat ns':>9} {'worst ns':>9}")
+    for corner in args.corners:
+        rows, faults = compare(corner, arcs[corner], flats[corner])
+        for group in GROUPS:
+            found = [(kind, row) for (row_group, kind), row in sorted(rows.items()) if row_group == group]
+            if not found:
+                print(f"{corner:<6} {group:<6} no arc in the model or in flat timing")
+            for kind, row in found:
+                print(f"{corner:<6} {group:<6} {kind:<16} {row['count']:>5} {row['model']:>9.4f} {row['flat']:>9.4f} "
+                      f"{row['worst']:>+9.4f}")
+        for fault in faults[:20]:
+            print(f"  {fault}")
+        if len(faults) > 20:
+            print(f"  and {len(faults) - 20} more")
+        failed |= bool(faults)
+        print(f"{corner}: {len(faults)} figures outside {TOLERANCE_RELATIVE:.0%} or {TOLERANCE_NS * 1000:.0f} ps")
+
+    if args.without_derates:
+        print("FAIL timing model check: diagnosis without derates, never a pass")
+        return 1
+    print("FAIL timing model check" if failed else "PASS timing model check")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
