@@ -1,69 +1,237 @@
 Tansy-DPD integration notes
 ===========================
 
-These notes are for placing the ``tansy_dpd`` macro in the linearizer chip. The
-ports, the packet protocol and the registers are in the interface notes
-(Tansy-DPD interface), and the outline is in the specification (Tansy-DPD
-specification, section RTL freeze).
+``tansy_dpd`` is one flat IHP SG13G2 hard macro with two clocks (``clk`` at
+135 MHz and ``fab_clk`` at 50 MHz), two active-low resets and eight scan
+chains. These notes give what the chip needs to place, supply, clock, time and
+test it. The ports, the packet protocol and the registers are in the interface
+notes (Tansy-DPD interface). Every figure below is from run r3 unless it says
+otherwise, and will be taken again from the final run.
 
 Views
 -----
 
-``make views`` writes the hand-off views to ``build/flow/views``, from the
-final database ``build/flow/6_final.odb``.
+``make views`` writes the views from the final database into
+``build/flow/views``. The small ones are committed under ``views/``, each with
+a first comment line that names the script that wrote it, and sign-off
+compares each committed file with the one just built.
 
-=============================  ==================================================
-file                           contents
-=============================  ==================================================
-``6_final.gds`` (in flow/)     the layout, kit cells and SRAMs included
-``tansy_dpd.lef``              abstract with pins and obstructions
-``tansy_dpd_slow.lib``         timing model, 1.08 V, 125 C
-``tansy_dpd_fast.lib``         timing model, 1.32 V, -40 C
-``tansy_dpd.v``                final netlist
-``tansy_dpd_slow.spef``,       parasitics, one extraction scaled to each corner
-``tansy_dpd_fast.spef``
-``tansy_dpd_func.sdc``         constraints of mode ``func`` as sign-off reads them
-``tansy_dpd_pins_north.txt``   pin order of the north edge, west to east, with x
-``tansy_dpd_pins_south.txt``   pin order of the south edge, west to east, with x
-=============================  ==================================================
+=================================  ============================================  =========
+file                               contents                                      committed
+=================================  ============================================  =========
+``build/flow/6_final.gds``         the layout, kit cells and SRAMs included      no
+``tansy_dpd.lef``                  abstract with pins and obstructions           yes
+``tansy_dpd_slow.lib``             timing model, 1.08 V, 125 C, mode ``func``    yes
+``tansy_dpd_fast.lib``             timing model, 1.32 V, -40 C, mode ``func``    yes
+``tansy_dpd.v``                    final netlist                                 no
+``tansy_dpd_slow.spef``,           parasitics, one extraction scaled to each     no
+``tansy_dpd_fast.spef``            corner
+``tansy_dpd_func_slow.sdc`` and    constraints of each mode at each corner as    yes
+three more (``func``, ``shift``)   sign-off applies them
+``tansy_dpd_pins_north.txt``       pin order of the north edge, west to east     yes
+``tansy_dpd_pins_south.txt``       pin order of the south edge, west to east     yes
+``tansy_dpd_scan_chains.txt``      clock, ports, length and flop order of each   yes
+                                   chain
+=================================  ============================================  =========
 
-Each timing model is written in a session that has only its own corner loaded,
-since with both loaded the fast model took the slow corner's clock-to-output
-times. The models are written without a driving cell on the inputs. The fast
-SRAM view is the kit's -55 C one, as the kit has none at -40 C.
+Each timing model is written in a session that has only its own corner
+loaded, from the functional SDC without a driving cell on the inputs, since
+``write_timing_model`` would count that cell into every arc. The script stops
+if the constraints it reads still set one. The fast SRAM view is the kit's
+-55 C one, as the kit has none at -40 C. The SDC files differ between corners
+only in the register that the port delays refer to, which is picked at each
+corner as sign-off picks it.
 
-Edges and neighbours
---------------------
+Outline, pins and layers
+------------------------
 
-The transmit tap (``tx_*``) and the coefficient port (``coef_*``) leave on the
-north edge, in the channel between composite banks 1 and 2, so that the
-transmit-path neighbour reaches them in a straight line. The feedback
-(``fb_*``) enters on the south edge in the same channel of the feedback row.
-The packet stream, both clocks, both resets and the scan ports are on the west
-edge. The pin order files give the neighbours' own pin order.
+The block is 3386.88 x 846.72 um with its origin at the lower left, and its
+core runs from (10.08, 11.34) to (3376.80, 835.38). It abuts the transmit path
+on the north edge and the observation receiver on the south edge.
+
+=====  ===============================================  ========  ===================
+edge   pins                                             layer     x or y (um)
+=====  ===============================================  ========  ===================
+north  ``tx_valid``, ``tx_data``, ``coef_*`` (70)        Metal4    x 1644.0 to 1743.4
+south  ``fb_valid``, ``fb_data`` (33)                    Metal4    x 1670.4 to 1716.5
+west   ``pkt_*``, clocks, resets, ``scan_*``             Metal3
+=====  ===============================================  ========  ===================
+
+The pin order files give each north and south pin with its x centre. Signals
+use Metal1 to Metal5, and the abstract blocks Metal1 to TopMetal1 over the
+whole block. TopMetal2 carries nothing of the block and is left to the chip.
 
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are vertical TopMetal1 straps, 2.2 um wide
-and 75.6 um apart as pairs. TopMetal2 is the chip's. The static IR drop of the
-block was judged with the chip's supply fed where horizontal TopMetal2 straps
-cross these pins, each rail's straps 150 um apart, the ``VSS`` straps halfway
-between the ``VDD`` straps (``scripts/report_power_sources.py --pitch 150``
-writes them into ``signoff/tansy_dpd.power.toml``). The chip's grid must feed
-the block at least that densely. The IR-drop limit of 3% per rail is shared
-between the block and the chip, so the chip's own drop adds to the block's.
+The supply pins ``VDD`` and ``VSS`` are vertical TopMetal1 straps, 2.2 um
+wide and 44 of each, running from y = 11.12 to 835.60 um. Each net's straps
+are 75.6 um apart, with the ``VSS`` straps halfway between the ``VDD`` straps
+(the first ``VDD`` strap at x = 65.68 um). The chip connects them from
+horizontal TopMetal2 straps.
 
-Clocks and scan
----------------
+The IR figures assume the chip feeds each rail where its TopMetal2 straps cross
+the block's pins, with each rail's straps 150 um apart and the ``VSS`` straps
+halfway between the ``VDD`` ones (``scripts/report_power_sources.py --pitch
+150``). The chip's grid must feed the block at least that densely. The limit of
+3% per rail is shared between the block and the chip, since their drops add.
 
-``clk`` enters at the west edge and runs along a buffered trunk to the centre
-before it fans out, so its insertion delay is large (see the run records). Port
-timing counts from the mean clock arrival at the registers, and the timing
-models carry the real arrival. ``fab_clk`` stays at the west end.
+===============================  ==================  ==========================
+figure                           value               source
+===============================  ==================  ==========================
+power at the bench's workload    72.6 mW             r3, sign-off power
+static IR drop, ``VDD``/``VSS``  0.11% and 0.10%     r3 database, ir rerun
+===============================  ==================  ==========================
 
-In mode ``shift`` both clock ports carry the scan clock, and ``scan_mode`` and
-``scan_en`` are 1. Chains 0 to 6 are on ``clk`` and chain 7 on ``fab_clk``.
-Each ``scan_out`` is driven through an AND with ``scan_mode``, so it is low
-outside scan, as the RTL ties it. The chain order is written to
-``build/flow/reports/scan_chains.txt``.
+Clocks
+------
+
+``clk`` enters on the west edge and runs along a buffered trunk to the centre
+of the strip before it fans out, so its insertion delay is large. ``fab_clk``
+stays at the west end. The models carry the insertion as clock tree arcs.
+
+===========  ======  ==========================  ==========================
+clock        corner  insertion, min to max (ns)  mean at the registers (ns)
+===========  ======  ==========================  ==========================
+``clk``      slow    3.96 to 4.43                4.243
+``clk``      fast    1.64 to 1.84                1.754
+``fab_clk``  slow    0.59 to 0.65                0.680
+``fab_clk``  fast    0.25 to 0.28                0.285
+===========  ======  ==========================  ==========================
+
+The insertion is from the models, the mean from sign-off's clocks check.
+
+The specification's port budgets (3.0 ns on ``tx_*`` and ``coef_*``, 3.3 ns on
+``fb_*``, 9 ns on ``pkt_*``) count from the clock's mean arrival at the block's
+registers, not from the clock pin. The SDC files therefore give each port delay
+with a reference register whose clock arrives at that mean. The chip's clock
+must reach the block's ``clk`` pin about one mean insertion earlier than it
+reaches the chip registers that talk to the block, so that the two sides of
+each port see the same edge. With the models this is automatic where the chip's
+tree builder balances the block's ``clk`` pin as a sink with the model's
+insertion.
+
+Port timing
+-----------
+
+The table gives the models' figures for each port group, relative to the edge
+at the block's clock pin. Setup and hold are the worst over the group's bits
+and both transitions. Clock to output is at a load of 1 fF and rises by about
+0.1 ns at 94 fF.
+
+=======  ======  =======  ===============  ===============  ================
+group    clock   corner   setup (ns)       hold (ns)        clock to output
+                                                            (ns)
+=======  ======  =======  ===============  ===============  ================
+tx       clk     slow     -2.89            3.17
+fb       clk     slow     -2.91            3.18
+coef     clk     slow                                       4.69 to 6.04
+pkt      fab     slow     2.26             -0.14            1.10 to 1.40
+scan_in  clk     slow     -2.75            3.17
+scan_in  fab     slow     0.56             -0.45
+tx       clk     fast     -1.22            1.32
+fb       clk     fast     -1.22            1.32
+coef     clk     fast                                       1.95 to 2.41
+pkt      fab     fast     0.81             -0.03            0.47 to 0.57
+scan_in  clk     fast     -1.14            1.32
+scan_in  fab     fast     0.21             -0.17
+=======  ======  =======  ===============  ===============  ================
+
+A large hold and a negative setup on the ``clk`` inputs follow from the
+insertion: the block samples about 4 ns after the edge reaches its pin at the
+slow corner. In mode ``func`` ``scan_out`` is held low and ``scan_en`` and
+``scan_mode`` are constant, so the models give them no arcs. The reset inputs
+carry only the bound of one core period that the SDC sets on them.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``fab_rst_n`` the fabric half of the
+packet bridge. Each is asserted asynchronously and released on its own clock
+through a reset synchronizer. Both must be held low for at least 16 ``fab_clk``
+periods (320 ns) with both clocks running, and they may overlap in any way and
+be released in any order.
+
+* ``rst_n`` alone lowers ``pkt_in_ready`` within 3 ``fab_clk`` cycles, then
+  resets the core. Configuration, status and coefficients return to their
+  reset values, the identity set is committed on the coefficient port, and a
+  response that was cut ends with a ``CUT`` word. ``pkt_in_ready`` rises within
+  8 ``fab_clk`` cycles of the release.
+* ``fab_rst_n`` alone resets the fabric half at once. The core drops the words
+  it had not decoded and any unfinished response, and an update and the
+  coefficient port go on. ``pkt_in_ready`` rises within 8 ``fab_clk`` cycles
+  of the release.
+* Both together start the block as after power-up.
+
+The interface notes (Tansy-DPD interface, section Resets) give each case to the
+cycle.
+
+Test
+----
+
+Every flop is a scan flop, in eight chains. ``scan_mode`` at 1 bypasses the
+reset synchronizers, so that the reset pins reach the flops directly, and
+disables the eight SRAMs (their memory enable is ANDed with ``scan_mode``
+low), so no shift pattern reads or writes them. In the kit's model their
+outputs then hold the last word read, and the bank registers that they feed
+capture that word in a capture cycle.
+
+=======  =========  ===========  ===============  ======================================
+step     scan_mode  scan_en      resets           clocks
+=======  =========  ===========  ===============  ======================================
+shift    1          1            held high        the 20 MHz scan clock on ``clk`` and
+                                                  ``fab_clk``
+capture  1          0            as the pattern   one pulse, functional constraints
+=======  =========  ===========  ===============  ======================================
+
+=====  ===========  ==========
+chain  clock        flops
+=====  ===========  ==========
+0-2    ``clk``      1,084 each
+3-6    ``clk``      1,083 each
+7      ``fab_clk``  254
+=====  ===========  ==========
+
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and
+``tansy_dpd_scan_chains.txt`` lists its flops in order from ``scan_in``. No
+chain changes clock, and none ends on a synchronizer's first stage. Each
+``scan_out`` is driven through an AND with ``scan_mode``, so it is low outside
+test. Every clock gate takes ``scan_en`` on its test enable, so all gates are
+open while the chains shift.
+
+Each SRAM's BIST port is tied off: ``A_BIST_EN``, ``A_BIST_CLK``,
+``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN`` at 0, and ``A_BIST_ADDR``,
+``A_BIST_DIN`` and ``A_BIST_BM`` at 0. ``A_DLY`` is tied to 1 as the datasheet
+asks, and the byte mask ``A_BM`` to all ones. The chip has no access to SRAM
+BIST.
+
+What is not signed off
+----------------------
+
+The block is not signed off. These are the open items of run r3.
+
+* Setup at the slow corner misses by 0.623 ns on 24 endpoints inside the
+  block (the sequencer's lane selects, the solver's gain smoothing and the
+  conditioning unit's error rows). No port path is among them.
+* Six SRAM data pins are over their slew limit (worst 0.878 ns against
+  0.595 ns).
+* The eight ``scan_out`` ports are driven by their AND gate, with no port
+  buffer after it.
+* The timing models read low against flat timing of the final netlist with its
+  SPEF and the same constraints (``scripts/check_timing_model.py``).
+  ``write_timing_model`` leaves out the SDC's 5% derates, so setup and hold at
+  the ``clk`` inputs read 0.25 to 0.27 ns low at the slow corner and 0.10 to
+  0.11 ns low at the fast one, and the ``pkt_*`` inputs up to 0.16 and 0.06 ns.
+  With the derates taken out of flat timing, every setup and hold figure agrees
+  within 0.1 ps. Clock to output still reads low without them, by up to
+  0.24 ns (slow) and 0.08 ns (fast) on ``coef_*`` and 0.06 and 0.02 ns on
+  ``pkt_*``, for a cause we have not found. With the derates the worst clock to
+  output is 0.55 ns low (``coef_commit``, slow). Until this is closed, the chip
+  must time the block flat, or add these amounts to the models' figures.
+* The models have one clock-to-output table for each transition, so the chip
+  uses the same figure for hold as for setup at the outputs. At the slow
+  corner flat timing gives ``coef_commit`` and ``coef_data[3]``, the two
+  outputs we read, 0.63 and 0.50 ns less at their earliest than at their
+  latest.
+* The models cover mode ``func`` only. Scan timing at the chip is from the
+  ``shift`` SDC files, for which no model is written.
