@@ -22,35 +22,50 @@ foreach iterm [$clock_net getITerms] {
 puts "[llength $sram_clocks] SRAM clock pins held off the tree"
 
 # CLOCK GATES
-# The tree builder moves each clock gate to the centre of the box round the registers it clocks, by
-# hundreds of microns here, so each gate joins the tap of the place where it will stand. Moving the
-# gates there beforehand made the builder drop the clock of one of two gates that met on one spot.
-set gate_x {}
+# Each clock gate moves to the centroid of the registers it clocks, and is legalized there, so that
+# its own tree starts among its registers and the gate joins the tap of the place where it stands.
+set_placement_padding -global -left 1 -right 1
+set moves {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
     set xs {}
+    set ys {}
     foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
         if {[$iterm isOutputSignal]} continue
         lassign [$iterm getAvgXY] found x y
-        lappend xs [ord::dbu_to_microns $x]
+        lappend xs $x
+        lappend ys $y
     }
-    if {[llength $xs]} { dict set gate_x [$inst getName] [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] }
+    if {![llength $xs]} continue
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$inst getLocation] x_before y_before
+    lappend moves [ord::dbu_to_microns [expr {abs($x - $x_before) + abs($y - $y_before)}]]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
 }
+puts [format "%d clock gates moved to their registers, by %.0f um on average, %.0f um at most" [llength $moves] \
+    [expr {[tcl::mathop::+ {*}$moves] / [llength $moves]}] [tcl::mathfunc::max {*}$moves]]
+detailed_placement
 
 # TRUNK AND TAPS
 # clk enters at the middle of the west edge. A trunk of buffers runs along the middle band to the
 # centre of the core, where a binary tree of equal arms spreads it east and west to eight taps, one
 # at the centre of each eighth of the core. Every tap is the same distance and the same number of
-# buffers from the centre, so the taps are balanced by construction. Buffers stand 200 um apart
-# at most, which keeps their slew well inside the limit at the slow corner.
-set trunk_cell [[ord::get_db] findMaster sg13g2_buf_8]
-set spacing 200.0
+# buffers from the centre, so the taps are balanced by construction. The trunk is of buf_16, at most
+# 600 um apart, on wires of double width and spacing. A stage costs a buffer's delay, about 0.12 ns
+# at the slow corner, more than its wire, so fewer and longer stages save insertion. The trunk nets
+# are kept from later repairs, which would buffer them again at 300 um.
+set trunk_cell [[ord::get_db] findMaster sg13g2_buf_16]
+set spacing 600.0
 set site_width 0.48
 set row_height 3.78
 set core_bottom [ord::dbu_to_microns [$core yMin]]
+create_ndr -name clock_trunk -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
+set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
 
 proc place_buffer {name x y input} {
-    global block trunk_cell site_width row_height core_bottom
+    global block trunk_cell site_width row_height core_bottom trunk_rule
     set inst [odb::dbInst_create $block $trunk_cell $name]
     set x [expr {$site_width * round($x / $site_width)}]
     set y [expr {$core_bottom + $row_height * round(($y - $core_bottom) / $row_height)}]
@@ -60,6 +75,7 @@ proc place_buffer {name x y input} {
     # A net never takes its buffer's name, which the written Verilog netlist could not declare twice.
     set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
+    $output setNonDefaultRule $trunk_rule
     [$inst findITerm X] connect $output
     return $output
 }
@@ -81,6 +97,7 @@ foreach iterm [$clock_net getITerms] {
     $iterm disconnect
     $iterm connect $sink_net
 }
+$clock_net setNonDefaultRule $trunk_rule
 set trunk [place_buffer clock_trunk_0 $core_left $middle $clock_net]
 set trunk [buffer_run clock_trunk $core_left $centre $trunk]
 
@@ -115,8 +132,6 @@ set region_width [expr {$core_width / 8.0}]
 foreach iterm [$sink_net getITerms] {
     lassign [$iterm getAvgXY] found x y
     set x [ord::dbu_to_microns $x]
-    set name [[$iterm getInst] getName]
-    if {[dict exists $gate_x $name]} { set x [dict get $gate_x $name] }
     set region [expr {min(7, max(0, int(($x - $core_left) / $region_width)))}]
     $iterm disconnect
     $iterm connect [lindex $taps $region]
@@ -147,6 +162,39 @@ clock_tree_synthesis -clk_nets [join $tree_nets] \
 # slew at the slow corner. Those wires get a buffer; a limit of 200 um took 99 nets and spread the
 # registers' arrivals by 0.57 ns.
 repair_clock_nets -max_wire_length 300
+
+# TRUNK WIRES
+# The repairs take the trunk's long wires for ordinary clock wires and buffer them again at 300 um
+# or less. Their buffers are taken out of the trunk, whose nets are then kept from later repairs.
+set trunk_nets [list $clock_net]
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_(trunk|branch)_} [$inst getName]]} { lappend trunk_nets [[$inst findITerm X] getNet] }
+}
+set unbuffered 0
+set found 1
+while {$found} {
+    set found 0
+    foreach net $trunk_nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || [regexp {^clock_(trunk|branch|tap)_} [$inst getName]]} continue
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { error "[$inst getName] on trunk net [$net getName]" }
+            set output [[$inst findITerm X] getNet]
+            foreach load [$output getITerms] {
+                if {[$load isOutputSignal]} continue
+                $load disconnect
+                $load connect $net
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr unbuffered
+            set found 1
+            break
+        }
+    }
+}
+foreach net $trunk_nets { $net setDoNotTouch 1 }
+puts "$unbuffered repair buffers taken out of the trunk"
 
 # GATE OUTPUTS
 # A clock gate is weak, and the builder puts the root buffer of the gate's tree at the tree's
@@ -345,6 +393,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set groups [clock_groups]
     set means [lmap group $groups { mean_arrival [lindex $group 1] }]
     set target [tcl::mathfunc::max {*}$means]
+    foreach entry [lrange [lsort -real -decreasing -index 1 [lmap group $groups mean $means { list [lindex $group 0] $mean [llength [lindex $group 1]] }]] 0 2] {
+        puts [format "  late group %s: mean %.3f ns, %d registers" {*}$entry]
+    }
     puts [format "balance pass %d: %d groups, mean arrivals %.3f to %.3f ns" $pass [llength $groups] \
         [tcl::mathfunc::min {*}$means] $target]
     set inserted 0

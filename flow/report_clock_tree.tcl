@@ -36,12 +36,14 @@ proc mean {values} {
 # tree buffers and the clock gates.
 set network_pins {}
 set gate_of {}
+set tap_of {}
 set fanouts {}
+set clock_cells {}
 foreach clock {clk fab_clk} {
-    set frontier [list [list [[$block findBTerm $clock] getNet] ""]]
+    set frontier [list [list [[$block findBTerm $clock] getNet] "" ""]]
     while {[llength $frontier]} {
         set frontier [lassign $frontier entry]
-        lassign $entry net gate
+        lassign $entry net gate tap
         set loads [llength [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]]
         lappend fanouts [list [$net getName] $loads]
         foreach iterm [$net getITerms] {
@@ -50,14 +52,19 @@ foreach clock {clk fab_clk} {
             lappend network_pins [list $clock [$inst getName]/[[$iterm getMTerm] getName]]
             if {[$iterm isOutputSignal]} continue
             if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                set output [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+                dict incr clock_cells [expr {$output eq "NULL" ? "$master (dummy load)" : $master}]
+                if {[regexp {^clock_tap_\d+$} [$inst getName]]} { set tap [$inst getName] }
                 lappend network_pins [list $clock [$inst getName]/[expr {[string match *inv* $master] ? "Y" : "X"}]]
                 set next [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
-                if {$next ne "NULL"} { lappend frontier [list $next $gate] }
+                if {$next ne "NULL"} { lappend frontier [list $next $gate $tap] }
             } elseif {$master eq "sg13g2_slgcp_1"} {
+                dict incr clock_cells $master
                 lappend network_pins [list $clock [$inst getName]/GCLK]
-                lappend frontier [list [[$inst findITerm GCLK] getNet] [$inst getName]]
+                lappend frontier [list [[$inst findITerm GCLK] getNet] [$inst getName] $tap]
             } elseif {[string match *CLK* [[$iterm getMTerm] getName]]} {
                 dict set gate_of [$inst getName] $gate
+                dict set tap_of [$inst getName] $tap
             }
         }
     }
@@ -72,6 +79,7 @@ set region_width [expr {[$core dx] / 8.0}]
 set slow {}
 set fast {}
 set region_slow {}
+set tap_slow {}
 foreach pin [all_registers -clock_pins] {
     set inst [[sta::sta_to_db_pin $pin] getInst]
     set inst_name [$inst getName]
@@ -90,6 +98,9 @@ foreach pin [all_registers -clock_pins] {
     if {$clock eq "clk"} {
         lassign [$inst getLocation] x y
         dict lappend region_slow [expr {int(($x - $core_left) / $region_width)}] $late
+        if {[dict exists $tap_of $inst_name] && [dict get $tap_of $inst_name] ne ""} {
+            dict lappend tap_slow [dict get $tap_of $inst_name] $late
+        }
     }
 }
 out "CLOCK LATENCY ($stage)"
@@ -98,6 +109,26 @@ dict for {key values} $fast { out [format "fast early %-14s %s" $key [summary $v
 foreach region [lsort -integer [dict keys $region_slow]] {
     out [format "slow late  clk eighth %d    %s" $region [summary [dict get $region_slow $region]]]
 }
+
+# SKEW UNDER EACH TAP
+out ""
+out "SKEW UNDER EACH TAP (slow late, register and SRAM clock pins)"
+foreach tap [lsort -dictionary [dict keys $tap_slow]] {
+    set values [dict get $tap_slow $tap]
+    out [format "%-14s %s, skew %.3f ns" $tap [summary $values] [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+}
+
+# CLOCK CELLS
+out ""
+out "CLOCK CELLS"
+set total 0
+foreach master [lsort [dict keys $clock_cells]] {
+    out [format "%-16s %5d" $master [dict get $clock_cells $master]]
+    incr total [dict get $clock_cells $master]
+}
+set balance 0
+foreach inst [$block getInsts] { if {[string match clock_balance_* [$inst getName]]} { incr balance } }
+out [format "%-16s %5d, of which %d balance buffers" total $total $balance]
 
 # TAPS
 # The end of the trunk at the centre and the eight taps of the tree above the builder's trees.
