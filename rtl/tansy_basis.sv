@@ -1,16 +1,15 @@
 // Memory-polynomial basis terms of the composite, for the current and the previous sample.
-module tansy_basis (
+module tansy_basis
+    import tansy_arithmetic_pkg::*;
+(
     input  logic         clk,
     input  logic [23:0]  composite,         // x12, real part in 23:12
     output logic [143:0] basis_terms        // phi0 .. phi5, term k in bits 24k+23:24k
 );
 
     // CARRY-SAVE ROWS
+    // The sums take 27 columns, and the constants are cut to them.
     localparam int WIDTH = 27;
-    localparam int ROW_LIMIT = 25;
-
-    typedef logic [WIDTH-1:0] row_t;
-    typedef row_t [ROW_LIMIT-1:0] rows_t;
 
     // B1 OPERAND
     logic signed [11:0] x1_re;
@@ -23,7 +22,7 @@ module tansy_basis (
 
     // B2 SQUARES IN CARRY-SAVE FORM
     // |x|**2 + 1,024 is reduced to a sum and a carry row, and the carry-propagate add waits for B3.
-    localparam row_t  POWER_OFFSET = 27'd1024 - row_total(power_rows('0, '0));
+    localparam row_t  POWER_OFFSET = low_columns(1024 - row_total(power_rows('0, '0)), WIDTH);
     localparam rows_t POWER_USED = power_rows('1, '1) ^ power_rows('0, '0);
     localparam int    POWER_COUNT = row_count(POWER_USED, POWER_OFFSET, 24);
 
@@ -64,10 +63,10 @@ module tansy_basis (
     // rnd(v, 11) adds 1,024, less one for a negative v, and the rows take this bias. The sign of
     // v is taken from x, because v is zero wherever the power is, and zero rounds to zero with
     // either bias. Only bits 11 and up are kept, with the carry that the low bits send into bit 11.
-    localparam row_t  POWER_SQUARE_OFFSET = 27'd1024 - row_total(power_square_rows('0));
+    localparam row_t  POWER_SQUARE_OFFSET = low_columns(1024 - row_total(power_square_rows('0)), WIDTH);
     localparam rows_t POWER_SQUARE_USED = power_square_rows('1) ^ power_square_rows('0);
     localparam int    POWER_SQUARE_COUNT = row_count(POWER_SQUARE_USED, POWER_SQUARE_OFFSET, 13);
-    localparam row_t  CUBIC_OFFSET = 27'd1023 - row_total(scaled_rows('0, '0, 13));
+    localparam row_t  CUBIC_OFFSET = low_columns(1023 - row_total(scaled_rows('0, '0, 13)), WIDTH);
     localparam rows_t CUBIC_USED = scaled_rows('1, '1, 13) ^ scaled_rows('0, '0, 13) | sign_bias(1'b0);
     localparam int    CUBIC_COUNT = row_count(CUBIC_USED, CUBIC_OFFSET, 12);
 
@@ -135,7 +134,7 @@ module tansy_basis (
 
     // B6 PRODUCTS WITH THE SQUARED POWER IN CARRY-SAVE FORM
     // The bias of B4 once more, with the sign of x.
-    localparam row_t  FIFTH_OFFSET = 27'd1023 - row_total(scaled_rows('0, '0, 14));
+    localparam row_t  FIFTH_OFFSET = low_columns(1023 - row_total(scaled_rows('0, '0, 14)), WIDTH);
     localparam rows_t FIFTH_USED = scaled_rows('1, '1, 14) ^ scaled_rows('0, '0, 14) | sign_bias(1'b0);
     localparam int    FIFTH_COUNT = row_count(FIFTH_USED, FIFTH_OFFSET, 12);
 
@@ -206,30 +205,19 @@ module tansy_basis (
         return 12'(value);
     endfunction
 
-    // CARRY-SAVE ARITHMETIC
-    // Partial-product rows of two's complement or unsigned operands. Bits of negative weight are
-    // inverted, which leaves a constant that the caller adds in free positions of the rows.
-    function automatic rows_t add_product(input rows_t rows, input int first, input logic [13:0] x, input int x_bits, input logic x_signed, input logic [13:0] y, input int y_bits, input logic y_signed);
-        for (int j = 0; j < y_bits; j++) begin
-            for (int i = 0; i < x_bits; i++) begin
-                rows[first + j][i + j] = (x[i] & y[j]) ^ ((x_signed && i == x_bits - 1) != (y_signed && j == y_bits - 1));
-            end
-        end
-        return rows;
-    endfunction
-
+    // PARTIAL PRODUCTS
     function automatic rows_t power_rows(input logic [11:0] x_re, input logic [11:0] x_im);
         rows_t rows;
         rows = '0;
-        rows = add_product(rows, 0, 14'(x_re), 12, 1'b1, 14'(x_re), 12, 1'b1);
-        rows = add_product(rows, 12, 14'(x_im), 12, 1'b1, 14'(x_im), 12, 1'b1);
+        rows = add_product(rows, 0, 24'(x_re), 12, 1'b1, 14'(x_re), 12, 1'b1, 1'b0);
+        rows = add_product(rows, 12, 24'(x_im), 12, 1'b1, 14'(x_im), 12, 1'b1, 1'b0);
         return rows;
     endfunction
 
     function automatic rows_t power_square_rows(input logic [12:0] power_value);
         rows_t rows;
         rows = '0;
-        rows = add_product(rows, 0, 14'(power_value), 13, 1'b0, 14'(power_value), 13, 1'b0);
+        rows = add_product(rows, 0, 24'(power_value), 13, 1'b0, 14'(power_value), 13, 1'b0, 1'b0);
         return rows;
     endfunction
 
@@ -237,7 +225,7 @@ module tansy_basis (
     function automatic rows_t scaled_rows(input logic [11:0] x, input logic [13:0] magnitude, input int magnitude_bits);
         rows_t rows;
         rows = '0;
-        rows = add_product(rows, 0, magnitude, magnitude_bits, 1'b0, 14'(x), 12, 1'b1);
+        rows = add_product(rows, 0, 24'(magnitude), magnitude_bits, 1'b0, 14'(x), 12, 1'b1, 1'b0);
         return rows;
     endfunction
 
@@ -253,105 +241,6 @@ module tansy_basis (
         logic [11:0] low_sum;
         low_sum = 12'(reduced[0][10:0]) + 12'(reduced[1][10:0]);
         return low_sum[11];
-    endfunction
-
-    function automatic row_t row_total(input rows_t rows);
-        row_t total;
-        total = '0;
-        for (int row = 0; row < ROW_LIMIT; row++) begin
-            total = total + rows[row];
-        end
-        return total;
-    endfunction
-
-    // Each bit of the constant goes to the first of the count rows that has no product bit in its
-    // column, or else to one more row.
-    function automatic rows_t with_constant(input rows_t rows, input rows_t used, input row_t constant, input int count);
-        logic placed;
-        for (int column = 0; column < WIDTH; column++) begin
-            placed = !constant[column];
-            for (int row = 0; row < count; row++) begin
-                if (!placed && !used[row][column]) begin
-                    rows[row][column] = 1'b1;
-                    placed = 1'b1;
-                end
-            end
-            if (!placed) begin
-                rows[count][column] = 1'b1;
-            end
-        end
-        return rows;
-    endfunction
-
-    function automatic int row_count(input rows_t used, input row_t constant, input int count);
-        logic placed;
-        int   total;
-        total = count;
-        for (int column = 0; column < WIDTH; column++) begin
-            placed = !constant[column];
-            for (int row = 0; row < count; row++) begin
-                if (!used[row][column]) begin
-                    placed = 1'b1;
-                end
-            end
-            if (!placed) begin
-                total = count + 1;
-            end
-        end
-        return total;
-    endfunction
-
-    // Three rows become a sum and a carry row until two are left. The rows are taken in order of
-    // their logic depth, and the deepest of each three enters its sum last.
-    function automatic row_t [1:0] carry_save(input rows_t rows, input int count);
-        rows_t level;
-        rows_t next;
-        int    depth [0:ROW_LIMIT-1];
-        int    next_depth [0:ROW_LIMIT-1];
-        int    size;
-        int    used;
-        row_t  row_swap;
-        int    depth_swap;
-        level = rows;
-        next = '0;
-        size = count;
-        for (int row = 0; row < ROW_LIMIT; row++) begin
-            depth[row] = 0;
-            next_depth[row] = 0;
-        end
-        while (size > 2) begin
-            for (int pass = 0; pass < size; pass++) begin
-                for (int row = 0; row + 1 < size - pass; row++) begin
-                    if (depth[row] > depth[row+1]) begin
-                        row_swap = level[row];
-                        level[row] = level[row+1];
-                        level[row+1] = row_swap;
-                        depth_swap = depth[row];
-                        depth[row] = depth[row+1];
-                        depth[row+1] = depth_swap;
-                    end
-                end
-            end
-
-            used = 0;
-            for (int row = 0; row + 2 < size; row += 3) begin
-                next[used] = (level[row] ^ level[row+1]) ^ level[row+2];
-                next[used+1] = ((level[row] & level[row+1]) | (level[row] & level[row+2]) | (level[row+1] & level[row+2])) << 1;
-                next_depth[used] = ((depth[row+1] + 1 > depth[row+2]) ? depth[row+1] + 1 : depth[row+2]) + 1;
-                next_depth[used+1] = depth[row+2] + 1;
-                used += 2;
-            end
-            for (int row = size - size % 3; row < size; row++) begin
-                next[used] = level[row];
-                next_depth[used] = depth[row];
-                used += 1;
-            end
-
-            level = next;
-            depth = next_depth;
-            size = used;
-        end
-        return {level[1], level[0]};
     endfunction
 
 endmodule

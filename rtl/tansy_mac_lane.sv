@@ -1,5 +1,7 @@
 // One multiply lane: operand select, a * conj(b) and rounding to 24 bits.
-module tansy_mac_lane (
+module tansy_mac_lane
+    import tansy_arithmetic_pkg::*;
+(
     input  logic               clk,
     input  logic [2:0]         a_select,           // 0 to 5 basis term, 6 error, 7 aligned feedback
     input  logic [2:0]         b_select,           // 0 to 5 basis term, 6 aligned feedback, 7 lag feedback
@@ -40,32 +42,29 @@ module tansy_mac_lane (
 
     // L2 PRODUCTS IN CARRY-SAVE FORM
     // Each complex part is a sum of two 12x12 products. Their 24 partial-product rows are
-    // reduced to a sum and a carry row, and the carry-propagate add waits for L3.
+    // reduced to a sum and a carry row, and the carry-propagate add waits for L3. The sums take
+    // 25 columns, and the constants are cut to them.
     localparam int WIDTH = 25;
-    localparam int ROW_LIMIT = 25;
 
-    typedef logic [WIDTH-1:0] row_t;
-    typedef row_t [ROW_LIMIT-1:0] rows_t;
-
-    localparam row_t  RE_OFFSET = -row_total(dot_rows('0, '0, '0, '0, 1'b0));
+    localparam row_t  RE_OFFSET = low_columns(-row_total(dot_rows('0, '0, '0, '0, 1'b0)), WIDTH);
     localparam rows_t RE_USED = dot_rows('1, '1, '1, '1, 1'b0) ^ dot_rows('0, '0, '0, '0, 1'b0);
     localparam int    RE_COUNT = row_count(RE_USED, RE_OFFSET, 24);
-    localparam row_t  IM_OFFSET = -row_total(dot_rows('0, '0, '0, '0, 1'b1));
+    localparam row_t  IM_OFFSET = low_columns(-row_total(dot_rows('0, '0, '0, '0, 1'b1)), WIDTH);
     localparam rows_t IM_USED = dot_rows('1, '1, '1, '1, 1'b1) ^ dot_rows('0, '0, '0, '0, 1'b1);
     localparam int    IM_COUNT = row_count(IM_USED, IM_OFFSET, 24);
 
-    logic [11:0] a_re;
-    logic [11:0] a_im;
-    logic [11:0] b_re;
-    logic [11:0] b_im;
-    rows_t       re_terms;
-    rows_t       im_terms;
-    row_t [1:0]  reduced_re;
-    row_t [1:0]  reduced_im;
-    row_t        save_re;
-    row_t        carry_re;
-    row_t        save_im;
-    row_t        carry_im;
+    logic [11:0]      a_re;
+    logic [11:0]      a_im;
+    logic [11:0]      b_re;
+    logic [11:0]      b_im;
+    rows_t            re_terms;
+    rows_t            im_terms;
+    row_t [1:0]       reduced_re;
+    row_t [1:0]       reduced_im;
+    logic [WIDTH-1:0] save_re;
+    logic [WIDTH-1:0] carry_re;
+    logic [WIDTH-1:0] save_im;
+    logic [WIDTH-1:0] carry_im;
 
     assign a_re = a_operand[23:12];
     assign a_im = a_operand[11:0];
@@ -77,10 +76,10 @@ module tansy_mac_lane (
     assign reduced_im = carry_save(im_terms, IM_COUNT);
 
     always_ff @(posedge clk) begin
-        save_re <= reduced_re[0];
-        carry_re <= reduced_re[1];
-        save_im <= reduced_im[0];
-        carry_im <= reduced_im[1];
+        save_re <= WIDTH'(reduced_re[0]);
+        carry_re <= WIDTH'(reduced_re[1]);
+        save_im <= WIDTH'(reduced_im[0]);
+        carry_im <= WIDTH'(reduced_im[1]);
     end
 
     // L3 COMPLEX SUMS
@@ -103,119 +102,14 @@ module tansy_mac_lane (
         product_im <= (save_im[0] & !half_im[23]) ? half_im_plus : half_im;
     end
 
-    // CARRY-SAVE ARITHMETIC
-    // Partial-product rows of p * q + r * s, or of p * q - r * s, for two's complement operands.
-    // Bits of negative weight are inverted, which leaves a constant that the caller adds in free
-    // positions of the rows.
+    // PARTIAL PRODUCTS
+    // Rows of p * q + r * s, or of p * q - r * s, for two's complement operands.
     function automatic rows_t dot_rows(input logic [11:0] p, input logic [11:0] q, input logic [11:0] r, input logic [11:0] s, input logic subtract);
         rows_t rows;
         rows = '0;
-        for (int j = 0; j < 12; j++) begin
-            for (int i = 0; i < 12; i++) begin
-                rows[j][i+j] = (p[i] & q[j]) ^ ((i == 11) != (j == 11));
-                rows[12+j][i+j] = (r[i] & s[j]) ^ (((i == 11) != (j == 11)) != subtract);
-            end
-        end
+        rows = add_product(rows, 0, 24'(p), 12, 1'b1, 14'(q), 12, 1'b1, 1'b0);
+        rows = add_product(rows, 12, 24'(r), 12, 1'b1, 14'(s), 12, 1'b1, subtract);
         return rows;
-    endfunction
-
-    function automatic row_t row_total(input rows_t rows);
-        row_t total;
-        total = '0;
-        for (int row = 0; row < ROW_LIMIT; row++) begin
-            total = total + rows[row];
-        end
-        return total;
-    endfunction
-
-    // Each bit of the constant goes to the first of the count rows that has no product bit in its
-    // column, or else to one more row.
-    function automatic rows_t with_constant(input rows_t rows, input rows_t used, input row_t constant, input int count);
-        logic placed;
-        for (int column = 0; column < WIDTH; column++) begin
-            placed = !constant[column];
-            for (int row = 0; row < count; row++) begin
-                if (!placed && !used[row][column]) begin
-                    rows[row][column] = 1'b1;
-                    placed = 1'b1;
-                end
-            end
-            if (!placed) begin
-                rows[count][column] = 1'b1;
-            end
-        end
-        return rows;
-    endfunction
-
-    function automatic int row_count(input rows_t used, input row_t constant, input int count);
-        logic placed;
-        int   total;
-        total = count;
-        for (int column = 0; column < WIDTH; column++) begin
-            placed = !constant[column];
-            for (int row = 0; row < count; row++) begin
-                if (!used[row][column]) begin
-                    placed = 1'b1;
-                end
-            end
-            if (!placed) begin
-                total = count + 1;
-            end
-        end
-        return total;
-    endfunction
-
-    // Three rows become a sum and a carry row until two are left. The rows are taken in order of
-    // their logic depth, and the deepest of each three enters its sum last.
-    function automatic row_t [1:0] carry_save(input rows_t rows, input int count);
-        rows_t level;
-        rows_t next;
-        int    depth [0:ROW_LIMIT-1];
-        int    next_depth [0:ROW_LIMIT-1];
-        int    size;
-        int    used;
-        row_t  row_swap;
-        int    depth_swap;
-        level = rows;
-        next = '0;
-        size = count;
-        for (int row = 0; row < ROW_LIMIT; row++) begin
-            depth[row] = 0;
-            next_depth[row] = 0;
-        end
-        while (size > 2) begin
-            for (int pass = 0; pass < size; pass++) begin
-                for (int row = 0; row + 1 < size - pass; row++) begin
-                    if (depth[row] > depth[row+1]) begin
-                        row_swap = level[row];
-                        level[row] = level[row+1];
-                        level[row+1] = row_swap;
-                        depth_swap = depth[row];
-                        depth[row] = depth[row+1];
-                        depth[row+1] = depth_swap;
-                    end
-                end
-            end
-
-            used = 0;
-            for (int row = 0; row + 2 < size; row += 3) begin
-                next[used] = (level[row] ^ level[row+1]) ^ level[row+2];
-                next[used+1] = ((level[row] & level[row+1]) | (level[row] & level[row+2]) | (level[row+1] & level[row+2])) << 1;
-                next_depth[used] = ((depth[row+1] + 1 > depth[row+2]) ? depth[row+1] + 1 : depth[row+2]) + 1;
-                next_depth[used+1] = depth[row+2] + 1;
-                used += 2;
-            end
-            for (int row = size - size % 3; row < size; row++) begin
-                next[used] = level[row];
-                next_depth[used] = depth[row];
-                used += 1;
-            end
-
-            level = next;
-            depth = next_depth;
-            size = used;
-        end
-        return {level[1], level[0]};
     endfunction
 
 endmodule
