@@ -28,8 +28,8 @@ if {!$misses} {
 # all. Run r3's repair inserted a sg13g2_buf_1 that it timed at 0.36 ns on 0 pF of wire; extracted,
 # the stage took 1.01 ns. So every net is first estimated from the global routes and then
 # annotated again from the extraction, which only the changed nets lose.
-# On r3 the estimate gave about half the extracted wire capacitance of short nets and 0.8 of nets
-# of 50 to 200 fF, which carry the long stages that setup repair works on. The layers'
+# On r3 the estimate gave about twice the extracted wire capacitance of short nets, and 0.8 of it
+# on nets of 50 to 200 fF, which carry the long stages that setup repair works on. The layers'
 # capacitance is scaled per corner by the ratio of extracted to estimated totals over the nets
 # of 50 fF and more, so that short new nets come out high rather than long ones low. Their
 # resistance stays as the platform gives it.
@@ -137,7 +137,7 @@ repair_design -slew_margin 10 -cap_margin 10
 foreach net $held_nets { $net setDoNotTouch 0 }
 
 # repair_design leaves the SRAM data pins that one register drives in all four banks of a capture
-# (5 over the limit on r3). Each SRAM input whose slew is within 20% of the macro's limit of
+# (5 over the limit on r3's extraction). Each SRAM input whose slew is within 20% of the macro's limit of
 # 0.5952 ns at the slow corner gets a buffer of its own at the pin.
 set macro_buffers 0
 foreach inst [get_cells -filter "ref_name == $sram_master" *] {
