@@ -16,7 +16,7 @@ ORFS_RESULTS := $(BUILD)/orfs/results/ihp-sg13g2/tansy_dpd/base
 ORFS_REPORTS := $(BUILD)/orfs/reports/ihp-sg13g2/tansy_dpd/base
 
 .PHONY: synth floorplan place_global scan place_detail place cts global_route detail_route eco gds final views
-.PHONY: accumulate_loop check_floorplan clean FORCE
+.PHONY: accumulate_loop check_floorplan unit_image clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -141,6 +141,11 @@ accumulate_loop:
 
 check_floorplan:
 	openroad -no_init -no_splash -python -exit $(PROJECT)/scripts/check_floorplan.py --chains 8 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# Cells coloured by unit, of any stage's database (make unit_image STAGE=3_place_global).
+STAGE ?= 3_place_detail
+unit_image:
+	STAGE=$(STAGE) $(OPENROAD) save_unit_image.tcl 2>&1 | tee $(LOGS)/$(STAGE)_units.log
 
 clean:
 	rm -rf $(BUILD)/orfs $(BUILD)/*.odb $(BUILD)/*.spef $(BUILD)/*.def $(BUILD)/*.gds $(BUILD)/1_synth.v $(BUILD)/views $(LOGS) $(BUILD)/reports $(STAMPS)
