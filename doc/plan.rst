@@ -369,6 +369,57 @@ accumulator entry for a whole pass, selected by a one-hot register that is
 loaded at the start of the pass and duplicated so that no select net drives
 more than about 16 loads. The decode is therefore outside the accumulate loop.
 
+Unit sizes
+~~~~~~~~~~
+
+Our first estimate was about 32,000 cells for the block, with about 4,000 for
+each lane. It gave no figure for the other units. The frozen RTL (commit
+b587254, ``LANES`` = 2) takes about twice that. The table below gives each
+unit as synthesized on its own, by ``python3 scripts/synth_unit_sizes.py``. The
+script runs the flow's synthesis steps with the slow-corner library, the same
+ABC script, period and excluded cells, but without flattening, and counts
+each top-level instance with its submodules. Buffers, delay cells and the
+SRAMs are not counted, as in the flat figure of run r3.
+
+======================  =========  =======  ======  =========  =========
+unit                    estimate   cells    flops   area um2   planned
+======================  =========  =======  ======  =========  =========
+solver                  none       18,824   2,492   265,716    18,800
+condition               none       17,019     895   189,588    17,000
+accumulator_file        none       10,534   2,133   174,297    10,500
+mac_lane, each of two   4,000       5,444     193    56,530     5,400
+basis                   none        7,142     553    85,908     7,100
+command                 none        2,124     372    32,535     2,100
+packet_bridge           none        1,896     461    34,494     1,900
+sequencer               none        1,099     199    18,203     1,100
+capture                 none          964     382    23,614     1,000
+coef_port               none          382      40     5,073       400
+port registers (top)    none           68      66     3,248       100
+units, each alone       32,000     70,940   7,979   945,737
+flat, run r3                       65,299   7,838   899,058    65,300
+======================  =========  =======  ======  =========  =========
+
+The difference lies mostly in the units that the estimate did not size.
+
+* The solver's arithmetic is larger than a sequential unit suggests. Its
+  24x24 multiplier takes 4,330 cells, the divider 2,260, the rescaling unit
+  1,299 and the accumulator adder 691. The solver has 2,492 flops, among them
+  its operand, coefficient set and gain registers.
+* The conditioning unit holds eight interpolator tap products and four gain
+  products, each reduced to carry-save rows that are registered before their
+  final add.
+* The accumulator file has 1,836 flops for its 27 entries of 68 bits, four
+  34-bit adders of 399 cells each, and the solver's read mux over all entries.
+* Each lane is 1,444 cells over its estimate. Its four products are also
+  reduced to carry-save rows and registered, and a lane has 193 flops.
+
+The units synthesized alone add up to 5,641 cells more than the flat
+synthesis of run r3, because flat synthesis optimizes across module ports.
+The last column is the size we plan with from now on. A third lane would add
+about 5,400 cells, so two lanes remain the nearer to the first estimate, and
+the outline stays the one derived from the flat synthesis (section RTL
+freeze).
+
 Pipeline
 --------
 
