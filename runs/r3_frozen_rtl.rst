@@ -113,3 +113,67 @@ strong drivers; shorten the gain smoothing in the solver; and give each
 capture's write data a register per bank, or a buffer tree the flow keeps, so
 that no SRAM pin sits at the end of 1,800 um of wire. Each is an RTL or flow
 change after the freeze, with this run as its reason.
+
+Placement against the floorplan
+-------------------------------
+
+The picture below colours every cell of the detailed placement by its
+top-level unit (``make -C flow unit_image STAGE=3_place_detail``). Flops and
+named cells carry their unit in their names. Every other cell takes the unit
+of the nearest named cell over its fan-in and fan-out, the majority at equal
+distance, first without the nets of more than 32 loads and then with them.
+All 77,848 cells were assigned.
+
+.. image:: r3_place_detail_units.png
+
+============================  ==============  ===========  ==========
+unit                          cells placed    x, 10-90%    x mean
+============================  ==============  ===========  ==========
+packet bridge                 2,438           27-145       87
+command                       2,408           167-680      386
+solver                        20,104          241-1,039    642
+sequencer                     1,558           550-2,458    1,239
+accumulator file              10,589          1,247-1,916  1,576
+capture, mux and write        702             1,463-2,164  1,853
+lane 0                        5,395           2,458-2,891  2,616
+lane 1                        5,427           2,378-2,841  2,586
+conditioning                  18,840          2,108-3,285  2,702
+basis                         8,174           2,713-3,298  3,008
+============================  ==============  ===========  ==========
+
+The die centre is at x = 1,693 um. The placement follows the floorplan in
+part.
+
+* The packet bridge and the command unit sit at the west end, and the bank
+  registers along the pin edges of their SRAMs.
+* The accumulator file and the capture muxes sit at the centre.
+* The solver fills the west third of the strip, with 26% of the placed
+  cells.
+* The lanes sit 900 um east of the centre, between the conditioning unit
+  and the basis unit, and not beside the accumulator file. The basis unit,
+  planned west of the lanes, sits at the east end with the conditioning unit.
+* The sequencer is spread over 1,900 um. Its state and pass count sit at
+  about x = 1,000 to 1,250, its lane selects at x = 2,450 to 2,590 beside the
+  lanes.
+
+The worst paths of the sign-off run cross these distances. Positions are cell
+origins in um, and the length is the Manhattan distance from cell to cell
+along the path, in the final database.
+
+================================================  ===========  ===========  ===========  ==========
+path                                              start        end          length (um)  slack (ns)
+================================================  ===========  ===========  ===========  ==========
+``count[6]`` to ``lane_a_select[4]``              (1160, 242)  (2568, 276)  1,692        -0.623
+``solver_read_index[2]`` to ``f_re[3]``           (702, 129)   (599, 329)   2,927        -0.424
+``count[6]`` to ``lane_b_select[0]``              (1160, 242)  (2449, 261)  1,594        -0.222
+``gain_held_re[5]`` to ``corrected_save_im[12]``  (1460, 431)  (2218, 662)  1,155        -0.152
+``count[6]`` to ``lane_enable[1]``                (1160, 242)  (1658, 257)  1,492        -0.127
+================================================  ===========  ===========  ===========  ==========
+
+The lane select path runs its decode at x = 1,090 to 1,110 and again at x =
+2,000 to 2,070, with nets spanning 358, 518 and 491 um between, which take
+0.74, 0.45 and 1.06 ns. The solver's path goes from the solver to the
+accumulator file's read mux at x = 1,460 to 1,910 and back, over nets
+spanning 727, 467, 602 and 678 um. The conditioning path starts at a gain
+register that was placed at the accumulator file, 650 um west of the rest of
+its unit.
