@@ -177,3 +177,33 @@ accumulator file's read mux at x = 1,460 to 1,910 and back, over nets
 spanning 727, 467, 602 and 678 um. The conditioning path starts at a gain
 register that was placed at the accumulator file, 650 um west of the rest of
 its unit.
+
+We tried placement guides against these paths from a copy of this run's
+floorplan database. A guide held a set of registers (FIRM) in a box through
+global placement, as the bank registers are held, and released them before
+detailed placement. The sequencer's state, pass and lane select registers
+(52) were held between the accumulator file and the lanes (x = 1,960 to
+2,080), and the solver's read index and operand registers ``f`` and ``g``
+(131) at the west edge of the accumulator file (x = 1,060 to 1,240). The
+same scripts without a guide gave this run's timing figures again. Slack is at the
+slow corner, with ideal clocks and estimated parasitics at placement, and
+HPWL is the sum of the net boxes over the cell origins.
+
+======================================  =========  =========  =========  =========
+detailed placement                      none       sequencer  solver     both
+======================================  =========  =========  =========  =========
+setup WNS (ns)                          +0.099     -0.405     +0.144     +0.134
+accumulate loop (ns)                    +0.345     +0.640     +0.673     +0.283
+HPWL (um)                               3,933,103  3,934,013  3,903,996  3,979,599
+``count`` to ``lane_a_select`` (um)     1,693      454        2,219      978
+``solver_read_index`` to ``f_re`` (um)  2,365      2,156      1,783      1,960
+======================================  =========  =========  =========  =========
+
+With both guides the design went on through the clock tree and detailed
+routing. It closed worse than without them, at -1.183 ns WNS and -21.142 ns
+TNS over 81 endpoints against -0.623 ns, -1.794 ns and 14 endpoints, with the
+accumulate loop at +0.087 ns and hold at -0.008 ns. The lane A select improved to -0.079 ns, but
+the held state registers now lay apart from their own next-state logic, and
+``state`` to ``accumulate`` failed by 1.183 ns. The sequencer guide alone
+left a lane's final add at -0.405 ns at placement. We kept no guide, and the
+global placement script is unchanged.
