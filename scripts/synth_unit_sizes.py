@@ -11,8 +11,8 @@ SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 DONT_USE = ["sg13g2_lgcp_1", "sg13g2_sighold", "sg13g2_slgcp_1", "sg13g2_dfrbp_2"]
 CLOCK_PERIOD_PS = 7407
 
-# Buffers and delay cells are left out of the counts, as in the flat synthesis figure, where most
-# buffers only join the wires of flattened ports and the floorplan removes them.
+# Buffers and delay cells are left out of the counts, as in the flat synthesis figure, because the
+# floorplan removes the synthesis buffers.
 UNCOUNTED = ("sg13g2_buf_", "sg13g2_dlygate")
 REGISTERS = ("sg13g2_dfr", "sg13g2_sdf", "sg13g2_dlh", "sg13g2_dll")
 
@@ -40,7 +40,6 @@ dont_use_args = " ".join(f"-dont_use {cell}" for cell in DONT_USE)
 parameter_args = f"-G LANES={args.lanes}" if args.lanes else ""
 constraints = args.out / "abc.constr"
 constraints.write_text("set_driving_cell sg13g2_buf_4\nset_load 6.0\n")
-stat_file = args.out / "stat.json"
 netlist_file = args.out / "netlist.json"
 script = args.out / "synth.tcl"
 script.write_text(f"""yosys -import
@@ -61,7 +60,6 @@ splitnets
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 tee -o {args.out / 'stat.txt'} stat {liberty_args}
-tee -q -o {stat_file} stat -json {liberty_args}
 write_json {netlist_file}
 """)
 log = args.out / "yosys.log"
@@ -74,14 +72,13 @@ if not netlist_file.exists():
 
 # AREAS
 cell_area = {}
-for library in libraries[:1]:
-    name = None
-    for line in library.read_text().splitlines():
-        line = line.strip()
-        if line.startswith("cell (") or line.startswith("cell("):
-            name = line.split("(", 1)[1].split(")", 1)[0].strip().strip('"')
-        elif line.startswith("area") and name and name not in cell_area:
-            cell_area[name] = float(line.split(":", 1)[1].strip().rstrip(";"))
+name = None
+for line in libraries[0].read_text().splitlines():
+    line = line.strip()
+    if line.startswith("cell (") or line.startswith("cell("):
+        name = line.split("(", 1)[1].split(")", 1)[0].strip().strip('"')
+    elif line.startswith("area") and name and name not in cell_area:
+        cell_area[name] = float(line.split(":", 1)[1].strip().rstrip(";"))
 
 # CELLS PER MODULE
 netlist = json.loads(netlist_file.read_text())["modules"]
