@@ -113,6 +113,11 @@ module tansy_sequencer #(
 
     logic [9:0]         count;
     logic [11:0]        wait_count;
+    logic               plan_load;
+    logic [LANES*5-1:0] plan_entry;
+    logic [LANES-1:0]   plan_enable;
+    logic [LANES*3-1:0] plan_a_select;
+    logic [LANES*3-1:0] plan_b_select;
     logic [4:0]         entry_base;
     logic signed [5:0]  lag_start;
     logic               commit_update;
@@ -352,11 +357,11 @@ module tansy_sequencer #(
             entry_base <= 5'd0;
             lag_start <= 6'sd0;
             commit_update <= 1'b0;
-            select_load <= 1'b0;
-            lane_entry <= '0;
-            lane_enable <= '0;
-            lane_a_select <= '0;
-            lane_b_select <= '0;
+            plan_load <= 1'b0;
+            plan_entry <= '0;
+            plan_enable <= '0;
+            plan_a_select <= '0;
+            plan_b_select <= '0;
             accumulate <= 1'b0;
             solver_start <= 1'b0;
             solver_job <= JOB_CLEAR;
@@ -372,7 +377,7 @@ module tansy_sequencer #(
             cfg_correlation_floor <= 17'd0;
         end else begin
             state <= next_state;
-            select_load <= pass_request;
+            plan_load <= pass_request;
             solver_start <= job_request;
             update_end <= end_request | commit_done;
             update_error <= end_request ? end_code : 4'd0;
@@ -406,7 +411,7 @@ module tansy_sequencer #(
                 lag_start <= request_lag;
                 count <= 10'd0;
                 for (int lane = 0; lane < LANES; lane++) begin
-                    {lane_enable[lane], lane_entry[5*lane +: 5], lane_a_select[3*lane +: 3], lane_b_select[3*lane +: 3]} <= lane_config(request_kind, request_base, lane);
+                    {plan_enable[lane], plan_entry[5*lane +: 5], plan_a_select[3*lane +: 3], plan_b_select[3*lane +: 3]} <= lane_config(request_kind, request_base, lane);
                     solver_lane_mask[lane] <= (7'(request_lag) + 7'(lane) <= window_signed);
                 end
             end else if (state == PASS) begin
@@ -424,6 +429,27 @@ module tansy_sequencer #(
             if (coef_start) begin
                 commit_update <= (state == COMMIT);
             end
+        end
+    end
+
+    // LANE REGISTERS
+    // The pass's lane configuration is decoded into the plan registers beside the state machine
+    // and copied one cycle later into these, which are placed at the lanes and the file. The
+    // first product of a pass is accumulated 17 cycles after its plan, so the lanes see the
+    // copy long before they need it.
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            select_load <= 1'b0;
+            lane_entry <= '0;
+            lane_enable <= '0;
+            lane_a_select <= '0;
+            lane_b_select <= '0;
+        end else begin
+            select_load <= plan_load;
+            lane_entry <= plan_entry;
+            lane_enable <= plan_enable;
+            lane_a_select <= plan_a_select;
+            lane_b_select <= plan_b_select;
         end
     end
 
