@@ -11,7 +11,8 @@ module tansy_accumulator_file #(
     input  logic                accumulate,         // add each lane's product to its entry
     input  logic [LANES*24-1:0] product_re,         // lane k in bits 24k+23:24k
     input  logic [LANES*24-1:0] product_im,
-    input  logic [4:0]          solver_read_index,
+    input  logic [26:0]         solver_read_select_re,  // one-hot entry read by the solver
+    input  logic [26:0]         solver_read_select_im,
     output logic [33:0]         solver_read_re,
     output logic [33:0]         solver_read_im,
     input  logic                solver_write,
@@ -156,10 +157,8 @@ module tansy_accumulator_file #(
         solver_read_re = '0;
         solver_read_im = '0;
         for (int entry = 0; entry < ENTRIES; entry++) begin
-            if (solver_read_index == 5'(entry)) begin
-                solver_read_re = entry_re[entry];
-                solver_read_im = entry_im[entry];
-            end
+            solver_read_re = solver_read_re | (entry_re[entry] & {WIDTH{solver_read_select_re[entry]}});
+            solver_read_im = solver_read_im | (entry_im[entry] & {WIDTH{solver_read_select_im[entry]}});
         end
     end
 

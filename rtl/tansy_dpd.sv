@@ -300,7 +300,8 @@ module tansy_dpd #(
     end
 
     // ACCUMULATOR FILE
-    logic [4:0]  solver_read_index;
+    logic [26:0] solver_read_select_re;
+    logic [26:0] solver_read_select_im;
     logic [33:0] solver_read_re;
     logic [33:0] solver_read_im;
     logic        solver_write;
@@ -311,22 +312,23 @@ module tansy_dpd #(
     tansy_accumulator_file #(
         .LANES (LANES)
     ) u_accum (
-        .clk                (clk),
-        .reset_n            (core_reset_n),
-        .scan_enable        (scan_en),
-        .select_load        (select_load),
-        .lane_entry         (lane_entry),
-        .lane_enable        (lane_enable),
-        .accumulate         (accumulate),
-        .product_re         (product_re),
-        .product_im         (product_im),
-        .solver_read_index  (solver_read_index),
-        .solver_read_re     (solver_read_re),
-        .solver_read_im     (solver_read_im),
-        .solver_write       (solver_write),
-        .solver_write_index (solver_write_index),
-        .solver_write_re    (solver_write_re),
-        .solver_write_im    (solver_write_im)
+        .clk                   (clk),
+        .reset_n               (core_reset_n),
+        .scan_enable           (scan_en),
+        .select_load           (select_load),
+        .lane_entry            (lane_entry),
+        .lane_enable           (lane_enable),
+        .accumulate            (accumulate),
+        .product_re            (product_re),
+        .product_im            (product_im),
+        .solver_read_select_re (solver_read_select_re),
+        .solver_read_select_im (solver_read_select_im),
+        .solver_read_re        (solver_read_re),
+        .solver_read_im        (solver_read_im),
+        .solver_write          (solver_write),
+        .solver_write_index    (solver_write_index),
+        .solver_write_re       (solver_write_re),
+        .solver_write_im       (solver_write_im)
     );
 
     // SOLVER
@@ -336,7 +338,8 @@ module tansy_dpd #(
         .clk                   (clk),
         .core_reset_n          (core_reset_n),
         .scan_enable           (scan_en),
-        .solver_read_index     (solver_read_index),
+        .solver_read_select_re (solver_read_select_re),
+        .solver_read_select_im (solver_read_select_im),
         .solver_read_re        (solver_read_re),
         .solver_read_im        (solver_read_im),
         .solver_write          (solver_write),

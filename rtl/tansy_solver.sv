@@ -7,7 +7,8 @@ module tansy_solver #(
     input  logic               scan_enable,          // test enable of the clock gates
 
     // accumulator file
-    output logic [4:0]         solver_read_index,
+    output logic [26:0]        solver_read_select_re, // one-hot file entry, one copy for each half
+    output logic [26:0]        solver_read_select_im,
     input  logic [33:0]        solver_read_re,
     input  logic [33:0]        solver_read_im,
     output logic               solver_write,
@@ -1651,6 +1652,8 @@ module tansy_solver #(
     // FILE READ PORT
     // The index is registered here and the file's combinational read is
     // captured in the next cycle into F or G.
+    logic [4:0] solver_read_index;
+
     always_ff @(posedge clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
             solver_read_index <= '0;
@@ -1663,6 +1666,27 @@ module tansy_solver #(
             end
             if (read_request) begin
                 solver_read_index <= read_request_index;
+            end
+        end
+    end
+
+    // The file's read select is decoded ahead of its register, so that the read crosses no decode.
+    // Each copy holds through its own output and not through an enable, because synthesis would
+    // otherwise merge the two copies into one register of twice the load.
+    for (genvar entry = 0; entry < 27; entry++) begin : gen_read_select
+        localparam logic RESET_HIT = (entry == 0);
+
+        logic hit;
+
+        assign hit = (read_request_index == 5'(entry));
+
+        always_ff @(posedge clk or negedge core_reset_n) begin
+            if (!core_reset_n) begin
+                solver_read_select_re[entry] <= RESET_HIT;
+                solver_read_select_im[entry] <= RESET_HIT;
+            end else begin
+                solver_read_select_re[entry] <= (read_request & hit) | (~read_request & solver_read_select_re[entry]);
+                solver_read_select_im[entry] <= (read_request & hit) | (~read_request & solver_read_select_im[entry]);
             end
         end
     end
