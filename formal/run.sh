@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: formal/run.sh UNIT, from the repository root; UNIT is sequencer, solver_read or accumulator_file
+# usage: formal/run.sh UNIT, from the repository root; UNIT is sequencer, solver_read, accumulator_file or capture
 set -euo pipefail
 
 FROZEN=b587254

@@ -14,15 +14,7 @@ module tansy_capture (
     output logic [23:0] feedback_operand        // y12, real part in 23:12
 );
 
-    // A0 ADDRESS AND WRITE DATA
-    logic [31:0] composite_write_data;
-    logic [31:0] feedback_write_data;
-
-    always_ff @(posedge clk) begin
-        composite_write_data <= composite_word;
-        feedback_write_data <= feedback_word;
-    end
-
+    // A0 ADDRESS
     logic [9:0] composite_address;
     logic [9:0] feedback_address;
 
@@ -62,10 +54,12 @@ module tansy_capture (
         logic       feedback_read;
         logic [7:0] composite_row;
         logic [7:0] feedback_row;
+        logic [31:0] composite_write_data; // A0, placed at the macro pins
+        logic [31:0] feedback_write_data;  // A0, placed at the macro pins
         logic [31:0] composite_dout;
         logic [31:0] feedback_dout;
-        logic [31:0] composite_data;     // A2, placed at the macro pins
-        logic [23:0] feedback_data;      // A2, placed at the macro pins
+        logic [31:0] composite_data;       // A2, placed at the macro pins
+        logic [23:0] feedback_data;        // A2, placed at the macro pins
 
         // Only the addressed bank is enabled. The two rows lie on opposite edges of the block, so
         // each macro has its own control registers.
@@ -90,6 +84,15 @@ module tansy_capture (
         always_ff @(posedge clk) begin
             composite_row <= composite_address[7:0];
             feedback_row <= feedback_address[7:0];
+        end
+
+        // Each bank has its own write data, loaded only for a write to that bank, so that one
+        // register never drives the same pin of all four macros along the row.
+        always_ff @(posedge clk) begin
+            if (write_enable & (write_index[9:8] == bank)) begin
+                composite_write_data <= composite_word;
+                feedback_write_data <= feedback_word;
+            end
         end
 
         tansy_sram_256x32 u_composite (
