@@ -369,6 +369,20 @@ accumulator entry for a whole pass, selected by a one-hot register that is
 loaded at the start of the pass and duplicated so that no select net drives
 more than about 16 loads. The decode is therefore outside the accumulate loop.
 
+The sequencer decodes a pass's lane configuration (entries, enables and
+operand selects) into plan registers beside its state machine, in the cycle
+that starts the pass. The registers that the lanes and the file read, and
+``select_load``, are plain copies of the plan one cycle later, so they can be
+placed at the lanes with no logic in front of them. The first product of a
+pass is accumulated 17 cycles after its plan, long after the copies are
+loaded.
+
+The solver reads the file through a one-hot select register. It is decoded
+from the next read index ahead of the register and kept in two copies, one for
+the real and one for the imaginary half of the entries. The file's read is an
+AND-OR of the entries with these selects, and the data reaches the solver's
+F and G registers in the cycle after the request with no decode on the way.
+
 Pipeline
 --------
 
@@ -377,7 +391,9 @@ A pass costs its 990 samples plus the pipeline fill.
 ======  ==================================================================
 stage   work
 ======  ==================================================================
-A0      address registers of both captures
+A0      address registers of both captures, and a write data register
+        for each bank, loaded only for a write to that bank and placed at
+        the macro's pins
 A1      SRAM access (clock to output about 5.4 ns at the slow corner)
 A2      bank output register, placed next to the macro's pins
 A3      four-bank mux and register at the centre of the row
