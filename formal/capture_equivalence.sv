@@ -2,6 +2,7 @@
 module capture_equivalence (
     input logic        clk,
     input logic        scan_mode,
+    input logic        scan_enable,
     input logic        write_enable,
     input logic [9:0]  write_index,
     input logic [31:0] composite_word,
@@ -23,6 +24,11 @@ module capture_equivalence (
     end
 
     assign reset_n = started;
+
+    // The clock toggles at every step of the proof (multiclock).
+    clock_toggle u_clock_toggle (
+        .clk (clk)
+    );
 
     // FROZEN AND CURRENT UNITS
     logic [23:0] frozen_composite;
@@ -49,6 +55,7 @@ module capture_equivalence (
         .clk                    (clk),
         .reset_n                (reset_n),
         .scan_mode              (scan_mode),
+        .scan_enable            (scan_enable),
         .write_enable           (write_enable),
         .write_index            (write_index),
         .composite_word         (composite_word),

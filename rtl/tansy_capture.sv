@@ -3,6 +3,7 @@ module tansy_capture (
     input  logic        clk,
     input  logic        reset_n,
     input  logic        scan_mode,
+    input  logic        scan_enable,            // test enable of the clock gates
     input  logic        write_enable,
     input  logic [9:0]  write_index,
     input  logic [31:0] composite_word,
@@ -54,6 +55,9 @@ module tansy_capture (
         logic       feedback_read;
         logic [7:0] composite_row;
         logic [7:0] feedback_row;
+        logic        write_hit;
+        logic        composite_write_clock;
+        logic        feedback_write_clock;
         logic [31:0] composite_write_data; // A0, placed at the macro pins
         logic [31:0] feedback_write_data;  // A0, placed at the macro pins
         logic [31:0] composite_dout;
@@ -86,13 +90,33 @@ module tansy_capture (
             feedback_row <= feedback_address[7:0];
         end
 
-        // Each bank has its own write data, loaded only for a write to that bank, so that one
-        // register never drives the same pin of all four macros along the row.
-        always_ff @(posedge clk) begin
-            if (write_enable & (write_index[9:8] == bank)) begin
-                composite_write_data <= composite_word;
-                feedback_write_data <= feedback_word;
-            end
+        // Each bank has its own write data, clocked only for a write to that bank, so that one
+        // register never drives the same pin of all four macros along the row. A gate for each
+        // macro keeps the gated clock beside its registers.
+        assign write_hit = write_enable & (write_index[9:8] == bank);
+
+        tansy_clock_gate u_composite_write_gate (
+            .clk         (clk),
+            .reset_n     (reset_n),
+            .enable      (write_hit),
+            .test_enable (scan_enable),
+            .gated_clk   (composite_write_clock)
+        );
+
+        tansy_clock_gate u_feedback_write_gate (
+            .clk         (clk),
+            .reset_n     (reset_n),
+            .enable      (write_hit),
+            .test_enable (scan_enable),
+            .gated_clk   (feedback_write_clock)
+        );
+
+        always_ff @(posedge composite_write_clock) begin
+            composite_write_data <= composite_word;
+        end
+
+        always_ff @(posedge feedback_write_clock) begin
+            feedback_write_data <= feedback_word;
         end
 
         tansy_sram_256x32 u_composite (
