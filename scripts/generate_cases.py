@@ -165,7 +165,11 @@ def summary(blocks):
 # CASES
 def cases():
     defaults = tm.Configuration()
-    strong = tm.Configuration(damping=0x0010, step_shift=0)
+    # A window of 5 has six lag passes where 16 has seventeen, and still holds the usual lag of 3.4
+    # away from its edge. Cases that test no window use it, because each update then takes about
+    # 25,000 clk cycles of simulation rather than 36,000.
+    narrow = tm.Configuration(window=5)
+    strong = tm.Configuration(window=5, damping=0x0010, step_shift=0)
     loud = st.Composite(level_dbfs=-5.0)
     quiet = tm.Configuration(window=2, feedback_floor=0x100, correlation_floor=0xC000)
     # With w3 at 1.0 the actuator drives x[n-1] alone, so the update still aligns, and step
@@ -179,8 +183,8 @@ def cases():
             Planned("compressive amplifier, W 16", tm.OK),
         ]),
         Case("lowlevel", 12, [
-            Planned("linear amplifier, feedback at -30 dBFS", tm.OK, amplifier=LOW_LEVEL),
-            Planned("linear amplifier, feedback at -30 dBFS", tm.OK, amplifier=LOW_LEVEL),
+            Planned("linear amplifier, feedback at -30 dBFS, W 5", tm.OK, narrow, LOW_LEVEL),
+            Planned("linear amplifier, feedback at -30 dBFS, W 5", tm.OK, narrow, LOW_LEVEL),
         ]),
         Case("edge", 13, [
             Planned("W 2, true lag 5", tm.PEAK_ON_EDGE, tm.Configuration(window=2),
@@ -205,22 +209,22 @@ def cases():
                     st.Amplifier(delay=-14.2, snr_db=45.0)),
         ]),
         Case("decorrelated", 15, [
-            Planned("feedback from an independent composite", tm.LOW_CORRELATION, signal="decorrelated"),
-            Planned("compressive amplifier", tm.OK),
+            Planned("feedback from an independent composite, W 5", tm.LOW_CORRELATION, narrow,
+                    signal="decorrelated"),
+            Planned("compressive amplifier, W 5", tm.OK, narrow),
         ]),
         Case("zero_composite", 16, [
             # All magnitudes are 0, so the tie rule puts the peak at -W.
-            Planned("composite all zero, feedback noise", tm.PEAK_ON_EDGE, signal="zero"),
-            Planned("composite at -50 dBFS, feedback at -20 dBFS", tm.LOW_COMPOSITE,
-                    amplifier=st.Amplifier(gain=10 ** (30 / 20), snr_db=45.0),
-                    shape=st.Composite(level_dbfs=-50.0)),
-            Planned("compressive amplifier", tm.OK),
+            Planned("composite all zero, feedback noise, W 5", tm.PEAK_ON_EDGE, narrow, signal="zero"),
+            Planned("composite at -50 dBFS, feedback at -20 dBFS, W 5", tm.LOW_COMPOSITE, narrow,
+                    st.Amplifier(gain=10 ** (30 / 20), snr_db=45.0), st.Composite(level_dbfs=-50.0)),
+            Planned("compressive amplifier, W 5", tm.OK, narrow),
         ]),
         Case("saturation", 17, [
-            Planned("composite at -5 dBFS, clipped", tm.OK, shape=loud),
-            Planned("strongly compressive amplifier, step shift 0, damping 0x0010", tm.OK, strong, STRONG),
-            Planned("strongly compressive amplifier, step shift 0, damping 0x0010", tm.OK, strong, STRONG),
-            Planned("strongly compressive amplifier, step shift 0, damping 0x0010", tm.OK, strong, STRONG),
+            Planned("composite at -5 dBFS, clipped, W 5", tm.OK, narrow, shape=loud),
+            Planned("strongly compressive amplifier, W 5, step shift 0, damping 0x0010", tm.OK, strong, STRONG),
+            Planned("strongly compressive amplifier, W 5, step shift 0, damping 0x0010", tm.OK, strong, STRONG),
+            Planned("strongly compressive amplifier, W 5, step shift 0, damping 0x0010", tm.OK, strong, STRONG),
         ]),
         Case("division", 8, [
             Planned("feedback 53 dB below the drive, W 2: g_est saturates", tm.OK, quiet, QUIET,

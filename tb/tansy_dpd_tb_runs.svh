@@ -212,7 +212,7 @@
 
   task automatic run_capture();
     logic [31:0] set [6];
-    load_vectors("workload");
+    load_vectors("lowlevel");
     watchdog_cycles = 90000;
     power_up(1'b0);
     clear_core_reset();
@@ -458,7 +458,7 @@
     race_points = 0;
     seen_abort = 1'b0;
     ok_run = 0;
-    offset = 12.0;
+    offset = 11.0;
     for (points = 0; points < 24; points++) begin
       race_reset();
       race_point(offset, 1 + points % 2, committed_now, actual);
@@ -627,7 +627,7 @@
     if (commit_count != count + 1) fail("rst_n during an update: commits other than the identity set");
   endtask
 
-  // Workload update 0 with a fabric reset in its lag search, and a response cut by it.
+  // Update 0 of the loaded file with a fabric reset in its lag search, and a response cut by it.
   task automatic fabric_reset_in_update();
     logic [31:0] status;
     logic [31:0] want [6];
@@ -642,7 +642,7 @@
     post_trigger(ACCEPTED, id);
     wait_answered(id);
     start_stream(SOURCE_FILE, 0, 0);
-    core_cycles(6000);
+    core_cycles(4000);
     out_hold_after = 2;
     post_simple(OP_READ_COEF, 8'h00, ACCEPTED, read_id);
     while (!(out_mode == OUT_HOLD && pkt_out_valid)) @(posedge fab_clk);
@@ -792,7 +792,7 @@
 
   task automatic run_resets();
     real step;
-    load_vectors("workload");
+    load_vectors("lowlevel");
     watchdog_cycles = 200000;
     power_up(1'b1);
     check_core_reset("power-up");
