@@ -175,6 +175,7 @@ def cases():
     # With w3 at 1.0 the actuator drives x[n-1] alone, so the update still aligns, and step
     # shift 15 leaves n0 at w0.
     small_w0 = (tm.coefficient_word((-3, -2)), 0, 0, tm.coefficient_word((tm.ONE, 0)), 0, 0)
+    zero_w0 = (tm.coefficient_word((0, 0)), 0, 0, tm.coefficient_word((tm.ONE, 0)), 0, 0)
     return [
         Case("workload", 11, [
             Planned("compressive amplifier, W 16", tm.OK),
@@ -238,6 +239,9 @@ def cases():
             Planned("w0 of (-3, -2)/2**14 loaded, W 2, step shift 15: inv saturates", tm.OK,
                     tm.Configuration(window=2, step_shift=15), delayed(0.0), load=small_w0,
                     saturates=("inv",)),
+            # n0 stays 0, so its power P is 0, and each of the two products that form P is 0.
+            Planned("w0 of 0 loaded, W 2, step shift 15: n0 is 0", tm.NON_POSITIVE_PIVOT,
+                    tm.Configuration(window=2, step_shift=15), delayed(0.0), load=zero_w0),
         ]),
     ]
 

@@ -19,7 +19,7 @@ EXPECTED = {
     "decorrelated": [tm.LOW_CORRELATION, tm.OK],
     "zero_composite": [tm.PEAK_ON_EDGE, tm.LOW_COMPOSITE, tm.OK],
     "saturation": [tm.OK] * 4,
-    "division": [tm.OK] * 4,
+    "division": [tm.OK] * 4 + [tm.NON_POSITIVE_PIVOT],
 }
 
 
