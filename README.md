@@ -76,14 +76,21 @@ section RTL freeze) derives it.
 * The ECO stage repairs no setup, since on run r1 a round cost 0.35 ns on the
   worst path for a cause not found. It ran in r3 for slew and raised TNS from
   -1.794 to -4.106 ns at the same WNS.
-* Three mutants survive, each shown at no port: the sequencer's abort constant
-  in the pass request (it reloads pass registers that no later pass reads
-  before reloading them), the divider's step clock-gate enable held open
-  (power only), and an unused top carry of the multiplier's final adder.
+* Two mutants of run r3 survive the bench and change no port: the sequencer's
+  abort constant in the pass request, and the divider's step clock-gate enable
+  held open (power only). Each has a proof on its unit in `formal/`, and the
+  step from the unit to the ports is read from the RTL, as the notes there say.
+  The third, `carry_zero[321]` of the multiplier's final adder, is the carry
+  out of bits 3:2 and not an unused carry. The division vectors now catch it
+  with an update whose n0 is 0.
 * The carry-save helper functions are repeated, with their own widths, in the
   lane, conditioning and basis files.
 * The bench's runs take longer than the 40 s the sign-off asks for on a loaded
-  machine (250 s in r3, with other runs beside it).
+  machine (250 s in r3, with other runs beside it). The design, not the bench,
+  sets the pace: an idle bench simulates no faster, and most of the time goes
+  to the carry-save helper functions of the conditioning unit, the basis unit
+  and the lanes, which sort their rows by depth at every clock. The workload
+  run alone, four updates at W = 16, takes most of the 40 s.
 * `signoff/tansy_dpd.power.toml` is generated from the routed database of the
   frozen outline and must be written again if the supply pins move.
 
