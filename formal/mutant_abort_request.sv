@@ -224,7 +224,7 @@ module mutant_abort_request (
     // PROPERTIES
     // Every output outside the pass registers is the same in every cycle. The pass registers are
     // the same outside the divergence, and in it no pass runs, nothing is read or accumulated,
-    // and the solver starts no job but the clear, which reads neither lag nor lane mask.
+    // and the solver starts no job but the clear, which uses neither lag nor lane mask.
     // STRICT compares the pass registers in every cycle, which the mutant must fail.
     always @(posedge clk) begin
         if (reset_n) begin

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import shutil
+import signal
 import subprocess
 import sys
 from pathlib import Path
@@ -49,9 +51,14 @@ def run(name, task, output, timeout):
     work = output / name
     folder = work / task
     command = ["sby", "-f", "-d", str(folder), f"{name}.sby", task]
+    # The solvers run as children of sby, so a time-out ends the whole process group.
+    process = subprocess.Popen(command, cwd=work, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT,
+                               start_new_session=True)
     try:
-        subprocess.run(command, cwd=work, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT, timeout=timeout)
+        process.wait(timeout=timeout)
     except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGTERM)
+        process.wait()
         return "TIMEOUT"
     status = folder / "status"
     if not status.exists():
