@@ -46,18 +46,18 @@ $(STAMPS)/1_synth.sha256: $(VERILOG_FILES) config.mk
 $(STAMPS)/2_1_floorplan.sha256: $(STAMPS)/1_synth.sha256 setup.tcl floorplan.tcl $(CONSTRAINTS)
 $(STAMPS)/2_2_macro_place.sha256: $(STAMPS)/2_1_floorplan.sha256 setup.tcl macro_place.tcl
 $(STAMPS)/2_3_pin_place.sha256: $(STAMPS)/2_2_macro_place.sha256 setup.tcl pin_place.tcl
-$(STAMPS)/2_4_scan_replace.sha256: $(STAMPS)/2_3_pin_place.sha256 setup.tcl scan_replace.tcl
+$(STAMPS)/2_4_scan_replace.sha256: $(STAMPS)/2_3_pin_place.sha256 setup.tcl wire_rc.tcl scan_replace.tcl
 $(STAMPS)/2_floorplan.sha256: $(STAMPS)/2_4_scan_replace.sha256 setup.tcl power_grid.tcl
 $(STAMPS)/3_place_global.sha256: $(STAMPS)/2_floorplan.sha256 setup.tcl global_place.tcl check_design.tcl
-$(STAMPS)/3_scan_stitch.sha256: $(STAMPS)/3_place_global.sha256 setup.tcl scan_stitch.tcl
-$(STAMPS)/3_place_detail.sha256: $(STAMPS)/3_scan_stitch.sha256 setup.tcl detail_place.tcl check_design.tcl save_image.tcl
-$(STAMPS)/4_cts.sha256: $(STAMPS)/3_place_detail.sha256 setup.tcl cts.tcl
-$(STAMPS)/4_cts_clock_tree.sha256: $(STAMPS)/4_cts.sha256 setup.tcl report_clock_tree.tcl
-$(STAMPS)/5_global_route.sha256: $(STAMPS)/4_cts.sha256 setup.tcl global_route.tcl
-$(STAMPS)/6_route.sha256: $(STAMPS)/5_global_route.sha256 setup.tcl detail_route.tcl
-$(STAMPS)/6_final.sha256: $(STAMPS)/6_route.sha256 setup.tcl eco.tcl
+$(STAMPS)/3_scan_stitch.sha256: $(STAMPS)/3_place_global.sha256 setup.tcl wire_rc.tcl scan_stitch.tcl
+$(STAMPS)/3_place_detail.sha256: $(STAMPS)/3_scan_stitch.sha256 setup.tcl wire_rc.tcl detail_place.tcl check_design.tcl save_image.tcl
+$(STAMPS)/4_cts.sha256: $(STAMPS)/3_place_detail.sha256 setup.tcl wire_rc.tcl cts.tcl
+$(STAMPS)/4_cts_clock_tree.sha256: $(STAMPS)/4_cts.sha256 setup.tcl wire_rc.tcl report_clock_tree.tcl
+$(STAMPS)/5_global_route.sha256: $(STAMPS)/4_cts.sha256 setup.tcl wire_rc.tcl global_route.tcl
+$(STAMPS)/6_route.sha256: $(STAMPS)/5_global_route.sha256 setup.tcl wire_rc.tcl detail_route.tcl
+$(STAMPS)/6_final.sha256: $(STAMPS)/6_route.sha256 setup.tcl wire_rc.tcl eco.tcl
 $(STAMPS)/6_final_gds.sha256: $(STAMPS)/6_final.sha256 stream_gds.py save_image.tcl
-$(STAMPS)/views.sha256: $(STAMPS)/6_final.sha256 setup.tcl views.tcl timing_model.tcl $(CONSTRAINTS)
+$(STAMPS)/views.sha256: $(STAMPS)/6_final.sha256 setup.tcl wire_rc.tcl views.tcl timing_model.tcl $(CONSTRAINTS)
 
 # SYNTHESIS
 $(BUILD)/1_synth.v: $(STAMPS)/1_synth.sha256

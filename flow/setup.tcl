@@ -20,16 +20,27 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Every stage after the floorplan opens the database of the stage before it, with both corners and
 # the functional constraints. The flow leaves scan_en free so that shift paths are repaired too.
+# The wire estimate per corner is the one fitted on a routed and extracted database, in place of
+# the platform's, whose Metal5 capacitance is half the extracted one and whose resistance is up
+# to six times it.
+set wire_rc_script $flow_dir/wire_rc.tcl
+
+# Repairs before routing buffer every net longer than this, the optimal repeater spacing
+# sqrt(2 R C / (r c)) at the slow corner: sg13g2_buf_4 drives about 1.0 kohm into 3.5 fF of input,
+# and the wire has 0.44 ohm and 0.175 fF per um. In run r3 the worst path had nand2_1 gates driving
+# 0.74 and 1.06 ns of wire.
+set max_wire_length 300
+
 proc open_stage {database {mode func}} {
-    global build_dir corner_libraries project_dir platform_dir dont_use_cells
+    global build_dir corner_libraries project_dir dont_use_cells wire_rc_script
     define_corners {*}[dict keys $corner_libraries]
     dict for {corner libraries} $corner_libraries {
         foreach library $libraries { read_liberty -corner $corner $library }
     }
-    read_db $build_dir/$database
+    read_db [file join $build_dir $database]
     set ::scan_enable_free 1
     read_sdc $project_dir/constraints/tansy_dpd_$mode.sdc
-    source $platform_dir/setRC.tcl
+    source $wire_rc_script
     set_dont_use $dont_use_cells
 }
 
