@@ -4,8 +4,9 @@ open_stage 3_scan_stitch.odb
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
-# Slew, capacitance and fanout (8 on IHP), with a margin for the wires that routing adds.
-repair_design -slew_margin 20 -cap_margin 20
+# Slew, capacitance and fanout (8 on IHP), with a margin for the wires that routing adds, and
+# buffers on long wires.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement

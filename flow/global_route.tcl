@@ -43,7 +43,7 @@ report_stage 5_global_route_before_repair [dict create overflow $overflow]
 # are rerouted incrementally, and the router stops the stage if they overflow.
 # In run r1 an SRAM data pin read 0.653 ns of slew on the extracted layout against its limit of
 # 0.595 ns, after a repair here with 10% to spare; the margin is now 25%.
-repair_design -slew_margin 25 -cap_margin 20
+repair_design -slew_margin 25 -cap_margin 20 -max_wire_length $max_wire_length
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_global_route_congestion.rpt
