@@ -100,3 +100,14 @@ standard-cell area with the eight SRAMs, without fill.
      - 1,609,067 (with macros)
      - +0.381
      - ``r3_frozen_rtl.rst``
+   * - g1
+     - 2026-12-24
+     - global route, from r3's clock tree
+     - +0.059 (estimate)
+     - 0.000
+     - +0.142
+     - 0
+     - not run
+     - 1,660,182 (with macros)
+     - +0.138
+     - ``g1_wire_rc.rst``
