@@ -26,8 +26,8 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set wire_rc_script $flow_dir/wire_rc.tcl
 
 # Repairs before routing buffer every net longer than this, the optimal repeater spacing
-# sqrt(2 R C / (r c)) at the slow corner: sg13g2_buf_4 drives about 1.0 kohm into 3.5 fF of input,
-# and the wire has 0.44 ohm and 0.175 fF per um. In run r3 the worst path had nand2_1 gates driving
+# sqrt(2 R C / (r c)) at the slow corner: sg13g2_buf_4 has about 1.0 kohm of drive and 3.5 fF of
+# input, and the wire 0.44 ohm and 0.175 fF per um. In run r3 the worst path had nand2_1 gates driving
 # 0.74 and 1.06 ns of wire.
 set max_wire_length 300
 

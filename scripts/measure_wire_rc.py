@@ -6,7 +6,6 @@ from pathlib import Path
 
 import numpy
 
-PROJECT = Path(__file__).resolve().parent.parent
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CUTS = ["Via1", "Via2", "Via3", "Via4"]
 PLATFORM_RC = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "setRC.tcl"
