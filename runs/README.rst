@@ -102,12 +102,12 @@ standard-cell area with the eight SRAMs, without fill.
      - ``r3_frozen_rtl.rst``
    * - g1
      - 2026-12-24
-     - global route, from r3's clock tree
-     - +0.059 (estimate)
+     - detailed route, from r3's clock tree (no sign-off run)
+     - +0.028 (flow's extraction)
      - 0.000
-     - +0.142
+     - +0.117
      - 0
-     - not run
-     - 1,660,182 (with macros)
-     - +0.138
+     - 0 (router)
+     - 1,660,231 (with macros)
+     - +0.178
      - ``g1_wire_rc.rst``
