@@ -100,3 +100,14 @@ standard-cell area with the eight SRAMs, without fill.
      - 1,609,067 (with macros)
      - +0.381
      - ``r3_frozen_rtl.rst``
+   * - g1
+     - 2026-12-24
+     - detailed route, from r3's clock tree (no sign-off run)
+     - +0.028 (flow's extraction)
+     - 0.000
+     - +0.117
+     - 0
+     - 0 (router)
+     - 1,660,231 (with macros)
+     - +0.178
+     - ``g1_wire_rc.rst``
