@@ -11,35 +11,35 @@ Ports
 Every port is registered at the block edge. Samples and coefficient words carry
 I in bits 31:16 and Q in bits 15:0.
 
-================  =====  ====  ========  ==========================================
-port              dir    bits  clock     meaning
-================  =====  ====  ========  ==========================================
-``clk``           in     1               core clock, 135 MHz
-``fab_clk``       in     1               fabric clock, 50 MHz, asynchronous to clk
-``rst_n``         in     1     async     core reset, active low
-``fab_rst_n``     in     1     async     fabric reset, active low
-``tx_data``       in     32    clk       composite sample, 16-bit I and Q
-``tx_valid``      in     1     clk       ``tx_data`` holds a sample
-``fb_data``       in     32    clk       feedback sample, 12-bit I in 31:20 and Q
-                                         in 15:4, bits 19:16 and 3:0 ignored
-``fb_valid``      in     1     clk       ``fb_data`` holds a sample
-``coef_data``     out    32    clk       coefficient, 16-bit I and Q, 1.0 = 0x4000
-``coef_index``    out    3     clk       coefficient number, 0 to 5
-``coef_write``    out    1     clk       ``coef_data`` and ``coef_index`` are valid
-``coef_commit``   out    1     clk       apply the six coefficients written
-``pkt_in_data``   in     32    fab_clk   command word
-``pkt_in_last``   in     1     fab_clk   last word of a command packet
-``pkt_in_valid``  in     1     fab_clk   a word is offered
-``pkt_in_ready``  out    1     fab_clk   the word is taken in this cycle
-``pkt_out_data``  out    32    fab_clk   response word
-``pkt_out_last``  out    1     fab_clk   last word of a response packet
-``pkt_out_valid`` out    1     fab_clk   a word is offered
-``pkt_out_ready`` in     1     fab_clk   the word is taken in this cycle
-``scan_en``       in     1               scan shift enable
-``scan_mode``     in     1               test mode, bypasses reset synchronizers
-``scan_in``       in     8               scan chain inputs
-``scan_out``      out    8               scan chain outputs
-================  =====  ====  ========  ==========================================
+=================  =====  ====  ========  ==========================================
+port               dir    bits  clock     meaning
+=================  =====  ====  ========  ==========================================
+``clk``            in     1               core clock, 135 MHz
+``fab_clk``        in     1               fabric clock, 50 MHz, asynchronous to clk
+``rst_n``          in     1     async     core reset, active low
+``fab_rst_n``      in     1     async     fabric reset, active low
+``tx_data``        in     32    clk       composite sample, 16-bit I and Q
+``tx_valid``       in     1     clk       ``tx_data`` holds a sample
+``fb_data``        in     32    clk       feedback sample, 12-bit I in 31:20 and Q
+                                          in 15:4, bits 19:16 and 3:0 ignored
+``fb_valid``       in     1     clk       ``fb_data`` holds a sample
+``coef_data``      out    32    clk       coefficient, 16-bit I and Q, 1.0 = 0x4000
+``coef_index``     out    3     clk       coefficient number, 0 to 5
+``coef_write``     out    1     clk       ``coef_data`` and ``coef_index`` are valid
+``coef_commit``    out    1     clk       apply the six coefficients written
+``pkt_in_data``    in     32    fab_clk   command word
+``pkt_in_last``    in     1     fab_clk   last word of a command packet
+``pkt_in_valid``   in     1     fab_clk   a word is offered
+``pkt_in_ready``   out    1     fab_clk   the word is taken in this cycle
+``pkt_out_data``   out    32    fab_clk   response word
+``pkt_out_last``   out    1     fab_clk   last word of a response packet
+``pkt_out_valid``  out    1     fab_clk   a word is offered
+``pkt_out_ready``  in     1     fab_clk   the word is taken in this cycle
+``scan_en``        in     1               scan shift enable
+``scan_mode``      in     1               test mode, bypasses reset synchronizers
+``scan_in``        in     8               scan chain inputs
+``scan_out``       out    8               scan chain outputs
+=================  =====  ====  ========  ==========================================
 
 A word moves on a packet port in a ``fab_clk`` cycle in which valid and ready
 are both high. ``coef_data`` and ``coef_index`` are 0 when ``coef_write`` is low.
@@ -130,7 +130,7 @@ address  name                    bits   reset       meaning
 0x06     ``CORRELATION_FLOOR``   16:0   0x0E000     floor of the normalized
                                                     correlation, 16 fractional
                                                     bits
-0x10     ``STATUS``              see below          read; a write clears bit 8
+0x10     ``STATUS``              8:0    below       fields below; a write clears bit 8
 0x11     ``UPDATES``             15:0   0           committed updates, wraps
 0x12     ``REFUSED``             7:0    0           refused triggers and loads,
                                                     stops at 255

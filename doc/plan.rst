@@ -369,6 +369,33 @@ accumulator entry for a whole pass, selected by a one-hot register that is
 loaded at the start of the pass and duplicated so that no select net drives
 more than about 16 loads. The decode is therefore outside the accumulate loop.
 
+The sequencer decodes a pass's lane configuration (entries, enables and
+operand selects) into plan registers beside its state machine, in the cycle
+that starts the pass. The registers that the lanes and the file read, and
+``select_load``, are plain copies of the plan one cycle later, so they can be
+placed at the lanes with no logic in front of them. The first product of a
+pass is accumulated 17 cycles after its plan, long after the copies are
+loaded.
+
+The solver reads the file through a one-hot select register. It is decoded
+from the next read index ahead of the register and kept in two copies, one for
+the real and one for the imaginary half of the entries. The file's read is an
+AND-OR of the entries with these selects, and the data reaches the solver's
+F and G registers in the cycle after the request with no decode on the way.
+
+Unit sizes
+~~~~~~~~~~
+
+Our first estimate was about 32,000 cells for the block, with about 4,000 for
+each lane. It gave no figure for the other units. The frozen RTL (commit
+b587254, ``LANES`` = 2) takes about twice that. The table below gives each
+unit as synthesized on its own, by ``python3 scripts/synth_unit_sizes.py``. The
+script runs the flow's synthesis steps with the slow-corner library, the same
+ABC script, period and excluded cells, but without flattening, and counts
+each top-level instance with its submodules. Buffers, delay cells and the
+SRAMs are not counted, as in the flat figure of run r3.
+
+======================  =========  =======  ======  =========  =========
 unit                    estimate   cells    flops   area um2   planned
 ======================  =========  =======  ======  =========  =========
 solver                  none       18,824   2,492   265,716    18,800
@@ -406,34 +433,7 @@ The last column is the size we plan with from now on. A third lane would add
 about 5,400 cells, so two lanes remain the nearer to the first estimate, and
 the outline stays the one derived from the flat synthesis (section RTL
 freeze).
-=======
-The sequencer decodes a pass's lane configuration (entries, enables and
-operand selects) into plan registers beside its state machine, in the cycle
-that starts the pass. The registers that the lanes and the file read, and
-``select_load``, are plain copies of the plan one cycle later, so they can be
-placed at the lanes with no logic in front of them. The first product of a
-pass is accumulated 17 cycles after its plan, long after the copies are
-loaded.
 
-The solver reads the file through a one-hot select register. It is decoded
-from the next read index ahead of the register and kept in two copies, one for
-the real and one for the imaginary half of the entries. The file's read is an
-AND-OR of the entries with these selects, and the data reaches the solver's
-F and G registers in the cycle after the request with no decode on the way.
-
-Unit sizes
-~~~~~~~~~~
-
-Our first estimate was about 32,000 cells for the block, with about 4,000 for
-each lane. It gave no figure for the other units. The frozen RTL (commit
-b587254, ``LANES`` = 2) takes about twice that. The table below gives each
-unit as synthesized on its own, by ``python3 scripts/synth_unit_sizes.py``. The
-script runs the flow's synthesis steps with the slow-corner library, the same
-ABC script, period and excluded cells, but without flattening, and counts
-each top-level instance with its submodules. Buffers, delay cells and the
-SRAMs are not counted, as in the flat figure of run r3.
-
-======================  =========  =======  ======  =========  ==
 Pipeline
 --------
 
@@ -483,14 +483,14 @@ limit.
 Clocks, modes and resets
 ------------------------
 
-==========  ==============  ==================================================
-clock       period          domain
-==========  ==============  ==================================================
-``clk``     7.407 ns        the whole datapath, the SRAMs and the core half of
+===========  =============  ==================================================
+clock        period         domain
+===========  =============  ==================================================
+``clk``      7.407 ns       the whole datapath, the SRAMs and the core half of
                             the packet bridge
-``fab_clk`` 20 ns           the fabric half of the packet bridge only,
+``fab_clk``  20 ns          the fabric half of the packet bridge only,
                             asynchronous to ``clk``
-==========  ==============  ==================================================
+===========  =============  ==================================================
 
 In mode ``func`` both clocks run at their own periods. In mode ``shift``,
 ``scan_mode`` and ``scan_en`` are 1 and both clock ports carry the 20 MHz scan
