@@ -14,10 +14,24 @@ package tansy_arithmetic_pkg;
     // PARTIAL PRODUCTS
     // Rows of x * y, or of -(x * y), for two's complement or unsigned operands. Bits of negative
     // weight are inverted, which leaves a constant that the caller adds in free positions of the rows.
+    // Only x and y change from cycle to cycle, so each row is one AND with y[j] and one XOR with
+    // the row's inverted bits.
     function automatic rows_t add_product(input rows_t rows, input int first, input logic [23:0] x, input int x_bits, input logic x_signed, input logic [13:0] y, input int y_bits, input logic y_signed, input logic negate);
-        for (int j = 0; j < y_bits; j++) begin
-            for (int i = 0; i < x_bits; i++) begin
-                rows[first + j][i + j] = (x[i] & y[j]) ^ (((x_signed && i == x_bits - 1) != (y_signed && j == y_bits - 1)) != negate);
+        row_t columns;
+        row_t inverted;
+        row_t product;
+        columns = low_columns('1, x_bits);
+        for (int j = 0; j < 14; j++) begin
+            if (j < y_bits) begin
+                inverted = negate ? columns : '0;
+                if (x_signed) begin
+                    inverted = inverted ^ (row_t'(1) << (x_bits - 1));
+                end
+                if (y_signed && j == y_bits - 1) begin
+                    inverted = inverted ^ columns;
+                end
+                product = (row_t'(x) & columns & {ROW_WIDTH{y[j]}}) ^ inverted;
+                rows[first + j] = (rows[first + j] & ~(columns << j)) | (product << j);
             end
         end
         return rows;
@@ -40,9 +54,12 @@ package tansy_arithmetic_pkg;
 
     // CONSTANT PLACEMENT
     // Each bit of the constant goes to the first of the count rows that has no product bit in its
-    // column, or else to one more row.
-    function automatic rows_t with_constant(input rows_t rows, input rows_t used, input row_t constant, input int count);
-        logic placed;
+    // column, or else to one more row. The result holds only the constant's bits, and the caller
+    // ORs it into its product rows.
+    function automatic rows_t constant_rows(input rows_t used, input row_t constant, input int count);
+        rows_t rows;
+        logic  placed;
+        rows = '0;
         for (int column = 0; column < ROW_WIDTH; column++) begin
             placed = !constant[column];
             for (int row = 0; row < count; row++) begin
@@ -59,39 +76,44 @@ package tansy_arithmetic_pkg;
     endfunction
 
     function automatic int row_count(input rows_t used, input row_t constant, input int count);
-        logic placed;
-        int   total;
-        total = count;
-        for (int column = 0; column < ROW_WIDTH; column++) begin
-            placed = !constant[column];
-            for (int row = 0; row < count; row++) begin
-                if (!used[row][column]) begin
-                    placed = 1'b1;
-                end
-            end
-            if (!placed) begin
-                total = count + 1;
-            end
-        end
-        return total;
+        rows_t rows;
+        rows = constant_rows(used, constant, count);
+        return (rows[count] != '0) ? count + 1 : count;
     endfunction
 
-    // REDUCTION
+    // REDUCTION SCHEDULE
     // Three rows become a sum and a carry row until two are left. The rows are taken in order of
-    // their logic depth, and the deepest of each three enters its sum last.
-    function automatic row_t [1:0] carry_save(input rows_t rows, input int count);
-        rows_t level;
-        rows_t next;
-        int    depth [0:ROW_LIMIT-1];
-        int    next_depth [0:ROW_LIMIT-1];
-        int    size;
-        int    used;
-        row_t  row_swap;
-        int    depth_swap;
-        level = rows;
-        next = '0;
+    // their logic depth, and the deepest of each three enters its sum last. The depths depend only
+    // on the row count, so the order is worked out once, at elaboration, as a list of 3:2 steps.
+    // The count rows are rows 0 to count-1 of a store, step k writes its sum and carry to rows
+    // ROW_LIMIT+2k and ROW_LIMIT+2k+1, and the schedule names the store rows that each step reads.
+    localparam int STEP_LIMIT = ROW_LIMIT - 2;
+    localparam int STORE_LIMIT = ROW_LIMIT + 2 * STEP_LIMIT;
+
+    typedef logic [6:0] index_t;
+
+    typedef struct packed {
+        index_t                      steps;
+        index_t [1:0]                result;
+        index_t [STEP_LIMIT-1:0][2:0] operand;
+    } schedule_t;
+
+    function automatic schedule_t reduction(input int count);
+        schedule_t schedule;
+        int        level [0:ROW_LIMIT-1];
+        int        next [0:ROW_LIMIT-1];
+        int        depth [0:ROW_LIMIT-1];
+        int        next_depth [0:ROW_LIMIT-1];
+        int        size;
+        int        used;
+        int        steps;
+        int        swap;
+        schedule = '0;
         size = count;
+        steps = 0;
         for (int row = 0; row < ROW_LIMIT; row++) begin
+            level[row] = row;
+            next[row] = row;
             depth[row] = 0;
             next_depth[row] = 0;
         end
@@ -99,23 +121,25 @@ package tansy_arithmetic_pkg;
             for (int pass = 0; pass < size; pass++) begin
                 for (int row = 0; row + 1 < size - pass; row++) begin
                     if (depth[row] > depth[row+1]) begin
-                        row_swap = level[row];
+                        swap = level[row];
                         level[row] = level[row+1];
-                        level[row+1] = row_swap;
-                        depth_swap = depth[row];
+                        level[row+1] = swap;
+                        swap = depth[row];
                         depth[row] = depth[row+1];
-                        depth[row+1] = depth_swap;
+                        depth[row+1] = swap;
                     end
                 end
             end
 
             used = 0;
             for (int row = 0; row + 2 < size; row += 3) begin
-                next[used] = (level[row] ^ level[row+1]) ^ level[row+2];
-                next[used+1] = ((level[row] & level[row+1]) | (level[row] & level[row+2]) | (level[row+1] & level[row+2])) << 1;
+                schedule.operand[steps] = {index_t'(level[row+2]), index_t'(level[row+1]), index_t'(level[row])};
+                next[used] = ROW_LIMIT + 2 * steps;
+                next[used+1] = ROW_LIMIT + 2 * steps + 1;
                 next_depth[used] = ((depth[row+1] + 1 > depth[row+2]) ? depth[row+1] + 1 : depth[row+2]) + 1;
                 next_depth[used+1] = depth[row+2] + 1;
                 used += 2;
+                steps += 1;
             end
             for (int row = size - size % 3; row < size; row++) begin
                 next[used] = level[row];
@@ -127,7 +151,30 @@ package tansy_arithmetic_pkg;
             depth = next_depth;
             size = used;
         end
-        return {level[1], level[0]};
+        schedule.steps = index_t'(steps);
+        schedule.result = {index_t'(level[1]), index_t'(level[0])};
+        return schedule;
+    endfunction
+
+    // REDUCTION
+    function automatic row_t [1:0] carry_save(input rows_t rows, input schedule_t schedule);
+        row_t store [0:STORE_LIMIT-1];
+        row_t first;
+        row_t second;
+        row_t third;
+        for (int row = 0; row < STORE_LIMIT; row++) begin
+            store[row] = (row < ROW_LIMIT) ? rows[row % ROW_LIMIT] : '0;
+        end
+        for (int step = 0; step < STEP_LIMIT; step++) begin
+            if (step < schedule.steps) begin
+                first = store[schedule.operand[step][0]];
+                second = store[schedule.operand[step][1]];
+                third = store[schedule.operand[step][2]];
+                store[ROW_LIMIT + 2 * step] = (first ^ second) ^ third;
+                store[ROW_LIMIT + 2 * step + 1] = ((first & second) | (first & third) | (second & third)) << 1;
+            end
+        end
+        return {store[schedule.result[1]], store[schedule.result[0]]};
     endfunction
 
 endpackage

@@ -22,9 +22,10 @@ module tansy_basis
 
     // B2 SQUARES IN CARRY-SAVE FORM
     // |x|**2 + 1,024 is reduced to a sum and a carry row, and the carry-propagate add waits for B3.
-    localparam row_t  POWER_OFFSET = low_columns(1024 - row_total(power_rows('0, '0)), WIDTH);
-    localparam rows_t POWER_USED = power_rows('1, '1) ^ power_rows('0, '0);
-    localparam int    POWER_COUNT = row_count(POWER_USED, POWER_OFFSET, 24);
+    localparam row_t      POWER_OFFSET = low_columns(1024 - row_total(power_rows('0, '0)), WIDTH);
+    localparam rows_t     POWER_USED = power_rows('1, '1) ^ power_rows('0, '0);
+    localparam rows_t     POWER_CONSTANT = constant_rows(POWER_USED, POWER_OFFSET, 24);
+    localparam schedule_t POWER_SCHEDULE = reduction(row_count(POWER_USED, POWER_OFFSET, 24));
 
     logic signed [11:0] x2_re;
     logic signed [11:0] x2_im;
@@ -33,8 +34,8 @@ module tansy_basis
     logic [23:0]        power_save;
     logic [23:0]        power_carry;
 
-    assign power_terms = with_constant(power_rows(x1_re, x1_im), POWER_USED, POWER_OFFSET, 24);
-    assign power_reduced = carry_save(power_terms, POWER_COUNT);
+    assign power_terms = power_rows(x1_re, x1_im) | POWER_CONSTANT;
+    assign power_reduced = carry_save(power_terms, POWER_SCHEDULE);
 
     always_ff @(posedge clk) begin
         x2_re <= x1_re;
@@ -63,12 +64,14 @@ module tansy_basis
     // rnd(v, 11) adds 1,024, less one for a negative v, and the rows take this bias. The sign of
     // v is taken from x, because v is zero wherever the power is, and zero rounds to zero with
     // either bias. Only bits 11 and up are kept, with the carry that the low bits send into bit 11.
-    localparam row_t  POWER_SQUARE_OFFSET = low_columns(1024 - row_total(power_square_rows('0)), WIDTH);
-    localparam rows_t POWER_SQUARE_USED = power_square_rows('1) ^ power_square_rows('0);
-    localparam int    POWER_SQUARE_COUNT = row_count(POWER_SQUARE_USED, POWER_SQUARE_OFFSET, 13);
-    localparam row_t  CUBIC_OFFSET = low_columns(1023 - row_total(scaled_rows('0, '0, 13)), WIDTH);
-    localparam rows_t CUBIC_USED = scaled_rows('1, '1, 13) ^ scaled_rows('0, '0, 13) | sign_bias(1'b0);
-    localparam int    CUBIC_COUNT = row_count(CUBIC_USED, CUBIC_OFFSET, 12);
+    localparam row_t      POWER_SQUARE_OFFSET = low_columns(1024 - row_total(power_square_rows('0)), WIDTH);
+    localparam rows_t     POWER_SQUARE_USED = power_square_rows('1) ^ power_square_rows('0);
+    localparam rows_t     POWER_SQUARE_CONSTANT = constant_rows(POWER_SQUARE_USED, POWER_SQUARE_OFFSET, 13);
+    localparam schedule_t POWER_SQUARE_SCHEDULE = reduction(row_count(POWER_SQUARE_USED, POWER_SQUARE_OFFSET, 13));
+    localparam row_t      CUBIC_OFFSET = low_columns(1023 - row_total(scaled_rows('0, '0, 13)), WIDTH);
+    localparam rows_t     CUBIC_USED = scaled_rows('1, '1, 13) ^ scaled_rows('0, '0, 13) | sign_bias(1'b0);
+    localparam rows_t     CUBIC_CONSTANT = constant_rows(CUBIC_USED, CUBIC_OFFSET, 12);
+    localparam schedule_t CUBIC_SCHEDULE = reduction(row_count(CUBIC_USED, CUBIC_OFFSET, 12));
 
     logic signed [11:0] x4_re;
     logic signed [11:0] x4_im;
@@ -88,12 +91,12 @@ module tansy_basis
     logic [15:0]        power_square_carry;
     logic               power_square_low;
 
-    assign cubic_re_terms = with_constant(scaled_rows(x3_re, 14'(power), 13), CUBIC_USED, CUBIC_OFFSET, 12) | sign_bias(x3_re[11]);
-    assign cubic_im_terms = with_constant(scaled_rows(x3_im, 14'(power), 13), CUBIC_USED, CUBIC_OFFSET, 12) | sign_bias(x3_im[11]);
-    assign power_square_terms = with_constant(power_square_rows(power), POWER_SQUARE_USED, POWER_SQUARE_OFFSET, 13);
-    assign cubic_re_reduced = carry_save(cubic_re_terms, CUBIC_COUNT);
-    assign cubic_im_reduced = carry_save(cubic_im_terms, CUBIC_COUNT);
-    assign power_square_reduced = carry_save(power_square_terms, POWER_SQUARE_COUNT);
+    assign cubic_re_terms = scaled_rows(x3_re, 14'(power), 13) | CUBIC_CONSTANT | sign_bias(x3_re[11]);
+    assign cubic_im_terms = scaled_rows(x3_im, 14'(power), 13) | CUBIC_CONSTANT | sign_bias(x3_im[11]);
+    assign power_square_terms = power_square_rows(power) | POWER_SQUARE_CONSTANT;
+    assign cubic_re_reduced = carry_save(cubic_re_terms, CUBIC_SCHEDULE);
+    assign cubic_im_reduced = carry_save(cubic_im_terms, CUBIC_SCHEDULE);
+    assign power_square_reduced = carry_save(power_square_terms, POWER_SQUARE_SCHEDULE);
 
     always_ff @(posedge clk) begin
         x4_re <= x3_re;
@@ -134,9 +137,10 @@ module tansy_basis
 
     // B6 PRODUCTS WITH THE SQUARED POWER IN CARRY-SAVE FORM
     // The bias of B4 once more, with the sign of x.
-    localparam row_t  FIFTH_OFFSET = low_columns(1023 - row_total(scaled_rows('0, '0, 14)), WIDTH);
-    localparam rows_t FIFTH_USED = scaled_rows('1, '1, 14) ^ scaled_rows('0, '0, 14) | sign_bias(1'b0);
-    localparam int    FIFTH_COUNT = row_count(FIFTH_USED, FIFTH_OFFSET, 12);
+    localparam row_t      FIFTH_OFFSET = low_columns(1023 - row_total(scaled_rows('0, '0, 14)), WIDTH);
+    localparam rows_t     FIFTH_USED = scaled_rows('1, '1, 14) ^ scaled_rows('0, '0, 14) | sign_bias(1'b0);
+    localparam rows_t     FIFTH_CONSTANT = constant_rows(FIFTH_USED, FIFTH_OFFSET, 12);
+    localparam schedule_t FIFTH_SCHEDULE = reduction(row_count(FIFTH_USED, FIFTH_OFFSET, 12));
 
     logic signed [11:0] x6_re;
     logic signed [11:0] x6_im;
@@ -153,10 +157,10 @@ module tansy_basis
     logic [14:0]        fifth_im_carry;
     logic               fifth_im_low;
 
-    assign fifth_re_terms = with_constant(scaled_rows(x5_re, power_squared, 14), FIFTH_USED, FIFTH_OFFSET, 12) | sign_bias(x5_re[11]);
-    assign fifth_im_terms = with_constant(scaled_rows(x5_im, power_squared, 14), FIFTH_USED, FIFTH_OFFSET, 12) | sign_bias(x5_im[11]);
-    assign fifth_re_reduced = carry_save(fifth_re_terms, FIFTH_COUNT);
-    assign fifth_im_reduced = carry_save(fifth_im_terms, FIFTH_COUNT);
+    assign fifth_re_terms = scaled_rows(x5_re, power_squared, 14) | FIFTH_CONSTANT | sign_bias(x5_re[11]);
+    assign fifth_im_terms = scaled_rows(x5_im, power_squared, 14) | FIFTH_CONSTANT | sign_bias(x5_im[11]);
+    assign fifth_re_reduced = carry_save(fifth_re_terms, FIFTH_SCHEDULE);
+    assign fifth_im_reduced = carry_save(fifth_im_terms, FIFTH_SCHEDULE);
 
     always_ff @(posedge clk) begin
         x6_re <= x5_re;

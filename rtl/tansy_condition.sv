@@ -111,9 +111,10 @@ module tansy_condition
         assign tap_sample_im[tap] = feedback_line[4 - tap][11:0];
     end
 
-    localparam row_t  INTERPOLATOR_OFFSET = -row_total(interpolator_rows('{default: '0}, '{default: '0}));
-    localparam rows_t INTERPOLATOR_USED = interpolator_rows('{default: '1}, '{default: '1}) ^ interpolator_rows('{default: '0}, '{default: '0});
-    localparam int    INTERPOLATOR_COUNT = row_count(INTERPOLATOR_USED, INTERPOLATOR_OFFSET, INTERPOLATOR_ROWS);
+    localparam row_t      INTERPOLATOR_OFFSET = -row_total(interpolator_rows('{default: '0}, '{default: '0}));
+    localparam rows_t     INTERPOLATOR_USED = interpolator_rows('{default: '1}, '{default: '1}) ^ interpolator_rows('{default: '0}, '{default: '0});
+    localparam rows_t     INTERPOLATOR_CONSTANT = constant_rows(INTERPOLATOR_USED, INTERPOLATOR_OFFSET, INTERPOLATOR_ROWS);
+    localparam schedule_t INTERPOLATOR_SCHEDULE = reduction(row_count(INTERPOLATOR_USED, INTERPOLATOR_OFFSET, INTERPOLATOR_ROWS));
 
     rows_t       interpolator_re_terms;
     rows_t       interpolator_im_terms;
@@ -124,10 +125,10 @@ module tansy_condition
     logic [27:0] interpolated_save_im;
     logic [27:0] interpolated_carry_im;
 
-    assign interpolator_re_terms = with_constant(interpolator_rows(weight_value, tap_sample_re), INTERPOLATOR_USED, INTERPOLATOR_OFFSET, INTERPOLATOR_ROWS);
-    assign interpolator_im_terms = with_constant(interpolator_rows(weight_value, tap_sample_im), INTERPOLATOR_USED, INTERPOLATOR_OFFSET, INTERPOLATOR_ROWS);
-    assign interpolator_reduced_re = carry_save(interpolator_re_terms, INTERPOLATOR_COUNT);
-    assign interpolator_reduced_im = carry_save(interpolator_im_terms, INTERPOLATOR_COUNT);
+    assign interpolator_re_terms = interpolator_rows(weight_value, tap_sample_re) | INTERPOLATOR_CONSTANT;
+    assign interpolator_im_terms = interpolator_rows(weight_value, tap_sample_im) | INTERPOLATOR_CONSTANT;
+    assign interpolator_reduced_re = carry_save(interpolator_re_terms, INTERPOLATOR_SCHEDULE);
+    assign interpolator_reduced_im = carry_save(interpolator_im_terms, INTERPOLATOR_SCHEDULE);
 
     always_ff @(posedge clk) begin
         interpolated_save_re <= 28'(interpolator_reduced_re[0]);
@@ -177,12 +178,14 @@ module tansy_condition
         gain_held_im <= gain_im;
     end
 
-    localparam row_t  CORRECTED_RE_OFFSET = -row_total(gain_rows('0, '0, '0, '0, 1'b1));
-    localparam rows_t CORRECTED_RE_USED = gain_rows('1, '1, '1, '1, 1'b1) ^ gain_rows('0, '0, '0, '0, 1'b1);
-    localparam int    CORRECTED_RE_COUNT = row_count(CORRECTED_RE_USED, CORRECTED_RE_OFFSET, GAIN_ROWS);
-    localparam row_t  CORRECTED_IM_OFFSET = -row_total(gain_rows('0, '0, '0, '0, 1'b0));
-    localparam rows_t CORRECTED_IM_USED = gain_rows('1, '1, '1, '1, 1'b0) ^ gain_rows('0, '0, '0, '0, 1'b0);
-    localparam int    CORRECTED_IM_COUNT = row_count(CORRECTED_IM_USED, CORRECTED_IM_OFFSET, GAIN_ROWS);
+    localparam row_t      CORRECTED_RE_OFFSET = -row_total(gain_rows('0, '0, '0, '0, 1'b1));
+    localparam rows_t     CORRECTED_RE_USED = gain_rows('1, '1, '1, '1, 1'b1) ^ gain_rows('0, '0, '0, '0, 1'b1);
+    localparam rows_t     CORRECTED_RE_CONSTANT = constant_rows(CORRECTED_RE_USED, CORRECTED_RE_OFFSET, GAIN_ROWS);
+    localparam schedule_t CORRECTED_RE_SCHEDULE = reduction(row_count(CORRECTED_RE_USED, CORRECTED_RE_OFFSET, GAIN_ROWS));
+    localparam row_t      CORRECTED_IM_OFFSET = -row_total(gain_rows('0, '0, '0, '0, 1'b0));
+    localparam rows_t     CORRECTED_IM_USED = gain_rows('1, '1, '1, '1, 1'b0) ^ gain_rows('0, '0, '0, '0, 1'b0);
+    localparam rows_t     CORRECTED_IM_CONSTANT = constant_rows(CORRECTED_IM_USED, CORRECTED_IM_OFFSET, GAIN_ROWS);
+    localparam schedule_t CORRECTED_IM_SCHEDULE = reduction(row_count(CORRECTED_IM_USED, CORRECTED_IM_OFFSET, GAIN_ROWS));
 
     rows_t       corrected_re_terms;
     rows_t       corrected_im_terms;
@@ -193,10 +196,10 @@ module tansy_condition
     logic [36:0] corrected_save_im;
     logic [36:0] corrected_carry_im;
 
-    assign corrected_re_terms = with_constant(gain_rows(gain_held_re, aligned_re, gain_held_im, aligned_im, 1'b1), CORRECTED_RE_USED, CORRECTED_RE_OFFSET, GAIN_ROWS);
-    assign corrected_im_terms = with_constant(gain_rows(gain_held_re, aligned_im, gain_held_im, aligned_re, 1'b0), CORRECTED_IM_USED, CORRECTED_IM_OFFSET, GAIN_ROWS);
-    assign corrected_reduced_re = carry_save(corrected_re_terms, CORRECTED_RE_COUNT);
-    assign corrected_reduced_im = carry_save(corrected_im_terms, CORRECTED_IM_COUNT);
+    assign corrected_re_terms = gain_rows(gain_held_re, aligned_re, gain_held_im, aligned_im, 1'b1) | CORRECTED_RE_CONSTANT;
+    assign corrected_im_terms = gain_rows(gain_held_re, aligned_im, gain_held_im, aligned_re, 1'b0) | CORRECTED_IM_CONSTANT;
+    assign corrected_reduced_re = carry_save(corrected_re_terms, CORRECTED_RE_SCHEDULE);
+    assign corrected_reduced_im = carry_save(corrected_im_terms, CORRECTED_IM_SCHEDULE);
 
     always_ff @(posedge clk) begin
         corrected_save_re <= corrected_reduced_re[0];

@@ -46,12 +46,14 @@ module tansy_mac_lane
     // 25 columns, and the constants are cut to them.
     localparam int WIDTH = 25;
 
-    localparam row_t  RE_OFFSET = low_columns(-row_total(dot_rows('0, '0, '0, '0, 1'b0)), WIDTH);
-    localparam rows_t RE_USED = dot_rows('1, '1, '1, '1, 1'b0) ^ dot_rows('0, '0, '0, '0, 1'b0);
-    localparam int    RE_COUNT = row_count(RE_USED, RE_OFFSET, 24);
-    localparam row_t  IM_OFFSET = low_columns(-row_total(dot_rows('0, '0, '0, '0, 1'b1)), WIDTH);
-    localparam rows_t IM_USED = dot_rows('1, '1, '1, '1, 1'b1) ^ dot_rows('0, '0, '0, '0, 1'b1);
-    localparam int    IM_COUNT = row_count(IM_USED, IM_OFFSET, 24);
+    localparam row_t      RE_OFFSET = low_columns(-row_total(dot_rows('0, '0, '0, '0, 1'b0)), WIDTH);
+    localparam rows_t     RE_USED = dot_rows('1, '1, '1, '1, 1'b0) ^ dot_rows('0, '0, '0, '0, 1'b0);
+    localparam rows_t     RE_CONSTANT = constant_rows(RE_USED, RE_OFFSET, 24);
+    localparam schedule_t RE_SCHEDULE = reduction(row_count(RE_USED, RE_OFFSET, 24));
+    localparam row_t      IM_OFFSET = low_columns(-row_total(dot_rows('0, '0, '0, '0, 1'b1)), WIDTH);
+    localparam rows_t     IM_USED = dot_rows('1, '1, '1, '1, 1'b1) ^ dot_rows('0, '0, '0, '0, 1'b1);
+    localparam rows_t     IM_CONSTANT = constant_rows(IM_USED, IM_OFFSET, 24);
+    localparam schedule_t IM_SCHEDULE = reduction(row_count(IM_USED, IM_OFFSET, 24));
 
     logic [11:0]      a_re;
     logic [11:0]      a_im;
@@ -70,10 +72,10 @@ module tansy_mac_lane
     assign a_im = a_operand[11:0];
     assign b_re = b_operand[23:12];
     assign b_im = b_operand[11:0];
-    assign re_terms = with_constant(dot_rows(a_re, b_re, a_im, b_im, 1'b0), RE_USED, RE_OFFSET, 24);
-    assign im_terms = with_constant(dot_rows(a_im, b_re, a_re, b_im, 1'b1), IM_USED, IM_OFFSET, 24);
-    assign reduced_re = carry_save(re_terms, RE_COUNT);
-    assign reduced_im = carry_save(im_terms, IM_COUNT);
+    assign re_terms = dot_rows(a_re, b_re, a_im, b_im, 1'b0) | RE_CONSTANT;
+    assign im_terms = dot_rows(a_im, b_re, a_re, b_im, 1'b1) | IM_CONSTANT;
+    assign reduced_re = carry_save(re_terms, RE_SCHEDULE);
+    assign reduced_im = carry_save(im_terms, IM_SCHEDULE);
 
     always_ff @(posedge clk) begin
         save_re <= WIDTH'(reduced_re[0]);

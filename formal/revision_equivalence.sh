@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# usage: formal/revision_equivalence.sh UNIT REVISION, for a revision whose units import the arithmetic package
+set -euo pipefail
+
+unit=$1
+revision=$2
+root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
+work=$root/build/formal/${unit}_$revision
+mkdir -p "$work"
+
+# EARLIER AND REVISED SOURCES
+git -C "$root" show "$revision:rtl/tansy_arithmetic_pkg.sv" > "$work/earlier_pkg.sv"
+git -C "$root" show "$revision:rtl/$unit.sv" > "$work/earlier.sv"
+
+# EQUIVALENCE
+# The same steps as equivalence.sh, with the package of each side read beside its unit.
+start=$(date +%s)
+status=0
+yosys -l "$work/equivalence.log" -p "
+    read_slang $work/earlier_pkg.sv $work/earlier.sv --top $unit
+    proc
+    memory
+    techmap
+    opt -fast
+    rename $unit earlier
+    design -stash earlier
+
+    read_slang $root/rtl/tansy_arithmetic_pkg.sv $root/rtl/$unit.sv --top $unit
+    proc
+    memory
+    techmap
+    opt -fast
+    rename $unit revised
+    design -stash revised
+
+    design -copy-from earlier -as earlier earlier
+    design -copy-from revised -as revised revised
+    equiv_make earlier revised equivalence
+    hierarchy -top equivalence
+    opt_merge
+    equiv_simple -undef
+    equiv_induct -undef
+    equiv_status -assert
+" > "$work/equivalence.out" 2>&1 || status=$?
+
+grep -E "^Found [0-9]+ \\\$equiv cells|Of those cells [0-9]+ are proven and [0-9]+ are unproven|Equivalence successfully proven|unproven \\\$equiv cells" "$work/equivalence.log" | sed 's/^ *//' | sort -u || true
+echo "$unit against $revision: $([ $status -eq 0 ] && echo proved || echo FAILED) in $(( $(date +%s) - start )) s, log $work/equivalence.log"
+exit $status
