@@ -13,6 +13,7 @@ WORK = ROOT / "build/timing_model"
 GROUPS = ["tx", "fb", "coef", "pkt", "scan"]
 TOLERANCE_NS = 0.010
 TOLERANCE_RELATIVE = 0.02
+LOADS_PF = [0.001, 0.04, 0.1, 0.25, 0.5, 1.0]
 SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 CORNER_LIBRARIES = {
     "slow": ["sg13g2_stdcell_slow_1p08V_125C.lib", f"{SRAM}_slow_1p08V_125C.lib"],
@@ -113,7 +114,7 @@ def numbers(text):
 
 
 def read_liberty(path):
-    """{(port, clock, kind, edge): value or [(load, value)]} of the block's cell."""
+    """{(port, clock, kind, edge): value or [(load, value)]} and {port: capacitance} of the block's cell."""
     items = tokens(path.read_text())
     heading = [(kind, text) for kind, text, _ in items[:5]]
     if len(heading) < 5 or heading[0] != ("word", "library") or heading[1] != ("symbol", "(") \
@@ -134,8 +135,11 @@ def read_liberty(path):
             pins.extend((inner_arguments[0], inner_body) for inner, inner_arguments, inner_body, _ in body if inner == "pin")
 
     arcs = {}
+    capacitances = {}
     for port, body in pins:
-        for name, _, timing, _ in body:
+        for name, _, timing, value in body:
+            if name == "capacitance":
+                capacitances[port] = numbers(value)[0]
             if name != "timing":
                 continue
             attributes = {statement[0]: statement for statement in timing}
@@ -165,7 +169,21 @@ def read_liberty(path):
                     arcs[(port, clock, "output", edge)] = list(zip(loads, values))
             else:
                 raise CheckError(f"{port}: timing type '{timing_type}' is not one this check reads")
-    return arcs
+    return arcs, capacitances
+
+
+def lookup(table, load):
+    """The table's value at a load, linear between points and beyond the ends, as STA reads it."""
+    points = sorted(table)
+    if len(points) == 1:
+        return points[0][1]
+    index = 0
+    while index < len(points) - 2 and load > points[index + 1][0]:
+        index += 1
+    (load_0, value_0), (load_1, value_1) = points[index], points[index + 1]
+    if load_1 == load_0:
+        raise CheckError("a table with two equal loads")
+    return value_0 + (value_1 - value_0) * (load - load_0) / (load_1 - load_0)
 
 
 # FLAT TIMING
@@ -215,10 +233,12 @@ foreach port [get_ports -filter "direction == input"] {
 }
 
 # OUTPUTS
-# Clock to output from the clock port's edge, at each load of the model's table.
+# Clock to output from the clock port's edge, at each external load. OpenSTA keeps a net's reduced
+# parasitics after set_load on its port, so the SPEF is read again for each load.
 set outputs [lmap port [get_ports -filter "direction == output"] { if {![in_group [get_full_name $port]]} continue; set port }]
 foreach load {LOADS} {
     set_load $load $outputs
+    read_spef {SPEF}
     foreach port $outputs {
         set name [get_full_name $port]
         foreach clock {clk fab_clk} {
@@ -248,7 +268,7 @@ def library_paths(corner):
     return paths
 
 
-def flat_timing(corner, views, loads, timeout, without_derates):
+def flat_timing(corner, views, timeout, without_derates):
     netlist = views / "tansy_dpd.v"
     spef = views / f"tansy_dpd_{corner}.spef"
     sdc = ROOT / "constraints/tansy_dpd_func.sdc"
@@ -261,7 +281,7 @@ def flat_timing(corner, views, loads, timeout, without_derates):
         "{NETLIST}": str(netlist), "{SPEF}": str(spef), "{SDC}": str(sdc),
         "{GROUPS}": "{" + " ".join(GROUPS) + "}",
         "{WITHOUT_DERATES}": "1" if without_derates else "0",
-        "{LOADS}": "{" + " ".join(f"{load:g}" for load in loads) + "}",
+        "{LOADS}": "{" + " ".join(f"{load:g}" for load in LOADS_PF) + "}",
     }.items():
         script = script.replace(key, value)
     WORK.mkdir(parents=True, exist_ok=True)
@@ -308,7 +328,7 @@ def within(model, flat):
 KINDS = {"max": "setup", "min": "hold", "output": "clock to output"}
 
 
-def compare(corner, model, flat):
+def compare(corner, model, capacitances, flat):
     rows = {}
     faults = []
     keys = {key for key in list(model) + list(flat) if group_of(key[0])}
@@ -320,12 +340,12 @@ def compare(corner, model, flat):
             faults.append(f"{corner} {port} {KINDS[side]} ({edge}, {clock}) is missing from {where}")
             continue
         if side == "output":
-            model_table = dict(model[key])
-            pairs = []
-            for load, value in flat[key]:
-                if load not in model_table:
-                    raise CheckError(f"{port}: no model entry at load {load}")
-                pairs.append((model_table[load], value, f" at {load:g} pF"))
+            # The tables are indexed by the net's whole load, as the chip's STA takes it, and
+            # that includes the pin's own capacitance.
+            if port not in capacitances:
+                raise CheckError(f"{port}: no capacitance in the model")
+            pairs = [(lookup(model[key], load + capacitances[port]), value, f" at {load:g} pF")
+                     for load, value in flat[key]]
         else:
             pairs = [(model[key], flat[key], "")]
         for model_value, flat_value, where in pairs:
@@ -348,7 +368,7 @@ def main():
                         help="a model file to judge in place of the views' own")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each flat timing run")
     parser.add_argument("--without-derates", action="store_true",
-                        help="diagnosis only: flat timing without the SDC's derates, which write_timing_model leaves out")
+                        help="diagnosis only: flat timing without the SDC's derates, never a pass")
     args = parser.parse_args()
 
     try:
@@ -361,21 +381,19 @@ def main():
                 raise CheckError(f"--liberty {entry}: give one of {', '.join(models)} and a file")
             models[corner] = Path(path)
         arcs = {}
+        capacitances = {}
         for corner, path in models.items():
             if not path.is_file():
                 raise CheckError(f"missing {path}")
-            arcs[corner] = read_liberty(path)
+            arcs[corner], capacitances[corner] = read_liberty(path)
             print(f"{corner}: model {path}, {sum(1 for key in arcs[corner] if group_of(key[0]))} arcs at the port groups")
 
-        def loads_of(corner):
-            tables = [dict(value) for key, value in arcs[corner].items() if key[2] == "output"]
-            if not tables:
+        for corner in args.corners:
+            if not any(key[2] == "output" for key in arcs[corner]):
                 raise CheckError(f"the {corner} model has no clock-to-output arc")
-            return sorted(set().union(*tables))
 
         with ThreadPoolExecutor(len(args.corners)) as pool:
-            futures = {corner: pool.submit(flat_timing, corner, args.views, loads_of(corner), args.timeout,
-                                               args.without_derates)
+            futures = {corner: pool.submit(flat_timing, corner, args.views, args.timeout, args.without_derates)
                        for corner in args.corners}
             flats = {corner: future.result() for corner, future in futures.items()}
     except (CheckError, OSError) as error:
@@ -385,7 +403,7 @@ def main():
     failed = False
     print(f"{'corner':<6} {'group':<6} {'figure':<16} {'arcs':>5} {'model ns':>9} {'flat ns':>9} {'worst ns':>9}")
     for corner in args.corners:
-        rows, faults = compare(corner, arcs[corner], flats[corner])
+        rows, faults = compare(corner, arcs[corner], capacitances[corner], flats[corner])
         for group in GROUPS:
             found = [(kind, row) for (row_group, kind), row in sorted(rows.items()) if row_group == group]
             if not found:
