@@ -45,9 +45,180 @@ close $file
 file delete $views/tansy_dpd_model_$corner.sdc
 if {[string first set_driving_cell $model_constraints] >= 0} { error "the model's constraints still set a driving cell" }
 
-write_timing_model -library_name tansy_dpd_$corner -cell_name tansy_dpd $views/tansy_dpd_$corner.lib
-add_header $views/tansy_dpd_$corner.lib \
-    "/* Timing model of tansy_dpd at the $corner corner, mode func, written by flow/timing_model.tcl (write_timing_model) from the final database */"
+# write_timing_model leaves the SDC's derates out of every figure, so its model gives only the pins,
+# their capacitance and their arcs here. Each figure is then taken again from flat timing with the
+# derates, as sign-off times the block, since the chip gets no other OCV for the block's inside.
+set work $build_dir/timing_model
+file mkdir $work
+set plain_model $work/tansy_dpd_${corner}_plain.lib
+write_timing_model -library_name tansy_dpd_$corner -cell_name tansy_dpd $plain_model
+set file [open $plain_model]
+set model_lines [split [read $file] \n]
+close $file
+
+# ARCS OF THE PLAIN MODEL
+set arcs {}
+set capacitance {}
+set pin ""
+foreach line $model_lines {
+    if {[regexp {^\s*bus\(} $line]} { set pin "" }
+    if {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin]} continue
+    if {[regexp {^\s*capacitance : ([0-9.]+);$} $line -> value]} { dict set capacitance $pin $value }
+    if {[regexp {^\s*timing\(\) \{$} $line]} {
+        set related ""
+        set type ""
+    }
+    regexp {^\s*related_pin : "([^"]+)";$} $line -> related
+    regexp {^\s*timing_type : (\w+);$} $line -> type
+    regexp {^\s*(\w+)\((?:scalar|template_\d+)\) \{$} $line -> table
+    if {$pin ne "" && [regexp {^\s*index_1\("([^"]*)"\);$} $line -> values]} {
+        dict set last_load $pin [string trim [lindex [split $values ,] end]]
+    }
+    if {[regexp {^\s*values\("([^"]*)"\);$} $line -> values]} {
+        dict set arcs [list $pin $related $type $table] [split $values ,]
+    }
+}
+if {![dict size $arcs]} { error "no arc in $plain_model" }
+
+foreach port [get_ports *] { dict set port_object [get_full_name $port] $port }
+
+proc edge_of {table} {
+    switch $table {
+        rise_constraint - cell_rise - rise_transition { return rise }
+        fall_constraint - cell_fall - fall_transition { return fall }
+    }
+    error "table $table is not one this script reads"
+}
+
+# Setup or hold of an input as the model gives it: the data's delay from the port, less the
+# capture clock's latency, plus the register's own check (for hold the other way round).
+proc input_figure {port clock edge side} {
+    global port_object
+    set end [lindex [find_timing_paths -${edge}_from [dict get $port_object $port] -to [get_clocks $clock] -path_delay $side] 0]
+    if {$end eq ""} { error "no $side path from $port ($edge) to $clock" }
+    set start [expr {1e-9 * [get_property [lindex [get_property $end points] 0] arrival]}]
+    set data [expr {[$end data_arrival_time] - $start}]
+    set latency [$end target_clk_delay]
+    set check [$end margin]
+    set figure [expr {$side eq "max" ? $data - $latency + $check : $latency - $data + $check}]
+    expr {$figure * 1e9}
+}
+
+# {rise {min max} fall {min max}}: the clock's insertion from its port to the registers.
+proc insertion {clock} {
+    sta::redirect_string_begin
+    report_clock_latency -clock [get_clocks $clock] -digits 6
+    set text [sta::redirect_string_end]
+    set found {}
+    foreach line [split $text \n] {
+        regexp {^(rise|fall) -> (?:rise|fall)$} $line -> edge
+        if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$} $line -> early late]} { dict set found $edge [list $early $late] }
+    }
+    if {![dict exists $found rise] || ![dict exists $found fall]} { error "no insertion of $clock in report_clock_latency" }
+    return $found
+}
+
+proc scalar_figures {} {
+    global arcs
+    set found {}
+    dict for {key plain} $arcs {
+        lassign $key pin related type table
+        switch $type {
+            setup_rising { dict set found $key [input_figure $pin $related [edge_of $table] max] }
+            hold_rising { dict set found $key [input_figure $pin $related [edge_of $table] min] }
+            min_clock_tree_path { dict set found $key [lindex [dict get [insertion $pin] [edge_of $table]] 0] }
+            max_clock_tree_path { dict set found $key [lindex [dict get [insertion $pin] [edge_of $table]] 1] }
+            rising_edge {}
+            default { error "$pin: timing type $type is not one this script reads" }
+        }
+    }
+    return $found
+}
+
+# SETUP, HOLD AND INSERTION WITH THE DERATES
+set figures [scalar_figures]
+
+# CLOCK TO OUTPUT WITH THE DERATES
+# Each table is indexed by the net's whole load, as the chip's tools take it, and that includes
+# the pin's capacitance, which is the block's own wire to the port. The points run from that
+# capacitance alone to the last load of write_timing_model's table, which is where the port
+# buffer's own table ends. The point at 0.8 is there for a step of about 0.1 ns that flat timing
+# of coef_data[25] takes between 1.05 and 1.10 pF at the fast corner (run r3).
+set fractions {0 0.02 0.05 0.125 0.25 0.5 0.8 1}
+set outputs {}
+set points {}
+dict for {key plain} $arcs {
+    set pin [lindex $key 0]
+    if {[lindex $key 2] ne "rising_edge" || [dict exists $outputs $pin]} continue
+    dict set outputs $pin [dict get $port_object $pin]
+    set own [dict get $capacitance $pin]
+    set last [dict get $last_load $pin]
+    if {$own >= $last} { error "$pin: its own capacitance $own pF reaches the end of its table at $last pF" }
+    dict set points $pin [lmap fraction $fractions { expr {$own + $fraction * ($last - $own)} }]
+}
+foreach fraction $fractions {
+    dict for {pin port} $outputs {
+        set_load [expr {$fraction * ([dict get $last_load $pin] - [dict get $capacitance $pin])}] $port
+    }
+
+    # Read the SPEF again after each set_load. OpenSTA keeps a net's reduced parasitics when the
+    # load on its port changes, which left the coef_* nets at the SDC's load for the small loads
+    # and without their wire for the large ones.
+    read_spef $build_dir/views/tansy_dpd_$corner.spef
+
+    dict for {key plain} $arcs {
+        lassign $key pin related type table
+        if {$type ne "rising_edge"} continue
+        set edge [edge_of $table]
+        if {[string match cell_* $table]} {
+            set end [lindex [find_timing_paths -from [get_clocks $related] -${edge}_to [dict get $outputs $pin] -path_delay max] 0]
+            if {$end eq ""} { error "no path from $related to $pin ($edge)" }
+            dict lappend figures $key [expr {1e9 * [$end data_arrival_time]}]
+        } else {
+            dict lappend figures $key [get_property [dict get $outputs $pin] slew_max_$edge]
+        }
+    }
+}
+
+# CHECK OF THE METHOD
+# Without the derates the same measurement must give write_timing_model's own setup, hold and
+# insertion, to 1 ps.
+foreach kind {cell_delay net_delay} {
+    foreach side {early late} { set_timing_derate -$side 1.0 -$kind }
+}
+set plain_figures [scalar_figures]
+set misses {}
+dict for {key value} $plain_figures {
+    set plain [lindex [dict get $arcs $key] 0]
+    if {abs($value - $plain) > 0.001} { lappend misses "[join $key /] [format %.5f $value] against $plain" }
+}
+if {[llength $misses]} { error "flat timing without derates differs from write_timing_model at [join $misses {, }]" }
+puts "flat timing without derates agrees with write_timing_model at [dict size $plain_figures] figures"
+
+# LIBERTY WITH THE DERATED FIGURES
+set model [open $views/tansy_dpd_$corner.lib w]
+puts $model "/* Timing model of tansy_dpd at the $corner corner, mode func, with the SDC's derates, written by flow/timing_model.tcl from flat timing of the final database on write_timing_model's pins and arcs */"
+set pin ""
+foreach line [lrange $model_lines 0 end-1] {
+    if {[regexp {^\s*bus\(} $line]} { set pin "" }
+    regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin
+    if {[regexp {^\s*timing\(\) \{$} $line]} {
+        set related ""
+        set type ""
+    }
+    regexp {^\s*related_pin : "([^"]+)";$} $line -> related
+    regexp {^\s*timing_type : (\w+);$} $line -> type
+    regexp {^\s*(\w+)\((?:scalar|template_\d+)\) \{$} $line -> table
+    if {$pin ne "" && [regexp {^(\s*)index_1\(} $line -> indent]} {
+        if {$type ne "rising_edge"} { error "$pin: a table of $type has an index" }
+        set line "${indent}index_1(\"[join [lmap load [dict get $points $pin] { format %.5f $load }] {, }]\");"
+    }
+    if {[regexp {^(\s*)values\(} $line -> indent]} {
+        set line "${indent}values(\"[join [lmap value [dict get $figures [list $pin $related $type $table]] { format %.5f $value }] ,]\");"
+    }
+    puts $model $line
+}
+close $model
 puts "wrote $views/tansy_dpd_$corner.lib"
 
 foreach mode {func shift} {
