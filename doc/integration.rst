@@ -42,6 +42,32 @@ if the constraints it reads still set one. The fast SRAM view is the kit's
 only in the register that the port delays refer to, which is picked at each
 corner as sign-off picks it.
 
+The models carry the block's timing as sign-off times it, with the SDC's 5%
+derates (0.95 early, 1.05 late, on cell and net delays). ``write_timing_model``
+leaves the derates out, so the flow keeps only its pins, their capacitance and
+their arcs, and takes every figure again from flat timing of the final netlist
+with its SPEF and the derates. These are setup and hold at each input, the
+early and late insertion of each clock, and clock to output with the output
+slew at seven loads. Without the derates the same measurement gives
+``write_timing_model``'s own setup, hold and insertion to 1 ps, and the script
+stops if it does not.
+
+* The chip must not derate the block's arcs again. It sets the derates of the
+  block's instance to 1.0 (``set_timing_derate -early 1.0`` and ``-late 1.0``
+  on the instance, for cell delays and checks) and keeps its own derates on
+  its cells and nets, the nets at the block's pins included.
+* An output pin's capacitance is the block's own wire from its port buffer to
+  the pin, up to 0.17 pF on ``coef_*`` (run r3). Each clock-to-output table is
+  indexed by the whole load of the net, with that capacitance in it, as the
+  chip's STA adds it. The tables run from the pin's capacitance alone to
+  1.2 pF, where the port buffer's own table ends.
+* Setup and hold assume an ideal edge at the input pin, since the models are
+  written without a driving cell.
+
+``scripts/check_timing_model.py`` compares both models with flat timing that
+it runs itself on the final netlist, the SPEF and the functional SDC, at loads
+between the tables' points, and passes within 2% or 10 ps.
+
 Outline, pins and layers
 ------------------------
 
@@ -93,13 +119,14 @@ stays at the west end. The models carry the insertion as clock tree arcs.
 ===========  ======  ==========================  ==========================
 clock        corner  insertion, min to max (ns)  mean at the registers (ns)
 ===========  ======  ==========================  ==========================
-``clk``      slow    3.96 to 4.43                4.243
-``clk``      fast    1.64 to 1.84                1.754
-``fab_clk``  slow    0.59 to 0.65                0.680
-``fab_clk``  fast    0.25 to 0.28                0.285
+``clk``      slow    3.77 to 4.65                4.243
+``clk``      fast    1.56 to 1.93                1.754
+``fab_clk``  slow    0.56 to 0.68                0.680
+``fab_clk``  fast    0.24 to 0.30                0.285
 ===========  ======  ==========================  ==========================
 
-The insertion is from the models, the mean from sign-off's clocks check.
+The insertion is from the models, early at its minimum and late at its
+maximum, the mean from sign-off's clocks check.
 
 The specification's port budgets (3.0 ns on ``tx_*`` and ``coef_*``, 3.3 ns on
 ``fb_*``, 9 ns on ``pkt_*``) count from the clock's mean arrival at the block's
@@ -114,27 +141,28 @@ insertion.
 Port timing
 -----------
 
-The table gives the models' figures for each port group, relative to the edge
-at the block's clock pin. Setup and hold are the worst over the group's bits
-and both transitions. Clock to output is at a load of 1 fF and rises by about
-0.1 ns at 94 fF.
+The table gives the models' figures for each port group, with the derates and
+relative to the edge at the block's clock pin. Setup and hold are the worst
+over the group's bits and both transitions. Clock to output is with no load
+beyond the pin's own capacitance, and rises by 0.10 to 0.15 ns at the slow
+corner and 0.05 to 0.08 ns at the fast one for each 0.1 pF that the chip adds.
 
 =======  ======  =======  ===============  ===============  ================
 group    clock   corner   setup (ns)       hold (ns)        clock to output
                                                             (ns)
 =======  ======  =======  ===============  ===============  ================
-tx       clk     slow     -2.89            3.17
-fb       clk     slow     -2.91            3.18
-coef     clk     slow                                       4.69 to 6.04
-pkt      fab     slow     2.26             -0.14            1.10 to 1.40
-scan_in  clk     slow     -2.75            3.17
-scan_in  fab     slow     0.56             -0.45
-tx       clk     fast     -1.22            1.32
-fb       clk     fast     -1.22            1.32
-coef     clk     fast                                       1.95 to 2.41
-pkt      fab     fast     0.81             -0.03            0.47 to 0.57
-scan_in  clk     fast     -1.14            1.32
-scan_in  fab     fast     0.21             -0.17
+tx       clk     slow     -2.64            3.42
+fb       clk     slow     -2.66            3.43
+coef     clk     slow                                       5.02 to 6.56
+pkt      fab     slow     2.42             -0.09            1.16 to 1.44
+scan_in  clk     slow     -2.48            3.42
+scan_in  fab     slow     0.63             -0.38
+tx       clk     fast     -1.11            1.42
+fb       clk     fast     -1.12            1.43
+coef     clk     fast                                       2.07 to 2.59
+pkt      fab     fast     0.87             0.00             0.49 to 0.59
+scan_in  clk     fast     -1.03            1.42
+scan_in  fab     fast     0.24             -0.14
 =======  ======  =======  ===============  ===============  ================
 
 A large hold and a negative setup on the ``clk`` inputs follow from the
@@ -217,17 +245,10 @@ The block is not signed off. These are the open items of run r3.
   0.595 ns).
 * The eight ``scan_out`` ports are driven by their AND gate, with no port
   buffer after it.
-* The timing models read low against flat timing of the final netlist with its
-  SPEF and the same constraints (``scripts/check_timing_model.py``).
-  ``write_timing_model`` leaves out the SDC's 5% derates, so setup and hold at
-  the ``clk`` inputs read 0.25 to 0.27 ns low at the slow corner and 0.10 to
-  0.11 ns low at the fast one, and the ``pkt_*`` inputs up to 0.16 and 0.06 ns.
-  With the derates taken out of flat timing, every setup and hold figure agrees
-  within 0.1 ps. Clock to output still reads low without them, by up to
-  0.24 ns (slow) and 0.08 ns (fast) on ``coef_*`` and 0.06 and 0.02 ns on
-  ``pkt_*``, for a cause we have not found. With the derates the worst clock to
-  output is 0.55 ns low (``coef_commit``, slow). Until this is closed, the chip
-  must time the block flat, or add these amounts to the models' figures.
+* The ``coef_*`` port buffers sit away from their pins (``coef_commit``'s is
+  0.74 mm along the edge from its pin), so these outputs carry up to 0.17 pF
+  of the block's own wire, and ``coef_commit`` 0.07 ns of wire delay at the
+  slow corner. The models give that wire as pin capacitance.
 * The models have one clock-to-output table for each transition, so the chip
   uses the same figure for hold as for setup at the outputs. At the slow
   corner flat timing gives ``coef_commit`` and ``coef_data[3]``, the two
