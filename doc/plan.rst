@@ -442,9 +442,8 @@ A pass costs its 990 samples plus the pipeline fill.
 ======  ==================================================================
 stage   work
 ======  ==================================================================
-A0      address registers of both captures, and a write data register
-        for each bank, behind a clock gate that opens only for a write to
-        that bank, placed at the macro's pins
+A0      address registers of both captures, and the write data of each
+        capture, buffered by the flow to every bank's pins
 A1      SRAM access (clock to output about 5.4 ns at the slow corner)
 A2      bank output register, placed next to the macro's pins
 A3      four-bank mux and register at the centre of the row

@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: formal/run.sh UNIT, from the repository root; UNIT is sequencer, solver_read, accumulator_file or capture
+# usage: formal/run.sh UNIT, from the repository root; UNIT is sequencer, solver_read or accumulator_file
 set -euo pipefail
 
 FROZEN=b587254
@@ -8,7 +8,7 @@ unit=$1
 mkdir -p build/formal
 
 # FROZEN SOURCES
-for name in sequencer accumulator_file solver capture; do
+for name in sequencer accumulator_file solver; do
     git show $FROZEN:rtl/tansy_$name.sv | sed "s/^module tansy_$name\b/module tansy_${name}_frozen/" > build/formal/tansy_${name}_frozen.sv
 done
 

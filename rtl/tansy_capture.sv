@@ -3,7 +3,6 @@ module tansy_capture (
     input  logic        clk,
     input  logic        reset_n,
     input  logic        scan_mode,
-    input  logic        scan_enable,            // test enable of the clock gates
     input  logic        write_enable,
     input  logic [9:0]  write_index,
     input  logic [31:0] composite_word,
@@ -15,7 +14,15 @@ module tansy_capture (
     output logic [23:0] feedback_operand        // y12, real part in 23:12
 );
 
-    // A0 ADDRESS
+    // A0 ADDRESS AND WRITE DATA
+    logic [31:0] composite_write_data;
+    logic [31:0] feedback_write_data;
+
+    always_ff @(posedge clk) begin
+        composite_write_data <= composite_word;
+        feedback_write_data <= feedback_word;
+    end
+
     logic [9:0] composite_address;
     logic [9:0] feedback_address;
 
@@ -55,15 +62,10 @@ module tansy_capture (
         logic       feedback_read;
         logic [7:0] composite_row;
         logic [7:0] feedback_row;
-        logic        write_hit;
-        logic        composite_write_clock;
-        logic        feedback_write_clock;
-        logic [31:0] composite_write_data; // A0, placed at the macro pins
-        logic [31:0] feedback_write_data;  // A0, placed at the macro pins
         logic [31:0] composite_dout;
         logic [31:0] feedback_dout;
-        logic [31:0] composite_data;       // A2, placed at the macro pins
-        logic [23:0] feedback_data;        // A2, placed at the macro pins
+        logic [31:0] composite_data;     // A2, placed at the macro pins
+        logic [23:0] feedback_data;      // A2, placed at the macro pins
 
         // Only the addressed bank is enabled. The two rows lie on opposite edges of the block, so
         // each macro has its own control registers.
@@ -88,35 +90,6 @@ module tansy_capture (
         always_ff @(posedge clk) begin
             composite_row <= composite_address[7:0];
             feedback_row <= feedback_address[7:0];
-        end
-
-        // Each bank has its own write data, clocked only for a write to that bank, so that one
-        // register never drives the same pin of all four macros along the row. A gate for each
-        // macro keeps the gated clock beside its registers.
-        assign write_hit = write_enable & (write_index[9:8] == bank);
-
-        tansy_clock_gate u_composite_write_gate (
-            .clk         (clk),
-            .reset_n     (reset_n),
-            .enable      (write_hit),
-            .test_enable (scan_enable),
-            .gated_clk   (composite_write_clock)
-        );
-
-        tansy_clock_gate u_feedback_write_gate (
-            .clk         (clk),
-            .reset_n     (reset_n),
-            .enable      (write_hit),
-            .test_enable (scan_enable),
-            .gated_clk   (feedback_write_clock)
-        );
-
-        always_ff @(posedge composite_write_clock) begin
-            composite_write_data <= composite_word;
-        end
-
-        always_ff @(posedge feedback_write_clock) begin
-            feedback_write_data <= feedback_word;
         end
 
         tansy_sram_256x32 u_composite (

@@ -242,7 +242,6 @@ module tansy_dpd #(
         .clk                    (clk),
         .reset_n                (core_reset_n),
         .scan_mode              (scan_mode),
-        .scan_enable            (scan_en),
         .write_enable           (capture_write),
         .write_index            (capture_index),
         .composite_word         (composite_word),
