@@ -10,11 +10,12 @@ mkdir -p "$work"
 
 # FROZEN AND REVISED SOURCES
 git -C "$root" show "$revision:rtl/$unit.sv" > "$work/frozen.sv"
-revised=("$root/rtl/tansy_arithmetic_pkg.sv" "$source")
+revised=("$root/rtl/tansy_arithmetic_pkg.sv" "$root/rtl/tansy_partial_products.sv" "$root/rtl/tansy_carry_save.sv" "$source")
 
 # EQUIVALENCE
-# Registers keep their names, so equiv_make pairs them and each register input is proved on its
-# own cone. Both sides are mapped to single-bit gates first, and opt_merge then merges the gates
+# The revised unit's partial-product and reduction instances are flattened into it. Registers
+# keep their names, so equiv_make pairs them and each register input is proved on its own cone.
+# Both sides are mapped to single-bit gates first, and opt_merge then merges the gates
 # of the two sides that have the same type and inputs, so that SAT is left with what differs.
 # Internal wires of other widths are left unpaired.
 start=$(date +%s)
@@ -30,6 +31,7 @@ yosys -l "$work/equivalence.log" -p "
 
     read_slang ${revised[*]} --top $unit
     proc
+    flatten
     memory
     techmap
     opt -fast

@@ -11,22 +11,34 @@ mkdir -p "$work"
 # EARLIER AND REVISED SOURCES
 git -C "$root" show "$revision:rtl/tansy_arithmetic_pkg.sv" > "$work/earlier_pkg.sv"
 git -C "$root" show "$revision:rtl/$unit.sv" > "$work/earlier.sv"
+earlier=("$work/earlier_pkg.sv")
+for helper in tansy_partial_products tansy_carry_save; do
+    if git -C "$root" cat-file -e "$revision:rtl/$helper.sv" 2>/dev/null; then
+        git -C "$root" show "$revision:rtl/$helper.sv" > "$work/earlier_$helper.sv"
+        earlier+=("$work/earlier_$helper.sv")
+    fi
+done
+earlier+=("$work/earlier.sv")
+revised=("$root/rtl/tansy_arithmetic_pkg.sv" "$root/rtl/tansy_partial_products.sv" "$root/rtl/tansy_carry_save.sv" "$root/rtl/$unit.sv")
 
 # EQUIVALENCE
-# The same steps as equivalence.sh, with the package of each side read beside its unit.
+# The same steps as equivalence.sh, with the package and helper modules of each side read beside
+# its unit and flattened into it.
 start=$(date +%s)
 status=0
 yosys -l "$work/equivalence.log" -p "
-    read_slang $work/earlier_pkg.sv $work/earlier.sv --top $unit
+    read_slang ${earlier[*]} --top $unit
     proc
+    flatten
     memory
     techmap
     opt -fast
     rename $unit earlier
     design -stash earlier
 
-    read_slang $root/rtl/tansy_arithmetic_pkg.sv $root/rtl/$unit.sv --top $unit
+    read_slang ${revised[*]} --top $unit
     proc
+    flatten
     memory
     techmap
     opt -fast

@@ -14,8 +14,9 @@ package tansy_arithmetic_pkg;
     // PARTIAL PRODUCTS
     // Rows of x * y, or of -(x * y), for two's complement or unsigned operands. Bits of negative
     // weight are inverted, which leaves a constant that the caller adds in free positions of the rows.
-    // Only x and y change from cycle to cycle, so each row is one AND with y[j] and one XOR with
-    // the row's inverted bits.
+    // The units call this at elaboration only, to find the columns that each product uses and the
+    // rows it gives for zero operands. The rows of each cycle are built by tansy_partial_products
+    // from those two constants.
     function automatic rows_t add_product(input rows_t rows, input int first, input logic [23:0] x, input int x_bits, input logic x_signed, input logic [13:0] y, input int y_bits, input logic y_signed, input logic negate);
         row_t columns;
         row_t inverted;
@@ -87,6 +88,7 @@ package tansy_arithmetic_pkg;
     // on the row count, so the order is worked out once, at elaboration, as a list of 3:2 steps.
     // The count rows are rows 0 to count-1 of a store, step k writes its sum and carry to rows
     // ROW_LIMIT+2k and ROW_LIMIT+2k+1, and the schedule names the store rows that each step reads.
+    // tansy_carry_save takes the schedule as a parameter and carries out the steps.
     localparam int STEP_LIMIT = ROW_LIMIT - 2;
     localparam int STORE_LIMIT = ROW_LIMIT + 2 * STEP_LIMIT;
 
@@ -154,27 +156,6 @@ package tansy_arithmetic_pkg;
         schedule.steps = index_t'(steps);
         schedule.result = {index_t'(level[1]), index_t'(level[0])};
         return schedule;
-    endfunction
-
-    // REDUCTION
-    function automatic row_t [1:0] carry_save(input rows_t rows, input schedule_t schedule);
-        row_t store [0:STORE_LIMIT-1];
-        row_t first;
-        row_t second;
-        row_t third;
-        for (int row = 0; row < STORE_LIMIT; row++) begin
-            store[row] = (row < ROW_LIMIT) ? rows[row % ROW_LIMIT] : '0;
-        end
-        for (int step = 0; step < STEP_LIMIT; step++) begin
-            if (step < schedule.steps) begin
-                first = store[schedule.operand[step][0]];
-                second = store[schedule.operand[step][1]];
-                third = store[schedule.operand[step][2]];
-                store[ROW_LIMIT + 2 * step] = (first ^ second) ^ third;
-                store[ROW_LIMIT + 2 * step + 1] = ((first & second) | (first & third) | (second & third)) << 1;
-            end
-        end
-        return {store[schedule.result[1]], store[schedule.result[0]]};
     endfunction
 
 endpackage

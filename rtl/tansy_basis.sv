@@ -29,13 +29,21 @@ module tansy_basis
 
     logic signed [11:0] x2_re;
     logic signed [11:0] x2_im;
-    rows_t              power_terms;
+    row_t               power_re_products [0:ROW_LIMIT-1];
+    row_t               power_im_products [0:ROW_LIMIT-1];
+    row_t               power_addends [0:ROW_LIMIT-1];
     row_t [1:0]         power_reduced;
     logic [23:0]        power_save;
     logic [23:0]        power_carry;
 
-    assign power_terms = power_rows(x1_re, x1_im) | POWER_CONSTANT;
-    assign power_reduced = carry_save(power_terms, POWER_SCHEDULE);
+    tansy_partial_products #(.FIRST(0), .X_BITS(12), .X_SIGNED(1'b1), .Y_BITS(12), .Y_SIGNED(1'b1), .NEGATE(1'b0)) u_power_re (.x(24'(x1_re)), .y(14'(x1_re)), .rows(power_re_products));
+    tansy_partial_products #(.FIRST(12), .X_BITS(12), .X_SIGNED(1'b1), .Y_BITS(12), .Y_SIGNED(1'b1), .NEGATE(1'b0)) u_power_im (.x(24'(x1_im)), .y(14'(x1_im)), .rows(power_im_products));
+
+    for (genvar row = 0; row < ROW_LIMIT; row++) begin : gen_power_addends
+        assign power_addends[row] = power_re_products[row] | power_im_products[row] | POWER_CONSTANT[row];
+    end
+
+    tansy_carry_save #(.SCHEDULE(POWER_SCHEDULE)) u_power_reduction (.rows(power_addends), .sum(power_reduced[0]), .carry(power_reduced[1]));
 
     always_ff @(posedge clk) begin
         x2_re <= x1_re;
@@ -72,12 +80,16 @@ module tansy_basis
     localparam rows_t     CUBIC_USED = scaled_rows('1, '1, 13) ^ scaled_rows('0, '0, 13) | sign_bias(1'b0);
     localparam rows_t     CUBIC_CONSTANT = constant_rows(CUBIC_USED, CUBIC_OFFSET, 12);
     localparam schedule_t CUBIC_SCHEDULE = reduction(row_count(CUBIC_USED, CUBIC_OFFSET, 12));
+    localparam rows_t     SIGN_BIAS = sign_bias(1'b0);
 
     logic signed [11:0] x4_re;
     logic signed [11:0] x4_im;
-    rows_t              cubic_re_terms;
-    rows_t              cubic_im_terms;
-    rows_t              power_square_terms;
+    row_t               cubic_re_products [0:ROW_LIMIT-1];
+    row_t               cubic_im_products [0:ROW_LIMIT-1];
+    row_t               power_square_products [0:ROW_LIMIT-1];
+    row_t               cubic_re_addends [0:ROW_LIMIT-1];
+    row_t               cubic_im_addends [0:ROW_LIMIT-1];
+    row_t               power_square_addends [0:ROW_LIMIT-1];
     row_t [1:0]         cubic_re_reduced;
     row_t [1:0]         cubic_im_reduced;
     row_t [1:0]         power_square_reduced;
@@ -91,12 +103,19 @@ module tansy_basis
     logic [15:0]        power_square_carry;
     logic               power_square_low;
 
-    assign cubic_re_terms = scaled_rows(x3_re, 14'(power), 13) | CUBIC_CONSTANT | sign_bias(x3_re[11]);
-    assign cubic_im_terms = scaled_rows(x3_im, 14'(power), 13) | CUBIC_CONSTANT | sign_bias(x3_im[11]);
-    assign power_square_terms = power_square_rows(power) | POWER_SQUARE_CONSTANT;
-    assign cubic_re_reduced = carry_save(cubic_re_terms, CUBIC_SCHEDULE);
-    assign cubic_im_reduced = carry_save(cubic_im_terms, CUBIC_SCHEDULE);
-    assign power_square_reduced = carry_save(power_square_terms, POWER_SQUARE_SCHEDULE);
+    tansy_partial_products #(.FIRST(0), .X_BITS(13), .X_SIGNED(1'b0), .Y_BITS(12), .Y_SIGNED(1'b1), .NEGATE(1'b0)) u_cubic_re (.x(24'(power)), .y(14'(x3_re)), .rows(cubic_re_products));
+    tansy_partial_products #(.FIRST(0), .X_BITS(13), .X_SIGNED(1'b0), .Y_BITS(12), .Y_SIGNED(1'b1), .NEGATE(1'b0)) u_cubic_im (.x(24'(power)), .y(14'(x3_im)), .rows(cubic_im_products));
+    tansy_partial_products #(.FIRST(0), .X_BITS(13), .X_SIGNED(1'b0), .Y_BITS(13), .Y_SIGNED(1'b0), .NEGATE(1'b0)) u_power_square (.x(24'(power)), .y(14'(power)), .rows(power_square_products));
+
+    for (genvar row = 0; row < ROW_LIMIT; row++) begin : gen_cubic_addends
+        assign cubic_re_addends[row] = cubic_re_products[row] | CUBIC_CONSTANT[row] | (SIGN_BIAS[row] & {ROW_WIDTH{!x3_re[11]}});
+        assign cubic_im_addends[row] = cubic_im_products[row] | CUBIC_CONSTANT[row] | (SIGN_BIAS[row] & {ROW_WIDTH{!x3_im[11]}});
+        assign power_square_addends[row] = power_square_products[row] | POWER_SQUARE_CONSTANT[row];
+    end
+
+    tansy_carry_save #(.SCHEDULE(CUBIC_SCHEDULE)) u_cubic_re_reduction (.rows(cubic_re_addends), .sum(cubic_re_reduced[0]), .carry(cubic_re_reduced[1]));
+    tansy_carry_save #(.SCHEDULE(CUBIC_SCHEDULE)) u_cubic_im_reduction (.rows(cubic_im_addends), .sum(cubic_im_reduced[0]), .carry(cubic_im_reduced[1]));
+    tansy_carry_save #(.SCHEDULE(POWER_SQUARE_SCHEDULE)) u_power_square_reduction (.rows(power_square_addends), .sum(power_square_reduced[0]), .carry(power_square_reduced[1]));
 
     always_ff @(posedge clk) begin
         x4_re <= x3_re;
@@ -146,8 +165,10 @@ module tansy_basis
     logic signed [11:0] x6_im;
     logic signed [11:0] cubic6_re;
     logic signed [11:0] cubic6_im;
-    rows_t              fifth_re_terms;
-    rows_t              fifth_im_terms;
+    row_t               fifth_re_products [0:ROW_LIMIT-1];
+    row_t               fifth_im_products [0:ROW_LIMIT-1];
+    row_t               fifth_re_addends [0:ROW_LIMIT-1];
+    row_t               fifth_im_addends [0:ROW_LIMIT-1];
     row_t [1:0]         fifth_re_reduced;
     row_t [1:0]         fifth_im_reduced;
     logic [14:0]        fifth_re_save;
@@ -157,10 +178,16 @@ module tansy_basis
     logic [14:0]        fifth_im_carry;
     logic               fifth_im_low;
 
-    assign fifth_re_terms = scaled_rows(x5_re, power_squared, 14) | FIFTH_CONSTANT | sign_bias(x5_re[11]);
-    assign fifth_im_terms = scaled_rows(x5_im, power_squared, 14) | FIFTH_CONSTANT | sign_bias(x5_im[11]);
-    assign fifth_re_reduced = carry_save(fifth_re_terms, FIFTH_SCHEDULE);
-    assign fifth_im_reduced = carry_save(fifth_im_terms, FIFTH_SCHEDULE);
+    tansy_partial_products #(.FIRST(0), .X_BITS(14), .X_SIGNED(1'b0), .Y_BITS(12), .Y_SIGNED(1'b1), .NEGATE(1'b0)) u_fifth_re (.x(24'(power_squared)), .y(14'(x5_re)), .rows(fifth_re_products));
+    tansy_partial_products #(.FIRST(0), .X_BITS(14), .X_SIGNED(1'b0), .Y_BITS(12), .Y_SIGNED(1'b1), .NEGATE(1'b0)) u_fifth_im (.x(24'(power_squared)), .y(14'(x5_im)), .rows(fifth_im_products));
+
+    for (genvar row = 0; row < ROW_LIMIT; row++) begin : gen_fifth_addends
+        assign fifth_re_addends[row] = fifth_re_products[row] | FIFTH_CONSTANT[row] | (SIGN_BIAS[row] & {ROW_WIDTH{!x5_re[11]}});
+        assign fifth_im_addends[row] = fifth_im_products[row] | FIFTH_CONSTANT[row] | (SIGN_BIAS[row] & {ROW_WIDTH{!x5_im[11]}});
+    end
+
+    tansy_carry_save #(.SCHEDULE(FIFTH_SCHEDULE)) u_fifth_re_reduction (.rows(fifth_re_addends), .sum(fifth_re_reduced[0]), .carry(fifth_re_reduced[1]));
+    tansy_carry_save #(.SCHEDULE(FIFTH_SCHEDULE)) u_fifth_im_reduction (.rows(fifth_im_addends), .sum(fifth_im_reduced[0]), .carry(fifth_im_reduced[1]));
 
     always_ff @(posedge clk) begin
         x6_re <= x5_re;

@@ -116,8 +116,10 @@ module tansy_condition
     localparam rows_t     INTERPOLATOR_CONSTANT = constant_rows(INTERPOLATOR_USED, INTERPOLATOR_OFFSET, INTERPOLATOR_ROWS);
     localparam schedule_t INTERPOLATOR_SCHEDULE = reduction(row_count(INTERPOLATOR_USED, INTERPOLATOR_OFFSET, INTERPOLATOR_ROWS));
 
-    rows_t       interpolator_re_terms;
-    rows_t       interpolator_im_terms;
+    row_t        interpolator_re_products [0:3][0:ROW_LIMIT-1];
+    row_t        interpolator_im_products [0:3][0:ROW_LIMIT-1];
+    row_t        interpolator_re_addends [0:ROW_LIMIT-1];
+    row_t        interpolator_im_addends [0:ROW_LIMIT-1];
     row_t [1:0]  interpolator_reduced_re;
     row_t [1:0]  interpolator_reduced_im;
     logic [27:0] interpolated_save_re;
@@ -125,10 +127,22 @@ module tansy_condition
     logic [27:0] interpolated_save_im;
     logic [27:0] interpolated_carry_im;
 
-    assign interpolator_re_terms = interpolator_rows(weight_value, tap_sample_re) | INTERPOLATOR_CONSTANT;
-    assign interpolator_im_terms = interpolator_rows(weight_value, tap_sample_im) | INTERPOLATOR_CONSTANT;
-    assign interpolator_reduced_re = carry_save(interpolator_re_terms, INTERPOLATOR_SCHEDULE);
-    assign interpolator_reduced_im = carry_save(interpolator_im_terms, INTERPOLATOR_SCHEDULE);
+    tansy_partial_products #(.FIRST(0), .X_BITS(12), .X_SIGNED(1'b1), .Y_BITS(weight_bits(0)), .Y_SIGNED(1'b0), .NEGATE(1'b1)) u_tap0_re (.x(24'(tap_sample_re[0])), .y(14'(weight_value[0])), .rows(interpolator_re_products[0]));
+    tansy_partial_products #(.FIRST(weight_bits(0)), .X_BITS(weight_bits(1)), .X_SIGNED(1'b0), .Y_BITS(12), .Y_SIGNED(1'b1), .NEGATE(1'b0)) u_tap1_re (.x(24'(weight_value[1])), .y(14'(tap_sample_re[1])), .rows(interpolator_re_products[1]));
+    tansy_partial_products #(.FIRST(weight_bits(0) + 12), .X_BITS(weight_bits(2)), .X_SIGNED(1'b0), .Y_BITS(12), .Y_SIGNED(1'b1), .NEGATE(1'b0)) u_tap2_re (.x(24'(weight_value[2])), .y(14'(tap_sample_re[2])), .rows(interpolator_re_products[2]));
+    tansy_partial_products #(.FIRST(weight_bits(0) + 24), .X_BITS(12), .X_SIGNED(1'b1), .Y_BITS(weight_bits(3)), .Y_SIGNED(1'b0), .NEGATE(1'b1)) u_tap3_re (.x(24'(tap_sample_re[3])), .y(14'(weight_value[3])), .rows(interpolator_re_products[3]));
+    tansy_partial_products #(.FIRST(0), .X_BITS(12), .X_SIGNED(1'b1), .Y_BITS(weight_bits(0)), .Y_SIGNED(1'b0), .NEGATE(1'b1)) u_tap0_im (.x(24'(tap_sample_im[0])), .y(14'(weight_value[0])), .rows(interpolator_im_products[0]));
+    tansy_partial_products #(.FIRST(weight_bits(0)), .X_BITS(weight_bits(1)), .X_SIGNED(1'b0), .Y_BITS(12), .Y_SIGNED(1'b1), .NEGATE(1'b0)) u_tap1_im (.x(24'(weight_value[1])), .y(14'(tap_sample_im[1])), .rows(interpolator_im_products[1]));
+    tansy_partial_products #(.FIRST(weight_bits(0) + 12), .X_BITS(weight_bits(2)), .X_SIGNED(1'b0), .Y_BITS(12), .Y_SIGNED(1'b1), .NEGATE(1'b0)) u_tap2_im (.x(24'(weight_value[2])), .y(14'(tap_sample_im[2])), .rows(interpolator_im_products[2]));
+    tansy_partial_products #(.FIRST(weight_bits(0) + 24), .X_BITS(12), .X_SIGNED(1'b1), .Y_BITS(weight_bits(3)), .Y_SIGNED(1'b0), .NEGATE(1'b1)) u_tap3_im (.x(24'(tap_sample_im[3])), .y(14'(weight_value[3])), .rows(interpolator_im_products[3]));
+
+    for (genvar row = 0; row < ROW_LIMIT; row++) begin : gen_interpolator_addends
+        assign interpolator_re_addends[row] = interpolator_re_products[0][row] | interpolator_re_products[1][row] | interpolator_re_products[2][row] | interpolator_re_products[3][row] | INTERPOLATOR_CONSTANT[row];
+        assign interpolator_im_addends[row] = interpolator_im_products[0][row] | interpolator_im_products[1][row] | interpolator_im_products[2][row] | interpolator_im_products[3][row] | INTERPOLATOR_CONSTANT[row];
+    end
+
+    tansy_carry_save #(.SCHEDULE(INTERPOLATOR_SCHEDULE)) u_interpolator_re_reduction (.rows(interpolator_re_addends), .sum(interpolator_reduced_re[0]), .carry(interpolator_reduced_re[1]));
+    tansy_carry_save #(.SCHEDULE(INTERPOLATOR_SCHEDULE)) u_interpolator_im_reduction (.rows(interpolator_im_addends), .sum(interpolator_reduced_im[0]), .carry(interpolator_reduced_im[1]));
 
     always_ff @(posedge clk) begin
         interpolated_save_re <= 28'(interpolator_reduced_re[0]);
@@ -187,8 +201,12 @@ module tansy_condition
     localparam rows_t     CORRECTED_IM_CONSTANT = constant_rows(CORRECTED_IM_USED, CORRECTED_IM_OFFSET, GAIN_ROWS);
     localparam schedule_t CORRECTED_IM_SCHEDULE = reduction(row_count(CORRECTED_IM_USED, CORRECTED_IM_OFFSET, GAIN_ROWS));
 
-    rows_t       corrected_re_terms;
-    rows_t       corrected_im_terms;
+    row_t        corrected_re_first_products [0:ROW_LIMIT-1];
+    row_t        corrected_re_second_products [0:ROW_LIMIT-1];
+    row_t        corrected_im_first_products [0:ROW_LIMIT-1];
+    row_t        corrected_im_second_products [0:ROW_LIMIT-1];
+    row_t        corrected_re_addends [0:ROW_LIMIT-1];
+    row_t        corrected_im_addends [0:ROW_LIMIT-1];
     row_t [1:0]  corrected_reduced_re;
     row_t [1:0]  corrected_reduced_im;
     logic [36:0] corrected_save_re;
@@ -196,10 +214,18 @@ module tansy_condition
     logic [36:0] corrected_save_im;
     logic [36:0] corrected_carry_im;
 
-    assign corrected_re_terms = gain_rows(gain_held_re, aligned_re, gain_held_im, aligned_im, 1'b1) | CORRECTED_RE_CONSTANT;
-    assign corrected_im_terms = gain_rows(gain_held_re, aligned_im, gain_held_im, aligned_re, 1'b0) | CORRECTED_IM_CONSTANT;
-    assign corrected_reduced_re = carry_save(corrected_re_terms, CORRECTED_RE_SCHEDULE);
-    assign corrected_reduced_im = carry_save(corrected_im_terms, CORRECTED_IM_SCHEDULE);
+    tansy_partial_products #(.FIRST(0), .X_BITS(24), .X_SIGNED(1'b1), .Y_BITS(12), .Y_SIGNED(1'b1), .NEGATE(1'b0)) u_corrected_re_first (.x(gain_held_re), .y(14'(aligned_re)), .rows(corrected_re_first_products));
+    tansy_partial_products #(.FIRST(12), .X_BITS(24), .X_SIGNED(1'b1), .Y_BITS(12), .Y_SIGNED(1'b1), .NEGATE(1'b1)) u_corrected_re_second (.x(gain_held_im), .y(14'(aligned_im)), .rows(corrected_re_second_products));
+    tansy_partial_products #(.FIRST(0), .X_BITS(24), .X_SIGNED(1'b1), .Y_BITS(12), .Y_SIGNED(1'b1), .NEGATE(1'b0)) u_corrected_im_first (.x(gain_held_re), .y(14'(aligned_im)), .rows(corrected_im_first_products));
+    tansy_partial_products #(.FIRST(12), .X_BITS(24), .X_SIGNED(1'b1), .Y_BITS(12), .Y_SIGNED(1'b1), .NEGATE(1'b0)) u_corrected_im_second (.x(gain_held_im), .y(14'(aligned_re)), .rows(corrected_im_second_products));
+
+    for (genvar row = 0; row < ROW_LIMIT; row++) begin : gen_corrected_addends
+        assign corrected_re_addends[row] = corrected_re_first_products[row] | corrected_re_second_products[row] | CORRECTED_RE_CONSTANT[row];
+        assign corrected_im_addends[row] = corrected_im_first_products[row] | corrected_im_second_products[row] | CORRECTED_IM_CONSTANT[row];
+    end
+
+    tansy_carry_save #(.SCHEDULE(CORRECTED_RE_SCHEDULE)) u_corrected_re_reduction (.rows(corrected_re_addends), .sum(corrected_reduced_re[0]), .carry(corrected_reduced_re[1]));
+    tansy_carry_save #(.SCHEDULE(CORRECTED_IM_SCHEDULE)) u_corrected_im_reduction (.rows(corrected_im_addends), .sum(corrected_reduced_im[0]), .carry(corrected_reduced_im[1]));
 
     always_ff @(posedge clk) begin
         corrected_save_re <= corrected_reduced_re[0];

@@ -59,8 +59,12 @@ module tansy_mac_lane
     logic [11:0]      a_im;
     logic [11:0]      b_re;
     logic [11:0]      b_im;
-    rows_t            re_terms;
-    rows_t            im_terms;
+    row_t             re_first_products [0:ROW_LIMIT-1];
+    row_t             re_second_products [0:ROW_LIMIT-1];
+    row_t             im_first_products [0:ROW_LIMIT-1];
+    row_t             im_second_products [0:ROW_LIMIT-1];
+    row_t             re_addends [0:ROW_LIMIT-1];
+    row_t             im_addends [0:ROW_LIMIT-1];
     row_t [1:0]       reduced_re;
     row_t [1:0]       reduced_im;
     logic [WIDTH-1:0] save_re;
@@ -72,10 +76,19 @@ module tansy_mac_lane
     assign a_im = a_operand[11:0];
     assign b_re = b_operand[23:12];
     assign b_im = b_operand[11:0];
-    assign re_terms = dot_rows(a_re, b_re, a_im, b_im, 1'b0) | RE_CONSTANT;
-    assign im_terms = dot_rows(a_im, b_re, a_re, b_im, 1'b1) | IM_CONSTANT;
-    assign reduced_re = carry_save(re_terms, RE_SCHEDULE);
-    assign reduced_im = carry_save(im_terms, IM_SCHEDULE);
+
+    tansy_partial_products #(.FIRST(0), .X_BITS(12), .X_SIGNED(1'b1), .Y_BITS(12), .Y_SIGNED(1'b1), .NEGATE(1'b0)) u_re_first (.x(24'(a_re)), .y(14'(b_re)), .rows(re_first_products));
+    tansy_partial_products #(.FIRST(12), .X_BITS(12), .X_SIGNED(1'b1), .Y_BITS(12), .Y_SIGNED(1'b1), .NEGATE(1'b0)) u_re_second (.x(24'(a_im)), .y(14'(b_im)), .rows(re_second_products));
+    tansy_partial_products #(.FIRST(0), .X_BITS(12), .X_SIGNED(1'b1), .Y_BITS(12), .Y_SIGNED(1'b1), .NEGATE(1'b0)) u_im_first (.x(24'(a_im)), .y(14'(b_re)), .rows(im_first_products));
+    tansy_partial_products #(.FIRST(12), .X_BITS(12), .X_SIGNED(1'b1), .Y_BITS(12), .Y_SIGNED(1'b1), .NEGATE(1'b1)) u_im_second (.x(24'(a_re)), .y(14'(b_im)), .rows(im_second_products));
+
+    for (genvar row = 0; row < ROW_LIMIT; row++) begin : gen_addends
+        assign re_addends[row] = re_first_products[row] | re_second_products[row] | RE_CONSTANT[row];
+        assign im_addends[row] = im_first_products[row] | im_second_products[row] | IM_CONSTANT[row];
+    end
+
+    tansy_carry_save #(.SCHEDULE(RE_SCHEDULE)) u_re_reduction (.rows(re_addends), .sum(reduced_re[0]), .carry(reduced_re[1]));
+    tansy_carry_save #(.SCHEDULE(IM_SCHEDULE)) u_im_reduction (.rows(im_addends), .sum(reduced_im[0]), .carry(reduced_im[1]));
 
     always_ff @(posedge clk) begin
         save_re <= WIDTH'(reduced_re[0]);
