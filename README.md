@@ -83,14 +83,17 @@ section RTL freeze) derives it.
   The third, `carry_zero[321]` of the multiplier's final adder, is the carry
   out of bits 3:2 and not an unused carry. The division vectors now catch it
   with an update whose n0 is 0.
-* The carry-save helper functions are repeated, with their own widths, in the
-  lane, conditioning and basis files.
-* The bench's runs take longer than the 40 s the sign-off asks for on a loaded
-  machine (250 s in r3, with other runs beside it). The design, not the bench,
-  sets the pace: an idle bench simulates no faster, and most of the time goes
-  to the carry-save helper functions of the conditioning unit, the basis unit
-  and the lanes, which sort their rows by depth at every clock. The workload
-  run alone, four updates at W = 16, takes most of the 40 s.
+* The bench's runs can take longer than the 40 s the sign-off asks for on a
+  loaded machine. With the carry-save rows and 3:2 steps at fixed indices they
+  took 42 s in all, against 94 s for the earlier form, back to back under a
+  load average of 8 with other jobs sharing the cores. The carry-save
+  arithmetic of the lanes, the conditioning unit and the basis unit is now
+  under a tenth of the workload run (perf). The accumulator file and its
+  adders take about 38% and the solver about 30%. The accumulator file's
+  select mask loop runs 68 times per entry, above Verilator's default unroll
+  limit of 64, so it stays a run-time loop with a division per bit. About a
+  fifth of the time is Verilator's scheduler, which checks the triggers of
+  about 100 gated clocks at every evaluation.
 * `signoff/tansy_dpd.power.toml` is generated from the routed database of the
   frozen outline and must be written again if the supply pins move.
 
