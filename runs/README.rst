@@ -111,3 +111,14 @@ standard-cell area with the eight SRAMs, without fill.
      - 1,660,231 (with macros)
      - +0.178
      - ``g1_wire_rc.rst``
+   * - p5
+     - 2026-12-24
+     - detailed placement, from r3's floorplan
+     - +0.119
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 1,549,057 (with macros)
+     - +0.513
+     - ``p5_port_cells.rst``
