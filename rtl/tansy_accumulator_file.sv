@@ -73,10 +73,11 @@ module tansy_accumulator_file #(
             end
         end
 
-        always_comb begin
-            for (int bit_index = 0; bit_index < 2 * WIDTH; bit_index++) begin
-                mask[bit_index] = mux_select[bit_index / SLICE];
-            end
+        for (genvar copy = 0; copy < COPIES; copy++) begin : gen_copy
+            localparam int LOW = copy * SLICE;
+            localparam int SIZE = (2 * WIDTH - LOW < SLICE) ? 2 * WIDTH - LOW : SLICE;
+
+            assign mask[LOW +: SIZE] = {SIZE{mux_select[copy]}};
         end
 
         assign entry_mask[entry] = mask;
