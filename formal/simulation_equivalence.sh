@@ -1,12 +1,15 @@
 #!/usr/bin/env bash
-# usage: formal/simulation_equivalence.sh UNIT REVISION [SOURCE], with every unit below UNIT flattened into it
+# usage: formal/simulation_equivalence.sh UNIT REVISION [-G NAME=VALUE ...], with every unit below UNIT flattened into it
+# SOURCE=FILE takes the revised unit from FILE instead of rtl/.
 set -euo pipefail
 
 unit=$1
 revision=$2
+shift 2
+parameters="$*"
 root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
-source=${3:-$root/rtl/$unit.sv}
-work=$root/build/formal/${unit}_simulation_$revision
+source=${SOURCE:-$root/rtl/$unit.sv}
+work=$root/build/formal/${unit}_simulation_$revision$(echo "$parameters" | tr -d ' =-')
 mkdir -p "$work/earlier" "$work/revised"
 
 # EARLIER AND REVISED SOURCES
@@ -25,7 +28,7 @@ revised=$(ls "$work"/revised/*.sv | grep -v tansy_sram_256x32 | tr "\n" " ")
 start=$(date +%s)
 status=0
 yosys -l "$work/equivalence.log" -p "
-    read_slang $earlier $root/formal/clock_gate_model.sv --top $unit
+    read_slang $earlier $root/formal/clock_gate_model.sv --top $unit $parameters
     proc
     async2sync
     flatten
@@ -35,7 +38,7 @@ yosys -l "$work/equivalence.log" -p "
     rename $unit earlier
     design -stash earlier
 
-    read_slang $revised $root/formal/clock_gate_model.sv --top $unit
+    read_slang $revised $root/formal/clock_gate_model.sv --top $unit $parameters
     proc
     async2sync
     flatten
@@ -56,5 +59,5 @@ yosys -l "$work/equivalence.log" -p "
 " > "$work/equivalence.out" 2>&1 || status=$?
 
 grep -E "^Found [0-9]+ \\\$equiv cells|Of those cells [0-9]+ are proven and [0-9]+ are unproven|Equivalence successfully proven|unproven \\\$equiv cells" "$work/equivalence.log" | sed 's/^ *//' | sort -u || true
-echo "$unit against $revision: $([ $status -eq 0 ] && echo proved || echo FAILED) in $(( $(date +%s) - start )) s, log $work/equivalence.log"
+echo "$unit${parameters:+ $parameters} against $revision: $([ $status -eq 0 ] && echo proved || echo FAILED) in $(( $(date +%s) - start )) s, log $work/equivalence.log"
 exit $status
