@@ -27,10 +27,6 @@ module tansy_accumulate_adder #(
     logic [PADDED-1:0] carry_zero [0:LEVELS];
     logic [PADDED-1:0] carry_one  [0:LEVELS];
 
-    // A select bit is set where a bit takes its sum for a carry-in of 1 at the level below.
-    logic [PADDED-1:0] select_zero [1:LEVELS];
-    logic [PADDED-1:0] select_one  [1:LEVELS];
-
     logic [PADDED-1:0] a_padded;
     logic [PADDED-1:0] b_padded;
 
@@ -58,19 +54,15 @@ module tansy_accumulate_adder #(
             assign low_carry_zero = carry_zero[level-1][LOW];
             assign low_carry_one  = carry_one[level-1][LOW];
 
-            assign select_zero[level][BASE +: HALF] = '0;
-            assign select_one[level][BASE +: HALF]  = '1;
+            assign sum_zero[level][BASE +: HALF] = sum_zero[level-1][BASE +: HALF];
+            assign sum_one[level][BASE +: HALF]  = sum_one[level-1][BASE +: HALF];
 
-            assign select_zero[level][BASE + HALF +: HALF] = {HALF{low_carry_zero}};
-            assign select_one[level][BASE + HALF +: HALF]  = {HALF{low_carry_one}};
+            assign sum_zero[level][BASE + HALF +: HALF] = low_carry_zero ? sum_one[level-1][BASE + HALF +: HALF] : sum_zero[level-1][BASE + HALF +: HALF];
+            assign sum_one[level][BASE + HALF +: HALF]  = low_carry_one ? sum_one[level-1][BASE + HALF +: HALF] : sum_zero[level-1][BASE + HALF +: HALF];
 
             assign carry_zero[level][block] = low_carry_zero ? carry_one[level-1][HIGH] : carry_zero[level-1][HIGH];
             assign carry_one[level][block]  = low_carry_one ? carry_one[level-1][HIGH] : carry_zero[level-1][HIGH];
         end
-
-        // The sums of a level are selected as whole words, which simulate as a few word operations.
-        assign sum_zero[level] = (select_zero[level] & sum_one[level-1]) | (~select_zero[level] & sum_zero[level-1]);
-        assign sum_one[level]  = (select_one[level] & sum_one[level-1]) | (~select_one[level] & sum_zero[level-1]);
 
         assign carry_zero[level][PADDED-1:(PADDED >> level)] = '0;
         assign carry_one[level][PADDED-1:(PADDED >> level)]  = '0;
