@@ -198,13 +198,25 @@ module mutant_abort_request (
     logic [4:0]  entry_base_mutant;
     logic [5:0]  lag_start_original;
     logic [5:0]  lag_start_mutant;
+    logic        plan_load_original;
+    logic        plan_load_mutant;
+    logic [9:0]  plan_entry_original;
+    logic [9:0]  plan_entry_mutant;
+    logic [1:0]  plan_enable_original;
+    logic [1:0]  plan_enable_mutant;
+    logic [5:0]  plan_a_select_original;
+    logic [5:0]  plan_a_select_mutant;
+    logic [5:0]  plan_b_select_original;
+    logic [5:0]  plan_b_select_mutant;
     logic        pass_request_original;
 
     // DIVERGENCE
-    // The copies may differ in their pass registers from an abort during an update up to the
-    // next pass request, which loads every one of them.
+    // The copies may differ in their pass and plan registers from an abort during an update up
+    // to the next pass request, which loads every one of them. The lane registers copy the plan
+    // a cycle later, so their divergence is the same interval delayed by one cycle.
     logic in_update;
     logic diverged;
+    logic copy_diverged;
 
     assign in_update = (state_original == CAPTURE_WAIT) | (state_original == CAPTURE) | (state_original == PASS)
         | (state_original == JOB) | (state_original == COMMIT);
@@ -221,11 +233,22 @@ module mutant_abort_request (
         end
     end
 
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            copy_diverged <= 1'b0;
+        end else begin
+            copy_diverged <= diverged;
+        end
+    end
+
     // PROPERTIES
-    // Every output outside the pass registers is the same in every cycle. The pass registers are
-    // the same outside the divergence, and in it no pass runs, nothing is read or accumulated,
-    // and the solver starts no job but the clear, which uses neither lag nor lane mask.
-    // STRICT compares the pass registers in every cycle, which the mutant must fail.
+    // Every output outside the pass and lane registers is the same in every cycle. The pass and
+    // plan registers are the same outside the divergence, and in it no pass runs, nothing is
+    // read or accumulated, and the solver starts no job but the clear, which uses neither lag
+    // nor lane mask. The lane registers are the same outside the delayed divergence. Its one
+    // extra cycle is the first of the next pass, in which the plan is being copied, neither
+    // copy loads its selects and nothing is accumulated.
+    // STRICT compares the pass, plan and lane registers in every cycle, which the mutant must fail.
     always @(posedge clk) begin
         if (reset_n) begin
             assert (busy_mutant == busy_original);
@@ -249,12 +272,9 @@ module mutant_abort_request (
             assert (commit_gain_mutant == commit_gain_original);
             assert (state_mutant == state_original);
             assert (wait_count_mutant == wait_count_original);
+
+            // pass and plan registers
             if (!diverged || STRICT) begin
-                assert (select_load_mutant == select_load_original);
-                assert (lane_entry_mutant == lane_entry_original);
-                assert (lane_enable_mutant == lane_enable_original);
-                assert (lane_a_select_mutant == lane_a_select_original);
-                assert (lane_b_select_mutant == lane_b_select_original);
                 assert (solver_lag0_mutant == solver_lag0_original);
                 assert (solver_lane_mask_mutant == solver_lane_mask_original);
                 assert (read_address_composite_mutant == read_address_composite_original);
@@ -263,6 +283,11 @@ module mutant_abort_request (
                 assert (pass_kind_mutant == pass_kind_original);
                 assert (entry_base_mutant == entry_base_original);
                 assert (lag_start_mutant == lag_start_original);
+                assert (plan_load_mutant == plan_load_original);
+                assert (plan_entry_mutant == plan_entry_original);
+                assert (plan_enable_mutant == plan_enable_original);
+                assert (plan_a_select_mutant == plan_a_select_original);
+                assert (plan_b_select_mutant == plan_b_select_original);
             end else begin
                 assert (state_original == IDLE || state_original == COMMIT_WAIT || state_original == CAPTURE_WAIT
                     || state_original == CAPTURE || state_original == JOB);
@@ -270,6 +295,20 @@ module mutant_abort_request (
                 if (solver_start_original || state_original == JOB) begin
                     assert (solver_job_original == JOB_CLEAR);
                 end
+            end
+
+            // lane registers
+            if (!copy_diverged || STRICT) begin
+                assert (select_load_mutant == select_load_original);
+                assert (lane_entry_mutant == lane_entry_original);
+                assert (lane_enable_mutant == lane_enable_original);
+                assert (lane_a_select_mutant == lane_a_select_original);
+                assert (lane_b_select_mutant == lane_b_select_original);
+            end else if (!diverged) begin
+                assert (state_original == PASS && count_original == 10'd0);
+                assert (plan_load_original && plan_load_mutant);
+                assert (!select_load_original && !select_load_mutant);
+                assert (!accumulate_original);
             end
         end
     end
