@@ -55,7 +55,7 @@ $(STAMPS)/4_cts.sha256: $(STAMPS)/3_place_detail.sha256 setup.tcl wire_rc.tcl ct
 $(STAMPS)/4_cts_clock_tree.sha256: $(STAMPS)/4_cts.sha256 setup.tcl wire_rc.tcl report_clock_tree.tcl
 $(STAMPS)/5_global_route.sha256: $(STAMPS)/4_cts.sha256 setup.tcl wire_rc.tcl global_route.tcl
 $(STAMPS)/6_route.sha256: $(STAMPS)/5_global_route.sha256 setup.tcl wire_rc.tcl detail_route.tcl
-$(STAMPS)/6_final.sha256: $(STAMPS)/6_route.sha256 setup.tcl wire_rc.tcl eco.tcl eco_round.tcl
+$(STAMPS)/6_final.sha256: $(STAMPS)/6_route.sha256 setup.tcl wire_rc.tcl eco.tcl eco_round.tcl open_nets.tcl
 $(STAMPS)/6_final_gds.sha256: $(STAMPS)/6_final.sha256 stream_gds.py save_image.tcl
 $(STAMPS)/views.sha256: $(STAMPS)/6_final.sha256 setup.tcl wire_rc.tcl views.tcl timing_model.tcl $(CONSTRAINTS)
 

@@ -57,6 +57,14 @@ for {set round 1} {$round <= 3} {incr round} {
         puts "round $round dropped: [dict get $figures router_violations] routing violations, [dict get $figures unrouted_nets] unrouted nets"
         break
     }
+    if {![dict exists $figures open_nets]} {
+        puts "round $round dropped: no count of open nets in its report"
+        break
+    }
+    if {[dict get $figures open_nets]} {
+        puts "round $round dropped: [dict get $figures open_nets] nets open after the detailed route, listed in ${output}_open_nets.rpt"
+        break
+    }
     set worse 0
     set better 0
     foreach new [judged_figures $figures] old [judged_figures $current_figures] {
@@ -105,6 +113,12 @@ foreach net [$block getNets] {
     if {[$net getWire] eq "NULL"} { incr unrouted }
 }
 
+source $flow_dir/open_nets.tcl
+set open_nets [spef_open_nets $build_dir/6_final_slow.spef [net_pin_counts $block]]
+set file [open $build_dir/reports/6_final_open_nets.rpt w]
+puts $file [join $open_nets "\n"]
+close $file
+
 # TIMING ON EXTRACTED PARASITICS
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \
     > $build_dir/reports/6_final.rpt
@@ -112,8 +126,9 @@ report_checks -corner fast -path_delay min -group_path_count 5 -format full_cloc
     >> $build_dir/reports/6_final.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/reports/6_final.rpt
 report_stage 6_final [dict create source $current kept_rounds $kept_rounds rerouted_nets $rerouted \
-    router_violations $violations antenna_nets $antenna_nets unrouted_nets $unrouted \
+    router_violations $violations antenna_nets $antenna_nets unrouted_nets $unrouted open_nets [llength $open_nets] \
     slew_violations [sta::max_slew_violation_count] capacitance_violations [sta::max_capacitance_violation_count] \
     parasitics "extracted, corner-scaled"]
 if {$unrouted} { error "$unrouted nets are left unrouted" }
+if {[llength $open_nets]} { error "[llength $open_nets] nets are left open" }
 if {$violations} { error "$violations routing violations are left" }

@@ -193,9 +193,39 @@ if {!$changed_cells && !$rerouted} {
 }
 global_route -end_incremental -congestion_report_file $build_dir/reports/${output}_congestion.rpt
 
+# WIDE WIRES
+# The detailed router cuts a wide wire that it reads back from the database when it rips the net
+# up in one region. In run r4's round 1 the Metal3 trunk of clock_branch_1_852_1_out lost its 315 um
+# run from x = 943 um to 1260 um, and clk and six more nets of the clock_trunk rule came out open
+# with no routing violation counted. So before each detailed route the wires of every net whose
+# rule widens a routing layer are taken out, and the router lays them again from their guides.
+set tech [[ord::get_db] getTech]
+set wide_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    foreach layer [$tech getLayers] {
+        if {[$layer getRoutingLevel] == 0} continue
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]} {
+            lappend wide_nets $net
+            break
+        }
+    }
+}
+puts "[llength $wide_nets] nets with a wide rule to route again"
+
+proc route_details {} {
+    global wide_nets route_arguments
+    foreach net $wide_nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    detailed_route {*}$route_arguments
+}
+
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set route_arguments [list -output_drc $build_dir/reports/${output}_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1]
-detailed_route {*}$route_arguments
+route_details
 
 # ANTENNAS AND FILL
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -204,7 +234,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {!$antenna_nets} break
     puts "antenna round $round: $antenna_nets nets"
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-    detailed_route {*}$route_arguments
+    route_details
 }
 set antenna_nets [check_antennas -report_file $build_dir/reports/${output}_antennas.rpt]
 filler_placement $fill_cells
@@ -222,7 +252,15 @@ foreach net [$block getNets] {
 # Written before extraction, which drops the router's patches.
 save_stage $output
 extract_corners $build_dir/$output
+
+# OPEN NETS
+source $flow_dir/open_nets.tcl
+set open_nets [spef_open_nets $build_dir/${output}_slow.spef [net_pin_counts $block]]
+set file [open $build_dir/reports/${output}_open_nets.rpt w]
+puts $file [join $open_nets "\n"]
+close $file
+
 report_stage $output [dict merge [electrical_figures] [dict create changed_cells $changed_cells \
-    rerouted_nets $rerouted router_violations $violations antenna_nets $antenna_nets \
-    unrouted_nets $unrouted seconds [expr {[clock seconds] - $started}] \
-    parasitics "extracted, corner-scaled"]]
+    rerouted_nets $rerouted wide_nets [llength $wide_nets] router_violations $violations \
+    antenna_nets $antenna_nets unrouted_nets $unrouted open_nets [llength $open_nets] \
+    seconds [expr {[clock seconds] - $started}] parasitics "extracted, corner-scaled"]]
