@@ -73,6 +73,14 @@ section RTL freeze) derives it.
   did not mend them.
 * Each `scan_out` is driven straight by the AND with `scan_mode` that holds it
   low outside scan, with no port buffer after it.
+* The detailed router, run again over a routed database, cut the wires of
+  the clock_trunk rule in run r4's ECO round. Eight nets came out open with
+  no routing violation counted. The ECO stage now takes out the wires of every
+  net whose rule widens a routing layer before each detailed route, and drops
+  a round whose extraction leaves any net open. The detailed route stage's
+  antenna rounds also run the router over its own wires and have no such check
+  of their own. An open net from them makes the ECO stage fail on its final
+  extraction.
 * The ECO stage repairs no setup, since on run r1 a round cost 0.35 ns on the
   worst path for a cause not found. It ran in r3 for slew and raised TNS from
   -1.794 to -4.106 ns at the same WNS.
