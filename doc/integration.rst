@@ -5,8 +5,9 @@ Tansy-DPD integration notes
 135 MHz and ``fab_clk`` at 50 MHz), two active-low resets and eight scan
 chains. These notes give what the chip needs to place, supply, clock, time and
 test it. The ports, the packet protocol and the registers are in the interface
-notes (Tansy-DPD interface). Every figure below is from run r3 unless it says
-otherwise, and will be taken again from the final run.
+notes (Tansy-DPD interface). Every figure below is from run r4, the build of
+commit db1b2c8 from a clean checkout by ``make signoff``, unless it says
+otherwise. They will be taken again from the final run.
 
 Views
 -----
@@ -56,9 +57,11 @@ stops if it does not.
   block's instance to 1.0 (``set_timing_derate -early 1.0`` and ``-late 1.0``
   on the instance, for cell delays and checks) and keeps its own derates on
   its cells and nets, the nets at the block's pins included.
-* An output pin's capacitance is the block's own wire from its port buffer to
-  the pin, up to 0.17 pF on ``coef_*`` (run r3). Each clock-to-output table is
-  indexed by the whole load of the net, with that capacitance in it, as the
+* An output pin's capacitance is the block's own wire from the cell that drives
+  the pin to the pin. In run r4 it is at most 0.065 pF on ``coef_*``
+  (``coef_data[7]`` in the slow model, 0.051 pF in the fast one), against
+  0.17 pF in run r3, and at most 0.059 pF on ``pkt_out_*``. Each
+  clock-to-output table is indexed by the whole load of the net, with that capacitance in it, as the
   chip's STA adds it. The tables run from the pin's capacitance alone to
   1.2 pF, where the port buffer's own table ends.
 * Setup and hold assume an ideal edge at the input pin, since the models are
@@ -66,17 +69,21 @@ stops if it does not.
 
 ``scripts/check_timing_model.py`` compares both models with flat timing that
 it runs itself on the final netlist, the SPEF and the functional SDC, at loads
-between the tables' points. On the run r3 database every figure agrees within
-its tolerance of 2% or 10 ps. Setup and hold agree to 0.1 ps, and the worst
-clock to output is 0.018 ns above flat timing (``coef_data[25]`` with 1 pF at
-the fast corner).
+between the tables' points. Its tolerance is 2% or 10 ps. On the run r4
+database the check fails at the fast corner. Three clock-to-output figures are
+outside the tolerance, all on falling ``pkt_out_data`` outputs with 1 pF, where
+the model is up to 0.022 ns below flat timing (0.942 against 0.965 ns on
+``pkt_out_data[3]``). The model is then optimistic for setup at the chip's
+receiving register. Every other figure agrees. Setup and hold agree to 0.1 ps,
+and clock to output on ``coef_*`` to 0.003 ns at both corners.
 
 Outline, pins and layers
 ------------------------
 
 The block is 3386.88 x 846.72 um with its origin at the lower left, and its
 core runs from (10.08, 11.34) to (3376.80, 835.38). It abuts the transmit path
-on the north edge and the observation receiver on the south edge.
+on the north edge and the observation receiver on the south edge. The pin
+positions below are those of run r4's abstract and pin order files.
 
 =====  ===============================================  ========  ===================
 edge   pins                                             layer     x or y (um)
@@ -87,17 +94,22 @@ west   ``pkt_*``, clocks, resets, ``scan_*``             Metal3
 =====  ===============================================  ========  ===================
 
 The pin order files give each north and south pin with its x centre. Signals
-use Metal1 to Metal5, and the abstract blocks Metal1 to TopMetal1 over the
-whole block. TopMetal2 carries nothing of the block and is left to the chip.
+use Metal1 to Metal5. The abstract blocks Metal1 to TopMetal1 over the full
+height from x = 0 to 3376.80 um, the east end of the core. The east margin of
+10.08 um is left open in the abstract, and run r4's GDS has no metal there,
+only well and implant shapes of the core rows. TopMetal2 carries nothing of the
+block and is left to the chip.
 
 Power
 -----
 
 The supply pins ``VDD`` and ``VSS`` are vertical TopMetal1 straps, 2.2 um
-wide and 44 of each, running from y = 11.12 to 835.60 um. Each net's straps
-are 75.6 um apart, with the ``VSS`` straps halfway between the ``VDD`` straps
-(the first ``VDD`` strap at x = 65.68 um). The chip connects them from
-horizontal TopMetal2 straps.
+wide, 44 of ``VDD`` and 45 of ``VSS``, running the height of the core (y =
+11.12 to 835.60 um, and 10.71 to 836.01 um for 23 of the ``VSS`` straps). Each
+net's straps are 75.6 um apart, with the ``VSS`` straps halfway between the
+``VDD`` straps. The first ``VSS`` strap is at x = 27.88 um and the first ``VDD``
+strap at x = 65.68 um. The chip connects them from horizontal TopMetal2
+straps.
 
 The IR figures assume the chip feeds each rail where its TopMetal2 straps cross
 the block's pins, with each rail's straps 150 um apart and the ``VSS`` straps
@@ -115,9 +127,11 @@ static IR drop, ``VDD``/``VSS``  0.11% and 0.10%     r3 database, ir rerun
 Clocks
 ------
 
-``clk`` enters on the west edge and runs along a buffered trunk to the centre
-of the strip before it fans out, so its insertion delay is large. ``fab_clk``
-stays at the west end. The models carry the insertion as clock tree arcs.
+``clk`` enters at the middle of the west edge and runs along a trunk of
+``buf_16`` to the centre of the core. A balanced tree spreads it from there to
+eight taps, one in each eighth of the core, so its insertion delay is large.
+``fab_clk`` stays at the west end. The models carry the insertion as clock tree
+arcs.
 
 ===========  ======  ==========================  ==========================
 clock        corner  insertion, min to max (ns)  mean at the registers (ns)
@@ -144,33 +158,36 @@ insertion.
 Port timing
 -----------
 
-The table gives the models' figures for each port group, with the derates and
-relative to the edge at the block's clock pin. Setup and hold are the worst
-over the group's bits and both transitions. Clock to output is with no load
-beyond the pin's own capacitance, and rises by 0.10 to 0.15 ns at the slow
-corner and 0.05 to 0.08 ns at the fast one for each 0.1 pF that the chip adds.
+The table gives the figures of run r4's models for each port group, with the
+derates and relative to the edge at the block's clock pin. Setup and hold are
+the worst over the group's bits and both transitions. Clock to output is with
+no load beyond the pin's own capacitance, and rises by 0.06 to 0.14 ns at the
+slow corner and 0.03 to 0.06 ns at the fast one for each 0.1 pF that the chip
+adds.
 
 =======  ======  =======  ===============  ===============  ================
 group    clock   corner   setup (ns)       hold (ns)        clock to output
                                                             (ns)
 =======  ======  =======  ===============  ===============  ================
-tx       clk     slow     -2.64            3.42
-fb       clk     slow     -2.66            3.43
-coef     clk     slow                                       5.02 to 6.56
-pkt      fab     slow     2.42             -0.09            1.16 to 1.44
-scan_in  clk     slow     -2.48            3.42
-scan_in  fab     slow     0.63             -0.38
-tx       clk     fast     -1.11            1.42
-fb       clk     fast     -1.12            1.43
-coef     clk     fast                                       2.07 to 2.59
-pkt      fab     fast     0.87             0.00             0.49 to 0.59
-scan_in  clk     fast     -1.03            1.42
-scan_in  fab     fast     0.24             -0.14
+tx       clk     slow     -0.91            1.88
+fb       clk     slow     -0.94            1.90
+coef     clk     slow                                       3.59 to 4.90
+pkt      fab     slow     2.41             0.04             1.18 to 1.57
+scan_in  clk     slow     0.37             1.77
+scan_in  fab     slow     0.75             -0.47
+tx       clk     fast     -0.44            0.81
+fb       clk     fast     -0.44            0.82
+coef     clk     fast                                       1.50 to 2.00
+pkt      fab     fast     0.89             0.03             0.50 to 0.64
+scan_in  clk     fast     0.04             0.80
+scan_in  fab     fast     0.30             -0.17
 =======  ======  =======  ===============  ===============  ================
 
-A large hold and a negative setup on the ``clk`` inputs follow from the
-insertion: the block samples about 4 ns after the edge reaches its pin at the
-slow corner. In mode ``func`` ``scan_out`` is held low and ``scan_en`` and
+A large hold and a negative setup on ``tx`` and ``fb`` follow from the
+insertion, since the block samples about 3 ns after the edge reaches its pin at
+the slow corner. The ``scan_in`` pins of the ``clk`` chains have a positive
+setup, because the first flop of a chain can sit far from its pin (2.9 mm for
+``scan_in[6]`` in run r4). In mode ``func`` ``scan_out`` is held low and ``scan_en`` and
 ``scan_mode`` are constant, so the models give them no arcs. The reset inputs
 carry only the bound of one core period that the SDC sets on them.
 
@@ -216,18 +233,19 @@ capture  1          0            as the pattern   one pulse, functional constrai
 =======  =========  ===========  ===============  ======================================
 
 =====  ===========  ==========
+=====  ===========  ==========
 chain  clock        flops
 =====  ===========  ==========
-0-2    ``clk``      1,084 each
-3-6    ``clk``      1,083 each
+0-1    ``clk``      1,095 each
+2-6    ``clk``      1,094 each
 7      ``fab_clk``  254
 =====  ===========  ==========
 
-Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and
-``tansy_dpd_scan_chains.txt`` lists its flops in order from ``scan_in``. No
-chain changes clock, and none ends on a synchronizer's first stage. Each
-``scan_out`` is driven through an AND with ``scan_mode``, so it is low outside
-test. Every clock gate takes ``scan_en`` on its test enable, so all gates are
+The chain lengths are those of run r4. Chain ``n`` runs from ``scan_in[n]`` to
+``scan_out[n]``, and ``tansy_dpd_scan_chains.txt`` lists its flops in order
+from ``scan_in``. No chain changes clock, and none ends on a synchronizer's
+first stage. Each ``scan_out`` is driven through an AND with ``scan_mode`` and
+then a port buffer, so it is low outside test. Every clock gate takes ``scan_en`` on its test enable, so all gates are
 open while the chains shift.
 
 Each SRAM's BIST port is tied off: ``A_BIST_EN``, ``A_BIST_CLK``,
