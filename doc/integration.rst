@@ -60,10 +60,10 @@ stops if it does not.
 * An output pin's capacitance is the block's own wire from the cell that drives
   the pin to the pin. In run r4 it is at most 0.065 pF on ``coef_*``
   (``coef_data[7]`` in the slow model, 0.051 pF in the fast one), against
-  0.17 pF in run r3, and at most 0.059 pF on ``pkt_out_*``. Each
-  clock-to-output table is indexed by the whole load of the net, with that capacitance in it, as the
-  chip's STA adds it. The tables run from the pin's capacitance alone to
-  1.2 pF, where the port buffer's own table ends.
+  0.17 pF in run r3, and at most 0.059 pF on the packet outputs. Each
+  clock-to-output table is indexed by the whole load of the net, with that
+  capacitance in it, as the chip's STA adds it. The tables run from the pin's
+  capacitance alone to 1.2 pF, where the port buffer's own table ends.
 * Setup and hold assume an ideal edge at the input pin, since the models are
   written without a driving cell.
 
@@ -266,14 +266,18 @@ The block is not signed off. These are the open items of run r3.
   0.595 ns).
 * The eight ``scan_out`` ports are driven by their AND gate, with no port
   buffer after it.
-* The ``coef_*`` port buffers sit away from their pins (``coef_commit``'s is
-  0.74 mm along the edge from its pin), so these outputs carry up to 0.17 pF
-  of the block's own wire, and ``coef_commit`` 0.07 ns of wire delay at the
-  slow corner. The models give that wire as pin capacitance.
+* The ``coef_*`` port buffers and port registers still sit away from their
+  pins in run r4, which had no placement step for port cells. The flow's
+  long-wire repair buffers the wires, so the cell that drives each pin is 127
+  to 323 um from it, and the register is up to 1.5 mm from that cell
+  (``coef_write``). These outputs carry up to 0.065 pF of the block's own
+  wire, with at most 0.014 ns of wire delay at the pin at the slow corner
+  (``coef_data[14]``). The models give that wire as pin capacitance.
 * The models have one clock-to-output table for each transition, so the chip
   uses the same figure for hold as for setup at the outputs. At the slow
-  corner flat timing gives ``coef_commit`` and ``coef_data[3]``, the two
-  outputs we read, 0.63 and 0.50 ns less at their earliest than at their
-  latest.
+  corner flat timing of run r4 gives each ``coef_*`` output 0.34 to 0.47 ns
+  less at its earliest than at its latest, and each packet output 0.11 to
+  0.15 ns less. At the fast corner the spread is 0.14 to 0.19 ns and 0.05 to
+  0.06 ns.
 * The models cover mode ``func`` only. Scan timing at the chip is from the
   ``shift`` SDC files, for which no model is written.
