@@ -233,7 +233,6 @@ capture  1          0            as the pattern   one pulse, functional constrai
 =======  =========  ===========  ===============  ======================================
 
 =====  ===========  ==========
-=====  ===========  ==========
 chain  clock        flops
 =====  ===========  ==========
 0-1    ``clk``      1,095 each
