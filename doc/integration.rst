@@ -117,11 +117,14 @@ halfway between the ``VDD`` ones (``scripts/report_power_sources.py --pitch
 150``). The chip's grid must feed the block at least that densely. The limit of
 3% per rail is shared between the block and the chip, since their drops add.
 
+Both figures are still run r3's, since run r4's sign-off run had not ended
+when these notes were taken.
+
 ===============================  ==================  ==========================
 figure                           value               source
 ===============================  ==================  ==========================
-power at the bench's workload    72.6 mW             r3, sign-off power
-static IR drop, ``VDD``/``VSS``  0.11% and 0.10%     r3 database, ir rerun
+power at the bench's workload    72.6 mW             run r3, sign-off power
+static IR drop, ``VDD``/``VSS``  0.11% and 0.10%     run r3, ir rerun
 ===============================  ==================  ==========================
 
 Clocks
@@ -136,14 +139,19 @@ arcs.
 ===========  ======  ==========================  ==========================
 clock        corner  insertion, min to max (ns)  mean at the registers (ns)
 ===========  ======  ==========================  ==========================
-``clk``      slow    3.77 to 4.65                4.243
-``clk``      fast    1.56 to 1.93                1.754
-``fab_clk``  slow    0.56 to 0.68                0.680
-``fab_clk``  fast    0.24 to 0.30                0.285
+``clk``      slow    2.27 to 2.98                3.083
+``clk``      fast    0.98 to 1.27                1.167
+``fab_clk``  slow    0.45 to 0.70                0.779
+``fab_clk``  fast    0.20 to 0.30                0.285
 ===========  ======  ==========================  ==========================
 
-The insertion is from the models, early at its minimum and late at its
-maximum, the mean from sign-off's clocks check.
+The insertion is from run r4's models, early at its minimum and late at its
+maximum, from an ideal edge at the clock pin. The mean is from run r4's clock
+tree report, late at the slow corner and early at the fast one. It was taken
+after clock tree synthesis with estimated wires and with the SDC's driving cell
+on the clock pin, so at the slow corner it lies above the models' range. The
+sign-off's clocks check of run r4, which gives the mean on the routed layout,
+had not ended when these figures were taken.
 
 The specification's port budgets (3.0 ns on ``tx_*`` and ``coef_*``, 3.3 ns on
 ``fb_*``, 9 ns on ``pkt_*``) count from the clock's mean arrival at the block's
@@ -256,15 +264,22 @@ BIST.
 What is not signed off
 ----------------------
 
-The block is not signed off. These are the open items of run r3.
+The block is not signed off. These are the open items of run r4, from the
+project's list of pending misses. Run r4's sign-off run had not ended when these
+notes were taken, so its verdict is not in them.
 
-* Setup at the slow corner misses by 0.623 ns on 24 endpoints inside the
-  block (the sequencer's lane selects, the solver's gain smoothing and the
-  conditioning unit's error rows). No port path is among them.
-* Six SRAM data pins are over their slew limit (worst 0.878 ns against
-  0.595 ns).
-* The eight ``scan_out`` ports are driven by their AND gate, with no port
-  buffer after it.
+* Eight nets of the ``clk`` trunk are open, each in two pieces, among them
+  ``clk`` itself and ``clock_trunk_3_out``. They were whole after detailed
+  routing and were broken when the ECO round routed again. LVS and the routing
+  check fail on them, and five Metal3 minimum-area errors sit at the ends of
+  the broken wires.
+* Those eight nets have partial parasitics at every corner. The clock
+  insertion and the port timing above are taken with them, and will change
+  when the nets are whole.
+* The timing model check fails at the fast corner on three packet outputs, by
+  up to 0.022 ns, as given above.
+* The committed views are run r4's. The RTL and the flow changed after run r4,
+  so the next run builds different views.
 * The ``coef_*`` port buffers and port registers still sit away from their
   pins in run r4, which had no placement step for port cells. The flow's
   long-wire repair buffers the wires, so the cell that drives each pin is 127
