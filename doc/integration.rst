@@ -117,14 +117,11 @@ halfway between the ``VDD`` ones (``scripts/report_power_sources.py --pitch
 150``). The chip's grid must feed the block at least that densely. The limit of
 3% per rail is shared between the block and the chip, since their drops add.
 
-Both figures are still run r3's, since run r4's sign-off run had not ended
-when these notes were taken.
-
 ===============================  ==================  ==========================
 figure                           value               source
 ===============================  ==================  ==========================
-power at the bench's workload    72.6 mW             run r3, sign-off power
-static IR drop, ``VDD``/``VSS``  0.11% and 0.10%     run r3, ir rerun
+power at the bench's workload    74.7 mW             run r4, sign-off power
+static IR drop, ``VDD``/``VSS``  0.11% and 0.11%     run r4, sign-off ir
 ===============================  ==================  ==========================
 
 Clocks
@@ -139,19 +136,15 @@ arcs.
 ===========  ======  ==========================  ==========================
 clock        corner  insertion, min to max (ns)  mean at the registers (ns)
 ===========  ======  ==========================  ==========================
-``clk``      slow    2.27 to 2.98                3.083
-``clk``      fast    0.98 to 1.27                1.167
-``fab_clk``  slow    0.45 to 0.70                0.779
-``fab_clk``  fast    0.20 to 0.30                0.285
+``clk``      slow    2.27 to 2.98                2.719
+``clk``      fast    0.98 to 1.27                1.154
+``fab_clk``  slow    0.45 to 0.70                0.705
+``fab_clk``  fast    0.20 to 0.30                0.293
 ===========  ======  ==========================  ==========================
 
 The insertion is from run r4's models, early at its minimum and late at its
-maximum, from an ideal edge at the clock pin. The mean is from run r4's clock
-tree report, late at the slow corner and early at the fast one. It was taken
-after clock tree synthesis with estimated wires and with the SDC's driving cell
-on the clock pin, so at the slow corner it lies above the models' range. The
-sign-off's clocks check of run r4, which gives the mean on the routed layout,
-had not ended when these figures were taken.
+maximum, from an ideal edge at the clock pin. The mean is from run r4's
+sign-off clocks check.
 
 The specification's port budgets (3.0 ns on ``tx_*`` and ``coef_*``, 3.3 ns on
 ``fb_*``, 9 ns on ``pkt_*``) count from the clock's mean arrival at the block's
@@ -264,9 +257,10 @@ BIST.
 What is not signed off
 ----------------------
 
-The block is not signed off. These are the open items of run r4, from the
-project's list of pending misses. Run r4's sign-off run had not ended when these
-notes were taken, so its verdict is not in them.
+The block is not signed off. Run r4's sign-off fails its routing, drc, lvs,
+parasitics, electrical and rebuilt checks. These are the open items of run r4
+from the project's list of pending misses. The drc and electrical failures are
+not yet described here.
 
 * Eight nets of the ``clk`` trunk are open, each in two pieces, among them
   ``clk`` itself and ``clock_trunk_3_out``. They were whole after detailed
