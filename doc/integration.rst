@@ -259,14 +259,14 @@ What is not signed off
 
 The block is not signed off. Run r4's sign-off fails its routing, drc, lvs,
 parasitics, electrical and rebuilt checks. These are the open items of run r4
-from the project's list of pending misses. The drc and electrical failures are
-not yet described here.
+from the project's list of pending misses. The electrical check fails only on
+a pending row for the ``scan_out`` port buffers that run r4 no longer needs.
 
 * Eight nets of the ``clk`` trunk are open, each in two pieces, among them
   ``clk`` itself and ``clock_trunk_3_out``. They were whole after detailed
   routing and were broken when the ECO round routed again. LVS and the routing
-  check fail on them, and five Metal3 minimum-area errors sit at the ends of
-  the broken wires.
+  check fail on them. Five Metal3 and three Metal5 minimum-area errors of the
+  drc check sit at the ends of the broken wires (y = 424 to 426 um).
 * Those eight nets have partial parasitics at every corner. The clock
   insertion and the port timing above are taken with them, and will change
   when the nets are whole.
