@@ -122,3 +122,14 @@ standard-cell area with the eight SRAMs, without fill.
      - 1,549,057 (with macros)
      - +0.513
      - ``p5_port_cells.rst``
+   * - r4
+     - 2026-12-24
+     - GDS, views and sign-off run, ``make signoff`` from a clean checkout
+     - +0.040
+     - 0.000
+     - +0.124
+     - 0
+     - 8
+     - 1,681,169 (with macros)
+     - +0.122
+     - ``r4_closure.rst``

@@ -128,9 +128,61 @@ figures at the fast corner with a 1 pF load, by 0.022 ns (0.9424 against
 Sign-off
 --------
 
-RESULTS
+The whole run took 82 minutes after the own checks, and wrote
+``runs/signoff.csv``::
+
+    FAIL  rebuilt      2 of 10 items passed
+    FAIL  electrical   19 of 20 items passed
+    FAIL  parasitics   0 of 3 items passed
+    FAIL  lvs          9 of 10 items passed
+    FAIL  routing      4 of 7 items passed
+    FAIL  drc          3 of 5 items passed
+    SIGNOFF FAIL tansy_dpd (not signed off): 24 passed; failed: routing, drc,
+    lvs, parasitics, electrical, rebuilt; not applicable: frozen, levels,
+    faults, record
+
+Timing passes in both modes at every corner: setup +0.040 ns at the slow
+corner (func), hold +0.124 ns at the fast corner, clock-pin slew 81 ps, port
+skew 0.195 ns. No setup path fails, so there is no list of failing paths;
+the worst setup endpoints are the accumulator file's ``value_im[33]`` bits
+from ``u_accum.gen_entry[13].mux_select[5]``, the worst hold endpoint
+``u_condition.corrected_re_high[16]``. Electrical failed only on the pending
+row for the ``scan_out`` port buffers, which now have one each. The other
+passes: lock, design, size, structure, placement, antenna, crossings (8 of
+8), equiv, slack, corners, grid, constrained, clocks, exceptions, sdc,
+coverage (95.8% of lines, 97.0% of branches), power (74.7 mW), macros, bench
+(16 of 16, 36,441 cycles), ir (0.114%), gatesim (24 of 24), rtl, mutants
+(29 of 30, 19 of 20) and goals (die area 2,867,739 um2).
+
+The failures of routing, drc, lvs and parasitics have one cause. Eight nets
+of the clk trunk (``clk``, ``clock_trunk_2_out``, ``clock_trunk_3_out`` and
+five ``clock_branch`` nets) are open, each in two pieces, and the cut ends
+break the minimum-area rule on Metal3 and Metal5 (8 errors). The nets were
+whole after detailed routing: the flow's own SPEF of ``6_route`` has one
+resistor chain for each. The ECO round's ``detailed_route`` runs over a
+routed database and reworked these wires, which carry the trunk's
+double-width rule, and left a Metal3 run of ``clock_branch_1_852_1_out``
+from 943.2 to 1259.5 um out; it counts no violation for this. The flow's
+timing and the sign-off slack above were therefore taken with these eight
+nets only partly extracted. The rebuilt check compared r3's committed views
+with r4's and failed as expected.
 
 What follows
 ------------
 
-FOLLOWS
+* The ECO round now takes out the wires of every net with a widening rule
+  before each of its detailed routes, so the router lays them again from
+  their guides, and checks its own extraction for open nets; a round with one
+  is dropped, and the stage fails if the final database has one. The check
+  fails on r4's ``6_final`` (8 open) and passes on its ``6_route``. Run on a
+  copy of r4's ``6_route`` the fixed stage kept its round with 0 open nets,
+  setup +0.081 ns, hold +0.131 ns and no slew or capacitance miss. It has not
+  been through sign-off.
+* The views committed under ``views/`` are r4's. The RTL changed after this
+  run only where each change is proved equal to its earlier form (the
+  carry-save reduction as modules, the accumulator file's select mask, both
+  for simulation speed), and the flow places the port buffers and port
+  registers at their pins, so the next run rebuilds different views.
+* The correlation aim (well under 0.1 ns) and the clock insertion aim
+  (under 3 ns) are not met, and the timing models miss on three
+  ``pkt_out_data`` figures.

@@ -11,45 +11,61 @@ writes the six new coefficients to the predistortion actuator in the transmit
 path. It is one flat IHP SG13G2 hard macro, top module `tansy_dpd`, clocked at
 135 MHz, with eight 256x32 SRAMs.
 
-![Routed layout of run r3](runs/r3_routed.png)
+![Routed layout of run r4](runs/r4_routed.png)
 
-The design is **not signed off**. Run r3 took the frozen RTL through every
-stage to GDS and the hand-off views and ran the whole sign-off: 26 checks
-pass, among them LVS, DRC, antennas, equivalence, crossings, gatesim, the bench
-and hold at every corner. Three misses remain, all in `signoff/pending`: setup
-at the slow corner by 0.623 ns on 24 endpoints, slew on six SRAM data pins, and
-the eight `scan_out` ports, which lack a port buffer.
-The IR check of that run failed on feed points left from the previous outline;
-rerun on the regenerated points it passed.
+The design is **not signed off**. Run r4 (commit db1b2c8) was one `make
+signoff` from a clean checkout: every stage from synthesis to GDS and the
+views, the own checks and the whole sign-off run. Timing passes in both modes
+at every corner, with setup +0.040 ns at the slow corner and hold +0.124 ns at
+the fast one, and 24 checks pass, among them the bench, gatesim, equivalence,
+crossings, IR drop, power, coverage and mutants. The run ends in SIGNOFF FAIL
+on one layout fault and one stale view set, all in `signoff/pending`:
+
+* eight nets of the `clk` trunk are open after the ECO round's routing, which
+  fails LVS, routing, parasitics and DRC (8 minimum-area errors at the cut
+  ends);
+* the committed views were r3's, so the rebuilt check failed (the views under
+  `views/` are now r4's);
+* electrical failed only on a pending row that r4 no longer needed (the
+  `scan_out` port buffers, now in place).
+
+The own checks pass except the timing models, which miss on three
+`pkt_out_data` clock-to-output figures at the fast corner by 0.022 ns.
+The ECO stage has been changed since r4 so that it reroutes these wide clock
+wires and drops a round that leaves a net open; on a copy of r4's routed
+database it kept its round with no open net, setup +0.081 ns and hold
++0.131 ns. That change has not been through a whole run yet.
 
 ## Targets and results
 
 Each figure names the run that gave it. The run records are in `runs/`; run
-r3 is commit a82a4a4, the RTL frozen at b587254.
+r4 is commit db1b2c8, the RTL frozen at b587254 with the post-freeze changes
+that each name their reason in the history.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| update latency, trigger to `coef_commit` | 38,000 cycles | 36,441 cycles | r3 (sign-off bench) |
-| full updates bit-exact against the model | all | 8 vector files, 31 updates, all bit-exact, on RTL and on the synthesized and final netlists | r3 (bench, gatesim 24 of 24) |
-| accumulate loop setup slack, slow corner | >= 0 ns, no exception | +0.381 ns, extracted | r3 (own check) |
-| accumulate loop hold slack, fast corner | >= 0 ns | +0.120 ns, extracted | r3 (own check) |
-| core clock, slow corner with OCV | 7.407 ns | WNS -0.623 ns, TNS -4.105 ns, 24 endpoints (**miss**) | r3 (sign-off slack) |
-| hold, every corner and mode | >= 0 ns | worst +0.075 ns | r3 (sign-off slack) |
-| fabric clock and scan shift | 20 ns, 50 ns | met | r3 (sign-off slack) |
-| slew, capacitance, fanout | Liberty's | 6 SRAM data pins over in slew, worst 0.878 against 0.595 ns (**miss**) | r3 (sign-off electrical) |
-| a buffer at each port | every port | 8 `scan_out` ports driven by a gate (**miss**) | r3 (sign-off electrical) |
-| starting utilization | 52% | 52.19% | r3 (floorplan) |
-| outline | 4:1 strip, fixed at RTL freeze | 3386.88 x 846.72 um, unchanged since the freeze | r3 (floorplan check) |
-| static IR drop | 3% per rail | 0.11% and 0.10% | r3 database, `--only ir` rerun |
-| DRC, LVS, antennas | clean | clean | r3 (sign-off) |
-| line and branch coverage | 90% | 98.6% and 97.6% | r3 (sign-off coverage) |
-| mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | r3 (sign-off mutants) |
-| standard cells (estimate) | about 32,000 planned | 65,299 logic cells at synthesis, 83,352 placed with buffers and clock tree | r3 |
-| power, workload | | 72.6 mW | r3 (sign-off power) |
+| update latency, trigger to `coef_commit` | 38,000 cycles | 36,441 cycles | r4 (sign-off bench) |
+| full updates bit-exact against the model | all | every bench run bit-exact, on RTL and on the synthesized and final netlists | r4 (bench 16 of 16, gatesim 24 of 24) |
+| accumulate loop setup slack, slow corner | >= 0 ns, no exception | +0.122 ns, extracted | r4 (own check) |
+| accumulate loop hold slack, fast corner | >= 0 ns | +0.133 ns, extracted | r4 (own check) |
+| core clock, slow corner with OCV | 7.407 ns | setup +0.040 ns, TNS 0 (8 trunk nets only partly extracted) | r4 (sign-off slack) |
+| hold, every corner and mode | >= 0 ns | worst +0.124 ns | r4 (sign-off slack) |
+| fabric clock and scan shift | 20 ns, 50 ns | met | r4 (sign-off slack) |
+| slew, capacitance, fanout | Liberty's | met | r4 (sign-off electrical) |
+| a buffer at each port | every port | met | r4 (sign-off electrical) |
+| starting utilization | 52% | 52.46% | r4 (floorplan check) |
+| outline | 4:1 strip, fixed at RTL freeze | 3386.88 x 846.72 um, unchanged since the freeze | r4 (floorplan check, goals) |
+| static IR drop | 3% per rail | 0.114% on VDD, 0.107% on VSS | r4 (sign-off ir) |
+| DRC, LVS, antennas | clean | antennas clean; 8 opens and 8 minimum-area errors on the clock trunk (**miss**) | r4 (sign-off) |
+| line and branch coverage | 90% | 95.8% and 97.0% | r4 (sign-off coverage) |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r4 (sign-off mutants) |
+| standard cells (estimate) | about 32,000 planned | 65,671 logic cells at synthesis, 88,052 placed with buffers and clock tree | r4 |
+| power, workload | | 74.7 mW | r4 (sign-off power) |
 
-The planned cell count was an estimate; the arithmetic (the solver's multiplier
-and divider, the twelve multipliers of the conditioning unit) takes more than
-it assumed. The size stays within the specification's bar of 96,000 cells.
+The planned cell count was an estimate. The specification's section on unit
+sizes gives each unit as synthesized on its own beside the first estimate:
+the solver (18,824 cells) and the conditioning unit (17,019) were not sized by
+it, and each lane takes about 5,400 cells against 4,000.
 
 ## RTL freeze
 
@@ -61,49 +77,64 @@ and a core from (10.08, 11.34) to (3376.80, 835.38), a 4:1 strip. The
 floorplan check fails on any other outline. The specification (doc/plan.rst,
 section RTL freeze) derives it.
 
+Each change after the freeze names the report that called for it in its
+commit message and was proved equal to its earlier form or, where it moves a
+cycle, checked by the bench at cycle level. They fill the same outline: run r4
+started at 52.46%.
+
 ## Open items and weaknesses
 
-* Setup at the slow corner misses by 0.623 ns, worst in the sequencer's lane
-  select decode, which crosses the strip from the sequencer to the lanes on weak
-  drivers, then in the solver's gain smoothing (-0.424 ns) and the
-  conditioning unit's error rows (-0.152 ns). Global route read the same design
-  at -0.014 ns, so the flow's last repair sees too little of these wires.
-* Six SRAM data pins are over their slew limit. One write-data register
-  drives the same pin of the four banks of a capture; the ECO stage's repair
-  did not mend them.
-* Each `scan_out` is driven straight by the AND with `scan_mode` that holds it
-  low outside scan, with no port buffer after it.
-* The detailed router, run again over a routed database, cut the wires of
-  the clock_trunk rule in run r4's ECO round. Eight nets came out open with
-  no routing violation counted. The ECO stage now takes out the wires of every
-  net whose rule widens a routing layer before each detailed route, and drops
-  a round whose extraction leaves any net open. The detailed route stage's
-  antenna rounds also run the router over its own wires and have no such check
-  of their own. An open net from them makes the ECO stage fail on its final
-  extraction.
-* The ECO stage repairs no setup, since on run r1 a round cost 0.35 ns on the
-  worst path for a cause not found. It ran in r3 for slew and raised TNS from
-  -1.794 to -4.106 ns at the same WNS.
-* Two mutants of run r3 survive the bench and change no port: the sequencer's
-  abort constant in the pass request, and the divider's step clock-gate enable
-  held open (power only). Each has a proof on its unit in `formal/`, and the
-  step from the unit to the ports is read from the RTL, as the notes there say.
-  The third, `carry_zero[321]` of the multiplier's final adder, is the carry
-  out of bits 3:2 and not an unused carry. The division vectors now catch it
-  with an update whose n0 is 0.
-* The bench's runs can take longer than the 40 s the sign-off asks for on a
-  loaded machine. With the carry-save rows and 3:2 steps at fixed indices they
-  took 42 s in all, against 94 s for the earlier form, back to back under a
-  load average of 8 with other jobs sharing the cores. The carry-save
-  arithmetic of the lanes, the conditioning unit and the basis unit is now
-  under a tenth of the workload run (perf). The accumulator file and its
-  adders take about 38% and the solver about 30%. The accumulator file's
-  select mask loop runs 68 times per entry, above Verilator's default unroll
-  limit of 64, so it stays a run-time loop with a division per bit. About a
-  fifth of the time is Verilator's scheduler, which checks the triggers of
-  about 100 gated clocks at every evaluation.
+* Eight `clk` trunk nets were open in run r4, cut by the detailed router when
+  the ECO round ran it over the routed database; the nets carry the trunk's
+  double-width rule. It counted no violation for them. The ECO stage now takes
+  out the wires of every net whose rule widens a routing layer before each of
+  its detailed routes, checks its own extraction for open nets
+  (`flow/open_nets.tcl`, seen failing on r4's final database) and drops a
+  round that leaves one. The detailed route stage's antenna rounds also run
+  the router over its own wires and have no such check; an open from them
+  makes the ECO stage fail on its final extraction. Not yet through a whole
+  run.
+* The timing models miss on three `pkt_out_data` clock-to-output figures at
+  the fast corner with a 1 pF load, by 0.022 ns (run r4). The models hold
+  only the latest clock to output, so a chip that times hold on the outputs
+  reads them late: flat timing gives `coef_*` 0.34 to 0.47 ns less at its
+  earliest (slow corner). There is no model for mode `shift`.
+* Global route reads the design 0.137 ns slower than the routed layout on
+  average over the worst 200 endpoints of run r4 (largest gap 0.344 ns), mostly
+  in the accumulator file, whose many short nets the fitted estimate makes
+  about a quarter heavier than extracted. The aim of a gap well under 0.1 ns
+  is not met.
+* The clock insertion is 3.08 ns at the slow corner (r4, after the tree),
+  against 4.31 ns in r3 and an aim of 3 ns, and the gated groups take 427
+  balancing buffers. The divider's step gate, with 231 registers, sets the
+  target of every group.
+* The lanes and the basis unit are placed east of the conditioning unit, not
+  at the centre beside the accumulator file as the floorplan plans. Placement
+  guides tried on r3 made routed timing worse, and no failing path in r4
+  comes from the distance.
+* Two mutants survive the bench and change no port: the sequencer's abort
+  constant in the pass request, and the divider's step clock-gate enable held
+  open (power only). Each has a proof on its unit (`python3
+  formal/run_mutant_proofs.py`, k-induction on smtbmc z3); the step from the
+  unit to the ports is read from the RTL, as `formal/README.rst` says. The
+  third survivor of r3, `carry_zero[321]` of the multiplier's final adder, is
+  the carry out of bits 3:2 and not an unused carry; the division vectors now
+  catch it with an update whose n0 is 0.
+* The bench's runs took 73 s in all after the carry-save package, against
+  313 s before it, under the same load. With the reduction as modules and the accumulator file's select
+  mask as straight-line slices, they took 24.9 to 31.7 s in all against 44 to
+  47 s for the form before, back to back under a load average of 3 to 7. Run
+  r4 had neither change and its runs took 88 s in all. About half of what is
+  left is Verilator's scheduler, which checks the triggers of about 100 gated
+  clocks at every evaluation.
+* The post-freeze proofs in `formal/` (`formal/run.sh`, `make -C formal`,
+  `formal/revision_equivalence.sh`, `formal/simulation_equivalence.sh`) use
+  yosys' equivalence induction, which has no base case: a change that is equal
+  only from reset can pass it, as one deliberate fault of the accumulator
+  file's select copies did. None of them runs in CI.
 * `signoff/tansy_dpd.power.toml` is generated from the routed database of the
-  frozen outline and must be written again if the supply pins move.
+  frozen outline; `make signoff` writes it again and stops if the committed
+  copy differs.
 
 ## Building and testing
 
@@ -141,9 +172,14 @@ own checks are
   fast corner on the extracted layout (`flow/report_accumulate_loop.tcl`),
 * the floorplan check: frozen outline, starting utilization, macro rows and
   orientation, keep-outs, pin sides, supply and routing layers, scan chains
-  (`scripts/check_floorplan.py`).
+  (`scripts/check_floorplan.py`),
+* the timing models against flat timing of the final netlist with its SPEF:
+  setup, hold and clock to output of each port group at both corners, within
+  2% or 10 ps (`scripts/check_timing_model.py`).
 
-Each was seen to fail on a bad input. The SDC sets no limit on clock-path slew,
+Before the sign-off run, `make power-sources` writes the IR check's feed points
+from the final database and stops if `signoff/tansy_dpd.power.toml` differs.
+Each check was seen to fail on a bad input. The SDC sets no limit on clock-path slew,
 so there is no own clock-slew script; sign-off's clocks check reads the slew at
 the registers' clock pins. A check that fails must stand in `signoff/pending`,
 or `make signoff` fails.
@@ -151,6 +187,13 @@ or `make signoff` fails.
 `make ci` is what `.ci/run` calls: the tests, the flow through detailed
 placement with its design checks, the floorplan check, the accumulate-loop
 report and `signoff run --early` on the placed database.
+
+`make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to
+`runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars.
+The reports behind a run record come from `flow/report_clock_tree.tcl`,
+`flow/report_clock_pessimism.tcl`, `scripts/report_endpoint_slack.tcl` with
+`scripts/correlate_slack.py`, and `make -C flow unit_image` (cells coloured by
+unit).
 
 `build` may be a link to a folder outside the checkout; the Makefile creates
 whatever it needs below it.
@@ -162,7 +205,8 @@ The project needs these installed tools, and copies none of them:
 * `signoff`, the project's sign-off. Only its SIGNOFF PASS counts as signed off.
 * OpenROAD-flow-scripts (`$FLOW_HOME`) for synthesis, and OpenROAD for the
   later stages.
-* Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout.
+* Yosys with `read_slang`, SymbiYosys with z3 (the proofs in `formal/`),
+  Verilator, Icarus Verilog and KLayout.
 * The IHP SG13G2 PDK at `$PDK_ROOT`, with its SRAM macros.
 * Python 3.11 with numpy and pytest (installed by `.ci/run`).
 
@@ -178,5 +222,7 @@ The project needs these installed tools, and copies none of them:
 | `constraints/` | one SDC per mode, `func` and `shift` |
 | `flow/` | ORFS configuration and the OpenROAD stages, including the ECO |
 | `signoff/` | the sign-off configuration, the specification's limits, the feed points and the pending list |
-| `doc/` | specification, interface notes, design review |
+| `doc/` | specification, interface notes, integration notes, design review |
+| `views/` | the small hand-off views of the last full run (LEF, Liberty, SDC, pin order, scan chains), compared with each rebuild |
+| `formal/` | proofs of the post-freeze changes and of the surviving mutants |
 | `runs/` | the run table and the records of runs that decided something |
