@@ -4,10 +4,11 @@ async2sync
 setattr -mod -unset top
 flatten
 opt_clean
+write_rtlil build/formal/accumulator_file/pair.il
 
 equiv_make accumulator_file_frozen_indexed accumulator_file_current_indexed equivalence
 hierarchy -top equivalence
 equiv_struct
 equiv_simple -undef
-equiv_induct -undef
+equiv_induct -undef -seq 4
 equiv_status -assert

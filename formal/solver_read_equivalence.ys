@@ -4,10 +4,11 @@ async2sync
 setattr -mod -unset top
 flatten
 opt_clean
+write_rtlil build/formal/solver_read/pair.il
 
 equiv_make solver_frozen_decoded solver_current equivalence
 hierarchy -top equivalence
 equiv_struct
 equiv_simple -undef
-equiv_induct -undef
+equiv_induct -undef -seq 4
 equiv_status -assert

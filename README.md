@@ -128,10 +128,14 @@ started at 52.46%.
   left is Verilator's scheduler, which checks the triggers of about 100 gated
   clocks at every evaluation.
 * The post-freeze proofs in `formal/` (`formal/run.sh`, `make -C formal`,
-  `formal/revision_equivalence.sh`, `formal/simulation_equivalence.sh`) use
-  yosys' equivalence induction, which has no base case: a change that is equal
-  only from reset can pass it, as one deliberate fault of the accumulator
-  file's select copies did. None of them runs in CI.
+  `formal/revision_equivalence.sh`, `formal/simulation_equivalence.sh`) add a
+  bounded check of the first 5 cycles from reset to yosys' equivalence
+  induction over 4 cycles, so each is a k-induction over the wires that the two
+  forms share by name. A select copy of the accumulator file that is wrong only
+  after power-up passed the induction alone and fails the bounded check. Both
+  parts take every flop as clocked in every cycle, so a revision that moves a
+  flop behind a clock gate still passes, and they take flops without a reset
+  to start equal in both forms. None of them runs in CI.
 * `signoff/tansy_dpd.power.toml` is generated from the routed database of the
   frozen outline; `make signoff` writes it again and stops if the committed
   copy differs.
