@@ -142,43 +142,163 @@ set figures [scalar_figures]
 # Each table is indexed by the net's whole load, as the chip's tools take it, and that includes
 # the pin's capacitance, which is the block's own wire to the port. The points run from that
 # capacitance alone to the last load of write_timing_model's table, which is where the port
-# buffer's own table ends. The point at 0.8 is there for a step of about 0.1 ns that flat timing
-# of coef_data[25] takes between 1.05 and 1.10 pF at the fast corner (run r3).
-set fractions {0 0.02 0.05 0.125 0.25 0.5 0.8 1}
+# buffer's own table ends.
 set outputs {}
 set points {}
+set output_keys {}
 dict for {key plain} $arcs {
-    set pin [lindex $key 0]
-    if {[lindex $key 2] ne "rising_edge" || [dict exists $outputs $pin]} continue
+    lassign $key pin related type table
+    if {$type ne "rising_edge"} continue
+    dict lappend output_keys $pin $key
+    if {[dict exists $outputs $pin]} continue
     dict set outputs $pin [dict get $port_object $pin]
     set own [dict get $capacitance $pin]
     set last [dict get $last_load $pin]
     if {$own >= $last} { error "$pin: its own capacitance $own pF reaches the end of its table at $last pF" }
-    dict set points $pin [lmap fraction $fractions { expr {$own + $fraction * ($last - $own)} }]
 }
-foreach fraction $fractions {
-    dict for {pin port} $outputs {
-        set_load [expr {$fraction * ([dict get $last_load $pin] - [dict get $capacitance $pin])}] $port
+
+# PARASITICS OF THE OUTPUT NETS
+# The output ports' nets, with the names they use, go from the SPEF into a file of their own.
+# read_spef replaces the parasitics of the nets it reads and keeps the others, so reading this
+# file after each set_load gives the same figures as the whole SPEF in less time.
+set output_spef $work/tansy_dpd_${corner}_outputs.spef
+set file [open $build_dir/views/tansy_dpd_$corner.spef]
+set spef_lines [split [read $file] \n]
+close $file
+set header {}
+set names {}
+set ports {}
+set nets {}
+set used {}
+set section header
+foreach line $spef_lines {
+    if {$line eq "*NAME_MAP"} {
+        set section names
+        continue
     }
-
-    # Read the SPEF again after each set_load. OpenSTA keeps a net's reduced parasitics when the
-    # load on its port changes, which left the coef_* nets at the SDC's load for the small loads
-    # and without their wire for the large ones.
-    read_spef $build_dir/views/tansy_dpd_$corner.spef
-
-    dict for {key plain} $arcs {
-        lassign $key pin related type table
-        if {$type ne "rising_edge"} continue
-        set edge [edge_of $table]
-        if {[string match cell_* $table]} {
-            set end [lindex [find_timing_paths -from [get_clocks $related] -${edge}_to [dict get $outputs $pin] -path_delay max] 0]
-            if {$end eq ""} { error "no path from $related to $pin ($edge)" }
-            dict lappend figures $key [expr {1e9 * [$end data_arrival_time]}]
-        } else {
-            dict lappend figures $key [get_property [dict get $outputs $pin] slew_max_$edge]
+    if {$line eq "*PORTS"} {
+        set section ports
+        continue
+    }
+    if {[string match {\*D_NET *} $line]} {
+        set section net
+        set net {}
+        set output 0
+    }
+    switch $section {
+        header { lappend header $line }
+        names { if {[regexp {^\*(\d+) } $line -> index]} { dict set names $index $line } }
+        ports { if {$line ne ""} { lappend ports $line } }
+        net {
+            lappend net $line
+            if {[regexp {^\*P \S+ O} $line]} { set output 1 }
+            if {$line eq "*END"} {
+                if {$output} {
+                    lappend nets {*}$net {}
+                    foreach index [regexp -all -inline {\*\d+} [join $net \n]] { dict set used [string range $index 1 end] 1 }
+                }
+                set section between
+            }
         }
     }
 }
+unset spef_lines
+if {![llength $nets]} { error "no net of an output port in the SPEF" }
+set file [open $output_spef w]
+puts $file [join $header \n]
+puts $file "*NAME_MAP"
+dict for {index line} $names { if {[dict exists $used $index]} { puts $file $line } }
+puts $file "\n*PORTS"
+puts $file [join $ports \n]
+puts $file ""
+puts $file [join $nets \n]
+close $file
+
+# Sets each pin's whole load of the dict and records its figures there, one load per pin at a time.
+proc measure {loads} {
+    global capacitance outputs output_keys measured output_spef
+    dict for {pin load} $loads {
+        set_load [expr {$load - [dict get $capacitance $pin]}] [dict get $outputs $pin]
+    }
+
+    # Read the output nets' parasitics again after each set_load. OpenSTA keeps a net's reduced
+    # parasitics when the load on its port changes, which left the coef_* nets at the SDC's load
+    # for the small loads and without their wire for the large ones.
+    read_spef $output_spef
+
+    dict for {pin load} $loads {
+        foreach key [dict get $output_keys $pin] {
+            lassign $key pin related type table
+            set edge [edge_of $table]
+            if {[string match cell_* $table]} {
+                set end [lindex [find_timing_paths -from [get_clocks $related] -${edge}_to [dict get $outputs $pin] -path_delay max] 0]
+                if {$end eq ""} { error "no path from $related to $pin ($edge)" }
+                dict set measured $key $load [expr {1e9 * [$end data_arrival_time]}]
+            } else {
+                dict set measured $key $load [get_property [dict get $outputs $pin] slew_max_$edge]
+            }
+        }
+    }
+}
+
+# The points start at fixed fractions of the range. Flat timing bends at the port buffer's table
+# points and steps by up to 34 ps (run r4) where the delay calculator stops reducing the load to an
+# effective capacitance, so a gap is halved wherever flat timing at its middle is more than 2 ps
+# off the line between its ends, down to gaps of 2 fF.
+set fractions {0 0.02 0.05 0.125 0.25 0.5 0.8 1}
+set miss_limit 0.002
+set smallest_gap 0.002
+set measured {}
+foreach fraction $fractions {
+    set loads {}
+    dict for {pin port} $outputs {
+        set own [dict get $capacitance $pin]
+        dict set loads $pin [expr {$own + $fraction * ([dict get $last_load $pin] - $own)}]
+    }
+    measure $loads
+    dict for {pin load} $loads { dict lappend points $pin $load }
+}
+
+set gaps {}
+dict for {pin loads} $points {
+    dict set gaps $pin [lmap low [lrange $loads 0 end-1] high [lrange $loads 1 end] { list $low $high }]
+}
+set rounds [llength $fractions]
+while {[dict size $gaps]} {
+    set middles {}
+    dict for {pin pending} $gaps {
+        lassign [lindex $pending 0] low high
+        dict set middles $pin [expr {($low + $high) / 2}]
+    }
+    measure $middles
+    incr rounds
+    dict for {pin middle} $middles {
+        set pending [lassign [dict get $gaps $pin] gap]
+        lassign $gap low high
+        set miss 0.0
+        foreach key [dict get $output_keys $pin] {
+            set values [dict get $measured $key]
+            set line [expr {([dict get $values $low] + [dict get $values $high]) / 2}]
+            set miss [expr {max($miss, abs([dict get $values $middle] - $line))}]
+        }
+        if {$miss > $miss_limit} {
+            dict lappend points $pin $middle
+            if {$middle - $low >= 2 * $smallest_gap} { lappend pending [list $low $middle] [list $middle $high] }
+        }
+        if {[llength $pending]} { dict set gaps $pin $pending } else { dict unset gaps $pin }
+    }
+}
+
+set point_count 0
+dict for {pin loads} $points {
+    set loads [lsort -real $loads]
+    dict set points $pin $loads
+    incr point_count [llength $loads]
+    foreach key [dict get $output_keys $pin] {
+        dict set figures $key [lmap load $loads { dict get $measured $key $load }]
+    }
+}
+puts "clock to output of [dict size $points] pins at $point_count loads in $rounds timing updates"
 
 # CHECK OF THE METHOD
 # Without the derates the same measurement must give write_timing_model's own setup, hold and
