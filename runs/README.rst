@@ -133,3 +133,14 @@ standard-cell area with the eight SRAMs, without fill.
      - 1,681,169 (with macros)
      - +0.122
      - ``r4_closure.rst``
+   * - r5
+     - 2026-12-24
+     - GDS, views and sign-off run, ``make signoff`` from a clean checkout
+     - +0.006
+     - 0.000
+     - +0.130
+     - 0
+     - 0
+     - 1,674,840 (with macros)
+     - +0.198
+     - ``r5_closure.rst``
