@@ -5,9 +5,11 @@ Tansy-DPD integration notes
 135 MHz and ``fab_clk`` at 50 MHz), two active-low resets and eight scan
 chains. These notes give what the chip needs to place, supply, clock, time and
 test it. The ports, the packet protocol and the registers are in the interface
-notes (Tansy-DPD interface). Every figure below is from run r4, the build of
-commit db1b2c8 from a clean checkout by ``make signoff``, unless it says
-otherwise. They will be taken again from the final run.
+notes (Tansy-DPD interface). Figures read from the committed views (abstract,
+timing models, pin order, scan chains and SDC) are those of run r6, the release
+run (commit 9cf0ba2). Figures of the sign-off checks (power, IR drop, the
+clocks' mean arrival and port skew) are run r5's, since the release run has the
+same layout, netlist and views.
 
 Views
 -----
@@ -49,18 +51,22 @@ leaves the derates out, so the flow keeps only its pins, their capacitance and
 their arcs, and takes every figure again from flat timing of the final netlist
 with its SPEF and the derates. These are setup and hold at each input, the
 early and late insertion of each clock, and clock to output with the output
-slew at eight loads. Without the derates the same measurement gives
-``write_timing_model``'s own setup, hold and insertion to 1 ps, and the script
-stops if it does not.
+slew at 8 to 20 loads for each output. The loads start at fixed fractions of
+the table's range, and a gap is halved wherever flat timing at its middle is
+more than 2 ps off the line between its ends, down to gaps of 2 fF. Without
+the derates the same measurement gives ``write_timing_model``'s own setup,
+hold and insertion to 1 ps, and the script stops if it does not.
 
 * The chip must not derate the block's arcs again. It sets the derates of the
   block's instance to 1.0 (``set_timing_derate -early 1.0`` and ``-late 1.0``
   on the instance, for cell delays and checks) and keeps its own derates on
   its cells and nets, the nets at the block's pins included.
 * An output pin's capacitance is the block's own wire from the cell that drives
-  the pin to the pin. In run r4 it is at most 0.065 pF on ``coef_*``
-  (``coef_data[7]`` in the slow model, 0.051 pF in the fast one), against
-  0.17 pF in run r3, and at most 0.059 pF on the packet outputs. Each
+  the pin to the pin. The port buffers and port registers are held at their
+  pins through global placement, so in run r6 it is at most 0.011 pF on
+  ``coef_*`` (``coef_data[30]`` in the slow model, 0.009 pF in the fast one)
+  and at most 0.012 pF on the packet outputs (``pkt_out_data[11]``), against
+  0.065 pF in run r4. Each
   clock-to-output table is indexed by the whole load of the net, with that
   capacitance in it, as the chip's STA adds it. The tables run from the pin's
   capacitance alone to 1.2 pF, where the port buffer's own table ends.
@@ -69,13 +75,11 @@ stops if it does not.
 
 ``scripts/check_timing_model.py`` compares both models with flat timing that
 it runs itself on the final netlist, the SPEF and the functional SDC, at loads
-between the tables' points. Its tolerance is 2% or 10 ps. On the run r4
-database the check fails at the fast corner. Three clock-to-output figures are
-outside the tolerance, all on falling ``pkt_out_data`` outputs with 1 pF, where
-the model is up to 0.022 ns below flat timing (0.942 against 0.965 ns on
-``pkt_out_data[3]``). The model is then optimistic for setup at the chip's
-receiving register. Every other figure agrees. Setup and hold agree to 0.1 ps,
-and clock to output on ``coef_*`` to 0.003 ns at both corners.
+between the tables' points. Its tolerance is 2% or 10 ps. With the committed
+models on run r5's database the check passes at both corners, with 0 of 580
+figures outside the tolerance. Setup and hold agree to 0.1 ps. Clock to output
+in the models is at most 0.004 ns below flat timing on the packet outputs and
+0.002 ns below it on ``coef_*``.
 
 Outline, pins and layers
 ------------------------
@@ -83,7 +87,7 @@ Outline, pins and layers
 The block is 3386.88 x 846.72 um with its origin at the lower left, and its
 core runs from (10.08, 11.34) to (3376.80, 835.38). It abuts the transmit path
 on the north edge and the observation receiver on the south edge. The pin
-positions below are those of run r4's abstract and pin order files.
+positions below are those of run r6's abstract and pin order files.
 
 =====  ===============================================  ========  ===================
 edge   pins                                             layer     x or y (um)
@@ -96,7 +100,7 @@ west   ``pkt_*``, clocks, resets, ``scan_*``             Metal3
 The pin order files give each north and south pin with its x centre. Signals
 use Metal1 to Metal5. The abstract blocks Metal1 to TopMetal1 over the full
 height from x = 0 to 3376.80 um, the east end of the core. The east margin of
-10.08 um is left open in the abstract, and run r4's GDS has no metal there,
+10.08 um is left open in the abstract, and run r5's GDS has no metal there,
 only well and implant shapes of the core rows. TopMetal2 carries nothing of the
 block and is left to the chip.
 
@@ -117,12 +121,17 @@ halfway between the ``VDD`` ones (``scripts/report_power_sources.py --pitch
 150``). The chip's grid must feed the block at least that densely. The limit of
 3% per rail is shared between the block and the chip, since their drops add.
 
-===============================  ==================  ==========================
-figure                           value               source
-===============================  ==================  ==========================
-power at the bench's workload    74.7 mW             run r4, sign-off power
-static IR drop, ``VDD``/``VSS``  0.11% and 0.11%     run r4, sign-off ir
-===============================  ==================  ==========================
+===============================  ==========================  ======================
+figure                           value                       source
+===============================  ==========================  ======================
+power at the bench's workload    73.8 mW                     run r5, sign-off power
+clock network's share            21.7 mW                     run r5, sign-off power
+static IR drop, ``VDD``          0.097% (1.16 mV)            run r5, sign-off ir
+static IR drop, ``VSS``          0.211% (2.53 mV)            run r5, sign-off ir
+===============================  ==========================  ======================
+
+The power is at the typical corner, with the activity of a simulation without
+cell delays, so glitch power is left out. The IR drop is static.
 
 Clocks
 ------
@@ -136,15 +145,18 @@ arcs.
 ===========  ======  ==========================  ==========================
 clock        corner  insertion, min to max (ns)  mean at the registers (ns)
 ===========  ======  ==========================  ==========================
-``clk``      slow    2.27 to 2.98                2.719
-``clk``      fast    0.98 to 1.27                1.154
-``fab_clk``  slow    0.45 to 0.70                0.705
-``fab_clk``  fast    0.20 to 0.30                0.293
+``clk``      slow    2.27 to 2.98                2.756
+``clk``      fast    0.99 to 1.29                1.183
+``fab_clk``  slow    0.47 to 0.69                0.676
+``fab_clk``  fast    0.20 to 0.30                0.284
 ===========  ======  ==========================  ==========================
 
-The insertion is from run r4's models, early at its minimum and late at its
-maximum, from an ideal edge at the clock pin. The mean is from run r4's
-sign-off clocks check.
+The insertion is from run r6's models, early at its minimum and late at its
+maximum, from an ideal edge at the clock pin. The mean is the clock arrival of
+run r5's sign-off. In that sign-off every port register lies within 0.066 ns of
+its clock's mean in mode ``func`` and within 0.116 ns in mode ``shift``, both
+at the slow corner. The worst slew at a clock pin is 79 ps at the typical
+corner.
 
 The specification's port budgets (3.0 ns on ``tx_*`` and ``coef_*``, 3.3 ns on
 ``fb_*``, 9 ns on ``pkt_*``) count from the clock's mean arrival at the block's
@@ -159,37 +171,39 @@ insertion.
 Port timing
 -----------
 
-The table gives the figures of run r4's models for each port group, with the
+The table gives the figures of run r6's models for each port group, with the
 derates and relative to the edge at the block's clock pin. Setup and hold are
 the worst over the group's bits and both transitions. Clock to output is with
-no load beyond the pin's own capacitance, and rises by 0.06 to 0.14 ns at the
-slow corner and 0.03 to 0.06 ns at the fast one for each 0.1 pF that the chip
-adds.
+no load beyond the pin's own capacitance. Up to 1.2 pF it rises on average by
+0.10 to 0.12 ns at the slow corner and 0.04 to 0.06 ns at the fast one for
+each 0.1 pF that the chip adds, with a step at some loads (see the last
+section).
 
 =======  ======  =======  ===============  ===============  ================
 group    clock   corner   setup (ns)       hold (ns)        clock to output
                                                             (ns)
 =======  ======  =======  ===============  ===============  ================
-tx       clk     slow     -0.91            1.88
-fb       clk     slow     -0.94            1.90
-coef     clk     slow                                       3.59 to 4.90
-pkt      fab     slow     2.41             0.04             1.18 to 1.57
-scan_in  clk     slow     0.37             1.77
-scan_in  fab     slow     0.75             -0.47
-tx       clk     fast     -0.44            0.81
-fb       clk     fast     -0.44            0.82
-coef     clk     fast                                       1.50 to 2.00
-pkt      fab     fast     0.89             0.03             0.50 to 0.64
-scan_in  clk     fast     0.04             0.80
-scan_in  fab     fast     0.30             -0.17
+tx       clk     slow     -1.32            1.89
+fb       clk     slow     -1.40            1.93
+coef     clk     slow                                       3.30 to 3.95
+pkt      fab     slow     2.42             0.11             1.20 to 1.85
+scan_in  clk     slow     0.21             2.02
+scan_in  fab     slow     0.11             0.13
+tx       clk     fast     -0.61            0.83
+fb       clk     fast     -0.64            0.85
+coef     clk     fast                                       1.42 to 1.69
+pkt      fab     fast     0.90             0.07             0.50 to 0.78
+scan_in  clk     fast     -0.04            0.89
+scan_in  fab     fast     0.02             0.07
 =======  ======  =======  ===============  ===============  ================
 
 A large hold and a negative setup on ``tx`` and ``fb`` follow from the
-insertion, since the block samples about 3 ns after the edge reaches its pin at
-the slow corner. The ``scan_in`` pins of the ``clk`` chains have a positive
-setup, because the first flop of a chain can sit far from its pin (2.9 mm for
-``scan_in[6]`` in run r4). In mode ``func`` ``scan_out`` is held low and ``scan_en`` and
-``scan_mode`` are constant, so the models give them no arcs. The reset inputs
+insertion, since the block samples about 2.8 ns after the edge reaches its pin
+at the slow corner. The ``scan_in`` pins of the ``clk`` chains have the largest
+setup of the ``clk`` inputs, because the first flop of a chain can sit far from
+its pin (2.6 mm east of ``scan_in[6]`` in run r6). In mode ``func``
+``scan_out`` is held low and ``scan_en`` and ``scan_mode`` are constant, so the
+models give them no arcs. The reset inputs
 carry only the bound of one core period that the SDC sets on them.
 
 Resets
@@ -236,12 +250,12 @@ capture  1          0            as the pattern   one pulse, functional constrai
 =====  ===========  ==========
 chain  clock        flops
 =====  ===========  ==========
-0-1    ``clk``      1,095 each
-2-6    ``clk``      1,094 each
+0-2    ``clk``      1,095 each
+3-6    ``clk``      1,094 each
 7      ``fab_clk``  254
 =====  ===========  ==========
 
-The chain lengths are those of run r4. Chain ``n`` runs from ``scan_in[n]`` to
+The chain lengths are those of run r6. Chain ``n`` runs from ``scan_in[n]`` to
 ``scan_out[n]``, and ``tansy_dpd_scan_chains.txt`` lists its flops in order
 from ``scan_in``. No chain changes clock, and none ends on a synchronizer's
 first stage. Each ``scan_out`` is driven through an AND with ``scan_mode`` and
@@ -257,35 +271,39 @@ BIST.
 What is not signed off
 ----------------------
 
-The block is not signed off. Run r4's sign-off fails its routing, drc, lvs,
-parasitics, electrical and rebuilt checks. These are the open items of run r4
-from the project's list of pending misses. The electrical check fails only on
-a pending row for the ``scan_out`` port buffers that run r4 no longer needs.
+The block is not signed off yet. Run r5 passed every check of function,
+layout, timing and power. Its sign-off failed only on the pending rows that run
+r4's open ``clk`` trunk nets had left in the routing, drc, lvs and parasitics
+checks, under which nothing failed any more, and its rebuilt check was open
+because the committed views were still run r4's. Those pending rows are now
+removed, and the committed views are the release run's.
 
-* Eight nets of the ``clk`` trunk are open, each in two pieces, among them
-  ``clk`` itself and ``clock_trunk_3_out``. They were whole after detailed
-  routing and were broken when the ECO round routed again. LVS and the routing
-  check fail on them. Five Metal3 and three Metal5 minimum-area errors of the
-  drc check sit at the ends of the broken wires (y = 424 to 426 um).
-* Those eight nets have partial parasitics at every corner. The clock
-  insertion and the port timing above are taken with them, and will change
-  when the nets are whole.
-* The timing model check fails at the fast corner on three packet outputs, by
-  up to 0.022 ns, as given above.
-* The committed views are run r4's. The RTL and the flow changed after run r4,
-  so the next run builds different views.
-* The ``coef_*`` port buffers and port registers still sit away from their
-  pins in run r4, which had no placement step for port cells. The flow's
-  long-wire repair buffers the wires, so the cell that drives each pin is 127
-  to 323 um from it, and the register is up to 1.5 mm from that cell
-  (``coef_write``). These outputs carry up to 0.065 pF of the block's own
-  wire, with at most 0.014 ns of wire delay at the pin at the slow corner
-  (``coef_data[14]``). The models give that wire as pin capacitance.
-* The models have one clock-to-output table for each transition, so the chip
-  uses the same figure for hold as for setup at the outputs. At the slow
-  corner flat timing of run r4 gives each ``coef_*`` output 0.34 to 0.47 ns
-  less at its earliest than at its latest, and each packet output 0.11 to
-  0.15 ns less. At the fast corner the spread is 0.14 to 0.19 ns and 0.05 to
-  0.06 ns.
+Sign-off leaves these parts unchecked.
+
+* The SRAMs are black boxes in DRC and LVS, and density is not checked. The
+  router's own checker skips some ``LEF58_ENCLOSURE`` rules of the LEF.
+* Equivalence compares the netlist with the RTL with ``scan_en`` and
+  ``scan_mode`` at 0 and leaves ``scan_out`` out. The chains are covered by
+  the flow's own shift simulation through every chain instead.
+* The power leaves out glitch power, and the IR drop is static only.
+
+The models have these known limits.
+
+* Each output has one clock-to-output table for each transition, with the
+  latest figure, so the chip uses the same figure for hold as for setup at the
+  outputs. At the slow corner flat timing of run r5's netlist and parasitics
+  gives each ``coef_*`` output 0.31 to 0.38 ns less at its earliest than at its
+  latest, and each packet output 0.11 to 0.18 ns less. At the fast corner the
+  spread is 0.14 to 0.16 ns and 0.05 to 0.07 ns.
+* Flat timing of a port buffer's output steps up where OpenSTA's delay
+  calculator stops reducing the load to an effective capacitance. In run r6's
+  models clock to output rises by up to 0.070 ns at the slow corner and
+  0.078 ns at the fast one between two loads 4 fF apart (``pkt_out_data[19]``
+  falling at 1.14 pF), and by up to 0.062 ns on ``coef_*``. Steps of more
+  than 0.01 ns within 6 fF lie between 0.22 and 1.19 pF, on 36 of the 72
+  outputs at the slow corner and on 48 at the fast one. The generator follows
+  them with extra load points, so the models agree with flat timing there. A
+  chip tool with another delay calculator can differ from the models by up to
+  the step near those loads.
 * The models cover mode ``func`` only. Scan timing at the chip is from the
   ``shift`` SDC files, for which no model is written.
