@@ -5,11 +5,12 @@ Tansy-DPD integration notes
 135 MHz and ``fab_clk`` at 50 MHz), two active-low resets and eight scan
 chains. These notes give what the chip needs to place, supply, clock, time and
 test it. The ports, the packet protocol and the registers are in the interface
-notes (Tansy-DPD interface). Figures read from the committed views (abstract,
-timing models, pin order, scan chains and SDC) are those of run r6, the release
-run (commit 9cf0ba2). Figures of the sign-off checks (power, IR drop, the
-clocks' mean arrival and port skew) are run r5's, since the release run has the
-same layout, netlist and views.
+notes (Tansy-DPD interface). The figures are those of release 1.0 (commit
+88fb316). Figures read from the committed views (abstract, timing models, pin
+order, scan chains and SDC) are those of its build. Figures of the sign-off
+checks (power, IR drop, the clocks' mean arrival and port skew) are named by
+run. Runs r5 and r6 have the same layout, netlist and views, and the release's
+sign-off gave every figure of run r5's record again.
 
 Views
 -----
@@ -271,16 +272,13 @@ BIST.
 What is not signed off
 ----------------------
 
-The block is not signed off yet. Run r5 passed every check of function,
-layout, timing and power. Its sign-off failed only on the pending rows that run
-r4's open ``clk`` trunk nets had left in the routing, drc, lvs and parasitics
-checks, under which nothing failed any more, and its rebuilt check was open
-because the committed views were still run r4's. Those pending rows are now
-removed, and the committed views are the release run's.
+Release 1.0 passes sign-off with the release bars and an empty pending list
+(SIGNOFF PASS, 31 checks passed). Nothing that sign-off checks is open.
 
 Sign-off leaves these parts unchecked.
 
-* The SRAMs are black boxes in DRC and LVS, and density is not checked. The
+* The SRAMs are black boxes in DRC and LVS, density is not checked, and the
+  kit's extra DRC rules are not run on a block of over 10,000 cells. The
   router's own checker skips some ``LEF58_ENCLOSURE`` rules of the LEF.
 * Equivalence compares the netlist with the RTL with ``scan_en`` and
   ``scan_mode`` at 0 and leaves ``scan_out`` out. The chains are covered by
@@ -296,7 +294,7 @@ The models have these known limits.
   latest, and each packet output 0.11 to 0.18 ns less. At the fast corner the
   spread is 0.14 to 0.16 ns and 0.05 to 0.07 ns.
 * Flat timing of a port buffer's output steps up where OpenSTA's delay
-  calculator stops reducing the load to an effective capacitance. In run r6's
+  calculator stops reducing the load to an effective capacitance. In the release's
   models clock to output rises by up to 0.070 ns at the slow corner and
   0.078 ns at the fast one between two loads 4 fF apart (``pkt_out_data[19]``
   falling at 1.14 pF), and by up to 0.062 ns on ``coef_*``. Steps of more

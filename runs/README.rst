@@ -144,3 +144,14 @@ standard-cell area with the eight SRAMs, without fill.
      - 1,674,840 (with macros)
      - +0.198
      - ``r5_closure.rst``
+   * - r6
+     - 2026-12-24
+     - GDS, views and own checks from a clean checkout; sign-off with the release bars on the same build
+     - +0.006
+     - 0.000
+     - +0.130
+     - 0
+     - 0
+     - 1,674,840 (with macros)
+     - +0.198
+     - ``r6_release_flags.rst``

@@ -1,0 +1,144 @@
+Tansy-DPD release 1.0
+=====================
+
+Release 1.0 is commit 88fb316. Its build is run r6: a clean checkout of
+9cf0ba2, which differs from 88fb316 only in ``runs/`` and the
+documents, built by ``make signoff NUM_CORES=8`` from an empty build folder
+through synthesis, GDS, the views and the own checks. With the checkout moved
+to 88fb316 (no stage was rebuilt), ``make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release`` ran the own checks and the whole sign-off with the
+release bars::
+
+    5 passed, 0 failed
+    PASS  rebuilt      10 of 10 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS tansy_dpd: 31 passed; not applicable: frozen, levels, faults
+
+``signoff/pending`` is empty. The release run proper, the same command from a
+clean checkout of 88fb316, is run r7. The run records are
+``runs/r5_closure.rst`` and ``runs/r6_release_flags.rst``.
+
+The figures, each from run r6's sign-off, equal to the record of run r5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, slow corner
+     - +0.006 ns
+   * - hold slack, worst corner
+     - +0.130 ns
+   * - slew, capacitance and fanout
+     - 0 pins over at every corner and mode
+   * - static IR drop
+     - 0.097% on ``VDD``, 0.211% on ``VSS``
+   * - power at the workload
+     - 73.8 mW
+   * - die area (goal)
+     - 3386.88 x 846.72 um, 2,867,739 um2
+   * - update latency
+     - 36,441 cycles
+
+Views
+-----
+
+The views are written by ``make views`` from the final database, each timing
+view in a session with only its own corner loaded. The small views are
+committed under ``views/`` and sign-off's rebuilt check found each equal to
+the one that the release build made. The GDS, the SPEF files and the netlist
+are build outputs, identified by their checksums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - sha256
+   * - GDS
+     - ``build/flow/6_final.gds``
+     - ``715ab37a2d69a1c96ec0eca7aa6a61d034f81ad759b107cbcc20924a81b2ecbb``
+   * - netlist
+     - ``build/flow/views/tansy_dpd.v``
+     - ``eb2a6637daaebc46bfc1e8f945c42e0c276f94c8f47eedc6a9c1b2113dd3519d``
+   * - SPEF, slow corner
+     - ``build/flow/views/tansy_dpd_slow.spef``
+     - ``7ce30c1f1f1dbd7ded2c211ffb40336264616a49f27103ed8c96227c9acecba9``
+   * - SPEF, fast corner
+     - ``build/flow/views/tansy_dpd_fast.spef``
+     - ``6493b13ce74dd26c9b64a3836d8f22235fe9f1bc7ea8f70a38cc1257b3294860``
+   * - abstract LEF
+     - ``build/flow/views/tansy_dpd.lef``, committed as ``views/tansy_dpd.lef``
+     - ``18066a910a5210eba717ed10cffc411de0cd06b066d291e022661de8aa192dab``
+   * - Liberty, slow corner
+     - ``build/flow/views/tansy_dpd_slow.lib``, committed as ``views/tansy_dpd_slow.lib``
+     - ``157168f8bd41cb8fbed5a3985afdb184b20408284d77b86973f540c6e060400b``
+   * - Liberty, fast corner
+     - ``build/flow/views/tansy_dpd_fast.lib``, committed as ``views/tansy_dpd_fast.lib``
+     - ``468146f900a92292564b3a5e34ef846e40c44c22449be08deff3b7bda36cf9f7``
+   * - SDC, func, slow
+     - ``build/flow/views/tansy_dpd_func_slow.sdc``, committed as ``views/tansy_dpd_func_slow.sdc``
+     - ``3fe7c67821589158a0417b22f4eb3422f18b4d2ef7213c67f19fe15b8291a0d0``
+   * - SDC, func, fast
+     - ``build/flow/views/tansy_dpd_func_fast.sdc``, committed as ``views/tansy_dpd_func_fast.sdc``
+     - ``bdc58660efb519b8973080947348f841ce8dd731561c2fccfd65e7a012af8bcf``
+   * - SDC, shift, slow
+     - ``build/flow/views/tansy_dpd_shift_slow.sdc``, committed as ``views/tansy_dpd_shift_slow.sdc``
+     - ``60447d38f3302a64b1f4ff4b2f53f92e5851be633b01f043755548fcfaf24812``
+   * - SDC, shift, fast
+     - ``build/flow/views/tansy_dpd_shift_fast.sdc``, committed as ``views/tansy_dpd_shift_fast.sdc``
+     - ``7608fecedfd96593f8bff27435f8a08b3ce596679bb194f8a8603a13202fc840``
+   * - pin order, north
+     - ``build/flow/views/tansy_dpd_pins_north.txt``, committed as ``views/tansy_dpd_pins_north.txt``
+     - ``aab806a1f17f7b123f4ac4e6bf7d8801dfc2e5644836ffbc890c2febd7fc9643``
+   * - pin order, south
+     - ``build/flow/views/tansy_dpd_pins_south.txt``, committed as ``views/tansy_dpd_pins_south.txt``
+     - ``7445e6d7873872d799763b5fd6612a262ece28af2505900bd4507c317933c1ac``
+   * - scan chains
+     - ``build/flow/views/tansy_dpd_scan_chains.txt``, committed as ``views/tansy_dpd_scan_chains.txt``
+     - ``90edf3192d2aced4b9764c3c94ecb01f0980975d893e2e7ce45374b79f29c370``
+
+Rebuilding
+----------
+
+The release is rebuilt from its commit with the installed tools that the
+README lists::
+
+    git checkout 88fb316
+    make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release
+
+The flow repeats exactly at a fixed thread count. Run r5 (commit 67605b7,
+which differs from the release only in the timing-model generator, the proofs,
+the views and the records) gave the same final DEF, netlist, LEF, SDC and
+pin order as the release build, byte for byte, and its GDS differs only in the
+dates of its records.
+
+Known limitations
+-----------------
+
+* The setup margin at the slow corner is 0.006 ns, on
+  ``u_coef_port.coef_write`` to ``coef_data[3]``.
+* The timing models carry only the latest clock to output, so a chip that
+  times hold on the outputs reads them late (flat timing gives ``coef_*``
+  0.31 to 0.38 ns less at its earliest at the slow corner). There is no
+  model for mode ``shift``; its timing is in the ``shift`` SDC files.
+* Flat timing of a port buffer steps by up to 0.078 ns in clock to output
+  where OpenSTA's effective capacitance switches, between 0.22 and 1.19 pF on
+  about half of the outputs. The models follow the steps with extra load
+  points, but a chip tool with another delay calculator can differ by up to
+  one step near those loads.
+* Sign-off treats the SRAMs as black boxes in DRC and LVS, does not check
+  density, and ran none of the kit's extra DRC rules (a release of over
+  10,000 cells). Equivalence is checked with scan off; the chains are covered
+  by the own scan shift simulation through every chain. Power has no glitch
+  component and the IR drop is static.
+* The IR figures assume the feed points in ``signoff/tansy_dpd.power.toml``,
+  at a 150 um pitch on the TopMetal1 straps.
+* The global route estimate differs from the routed layout by 0.110 ns on
+  average over the worst 200 endpoints (run r5), against an aim of well
+  under 0.1 ns.
+* The lanes and the basis unit are placed east of the conditioning unit, not
+  at the centre as the floorplan plans.
+* Two bench mutants survive and change no port; each has a proof on its
+  unit (``formal/run_mutant_proofs.py``).
+

@@ -11,56 +11,43 @@ writes the six new coefficients to the predistortion actuator in the transmit
 path. It is one flat IHP SG13G2 hard macro, top module `tansy_dpd`, clocked at
 135 MHz, with eight 256x32 SRAMs.
 
-![Routed layout of run r4](runs/r4_routed.png)
+![Routed layout of release 1.0 (run r5)](runs/r5_routed.png)
 
-The design is **not signed off**. Run r4 (commit db1b2c8) was one `make
-signoff` from a clean checkout: every stage from synthesis to GDS and the
-views, the own checks and the whole sign-off run. Timing passes in both modes
-at every corner, with setup +0.040 ns at the slow corner and hold +0.124 ns at
-the fast one, and 24 checks pass, among them the bench, gatesim, equivalence,
-crossings, IR drop, power, coverage and mutants. The run ends in SIGNOFF FAIL
-on one layout fault and one stale view set, all in `signoff/pending`:
-
-* eight nets of the `clk` trunk are open after the ECO round's routing, which
-  fails LVS, routing, parasitics and DRC (8 minimum-area errors at the cut
-  ends);
-* the committed views were r3's, so the rebuilt check failed (the views under
-  `views/` are now r4's);
-* electrical failed only on a pending row that r4 no longer needed (the
-  `scan_out` port buffers, now in place).
-
-The own checks pass except the timing models, which miss on three
-`pkt_out_data` clock-to-output figures at the fast corner by 0.022 ns.
-The ECO stage has been changed since r4 so that it reroutes these wide clock
-wires and drops a round that leaves a net open; on a copy of r4's routed
-database it kept its round with no open net, setup +0.081 ns and hold
-+0.131 ns. That change has not been through a whole run yet.
+Release 1.0 passes sign-off on its layout. Run r6 built commit 9cf0ba2 from
+a clean checkout (every stage from synthesis to GDS and the views, and the own
+checks). Its sign-off with the release bars, on that build after the record of
+run r5 was committed (88fb316), ended in SIGNOFF PASS, with 31 checks passed,
+`signoff/pending` empty and every figure equal to the record's. The release
+run from a clean checkout of 88fb316 is run r7; its record is in `runs/`
+once it has ended. The release notes are in `doc/release.rst`.
 
 ## Targets and results
 
-Each figure names the run that gave it. The run records are in `runs/`; run
-r4 is commit db1b2c8, the RTL frozen at b587254 with the post-freeze changes
-that each name their reason in the history.
+Each figure names the run that gave it. The run records are in `runs/`. Run
+r6 is the build of commit 9cf0ba2 from a clean checkout, judged with the
+release bars (its layout is byte for byte run r5's); the RTL is the one
+frozen at b587254 with the post-freeze changes, each of which names its
+reason in the history.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| update latency, trigger to `coef_commit` | 38,000 cycles | 36,441 cycles | r4 (sign-off bench) |
-| full updates bit-exact against the model | all | every bench run bit-exact, on RTL and on the synthesized and final netlists | r4 (bench 16 of 16, gatesim 24 of 24) |
-| accumulate loop setup slack, slow corner | >= 0 ns, no exception | +0.122 ns, extracted | r4 (own check) |
-| accumulate loop hold slack, fast corner | >= 0 ns | +0.133 ns, extracted | r4 (own check) |
-| core clock, slow corner with OCV | 7.407 ns | setup +0.040 ns, TNS 0 (8 trunk nets only partly extracted) | r4 (sign-off slack) |
-| hold, every corner and mode | >= 0 ns | worst +0.124 ns | r4 (sign-off slack) |
-| fabric clock and scan shift | 20 ns, 50 ns | met | r4 (sign-off slack) |
-| slew, capacitance, fanout | Liberty's | met | r4 (sign-off electrical) |
-| a buffer at each port | every port | met | r4 (sign-off electrical) |
-| starting utilization | 52% | 52.46% | r4 (floorplan check) |
-| outline | 4:1 strip, fixed at RTL freeze | 3386.88 x 846.72 um, unchanged since the freeze | r4 (floorplan check, goals) |
-| static IR drop | 3% per rail | 0.114% on VDD, 0.107% on VSS | r4 (sign-off ir) |
-| DRC, LVS, antennas | clean | antennas clean; 8 opens and 8 minimum-area errors on the clock trunk (**miss**) | r4 (sign-off) |
-| line and branch coverage | 90% | 95.8% and 97.0% | r4 (sign-off coverage) |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r4 (sign-off mutants) |
-| standard cells (estimate) | about 32,000 planned | 65,671 logic cells at synthesis, 88,052 placed with buffers and clock tree | r4 |
-| power, workload | | 74.7 mW | r4 (sign-off power) |
+| update latency, trigger to `coef_commit` | 38,000 cycles | 36,441 cycles | r6 (sign-off bench) |
+| full updates bit-exact against the model | all | every bench run bit-exact, on RTL and on the synthesized and final netlists | r6 (bench 16 of 16, gatesim 24 of 24) |
+| accumulate loop setup slack, slow corner | >= 0 ns, no exception | +0.198 ns, extracted | r6 (own check) |
+| accumulate loop hold slack, fast corner | >= 0 ns | +0.134 ns, extracted | r6 (own check) |
+| core clock, slow corner with OCV | 7.407 ns | setup +0.006 ns, TNS 0 | r6 (sign-off slack) |
+| hold, every corner and mode | >= 0 ns | worst +0.130 ns | r6 (sign-off slack) |
+| fabric clock and scan shift | 20 ns, 50 ns | met | r6 (sign-off slack) |
+| slew, capacitance, fanout | Liberty's | met | r6 (sign-off electrical) |
+| a buffer at each port | every port | met | r6 (sign-off electrical) |
+| starting utilization | 52% | 52.60% | r6 (floorplan check) |
+| outline | 4:1 strip, fixed at RTL freeze | 3386.88 x 846.72 um, unchanged since the freeze | r6 (floorplan check, goals) |
+| static IR drop | 3% per rail | 0.097% on VDD, 0.211% on VSS | r6 (sign-off ir) |
+| DRC, LVS, antennas | clean | 0 DRC errors, LVS matched, 0 antenna nets, 0 router violations | r6 (sign-off) |
+| line and branch coverage | 90% | 98.6% and 97.6% | r6 (sign-off coverage) |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r6 (sign-off mutants) |
+| standard cells (estimate) | about 32,000 planned | 66,026 logic cells at synthesis, 87,815 placed with buffers and clock tree | r6 |
+| power, workload | | 73.8 mW | r6 (sign-off power) |
 
 The planned cell count was an estimate. The specification's section on unit
 sizes gives each unit as synthesized on its own beside the first estimate:
@@ -79,39 +66,34 @@ section RTL freeze) derives it.
 
 Each change after the freeze names the report that called for it in its
 commit message and was proved equal to its earlier form or, where it moves a
-cycle, checked by the bench at cycle level. They fill the same outline: run r4
-started at 52.46%.
+cycle, checked by the bench at cycle level. They fill the same outline: run r6
+started at 52.60%.
 
 ## Open items and weaknesses
 
-* Eight `clk` trunk nets were open in run r4, cut by the detailed router when
-  the ECO round ran it over the routed database; the nets carry the trunk's
-  double-width rule. It counted no violation for them. The ECO stage now takes
-  out the wires of every net whose rule widens a routing layer before each of
-  its detailed routes, checks its own extraction for open nets
-  (`flow/open_nets.tcl`, seen failing on r4's final database) and drops a
-  round that leaves one. The detailed route stage's antenna rounds also run
-  the router over its own wires and have no such check; an open from them
-  makes the ECO stage fail on its final extraction. Not yet through a whole
-  run.
-* The timing models miss on three `pkt_out_data` clock-to-output figures at
-  the fast corner with a 1 pF load, by 0.022 ns (run r4). The models hold
-  only the latest clock to output, so a chip that times hold on the outputs
-  reads them late: flat timing gives `coef_*` 0.34 to 0.47 ns less at its
-  earliest (slow corner). There is no model for mode `shift`.
-* Global route reads the design 0.137 ns slower than the routed layout on
-  average over the worst 200 endpoints of run r4 (largest gap 0.344 ns), mostly
-  in the accumulator file, whose many short nets the fitted estimate makes
-  about a quarter heavier than extracted. The aim of a gap well under 0.1 ns
-  is not met.
-* The clock insertion is 3.08 ns at the slow corner (r4, after the tree),
-  against 4.31 ns in r3 and an aim of 3 ns, and the gated groups take 427
-  balancing buffers. The divider's step gate, with 231 registers, sets the
-  target of every group.
+* The setup margin at the slow corner is small: +0.006 ns, on
+  `u_coef_port.coef_write` to `coef_data[3]` (run r6). The ECO stage's round
+  took the routed layout from -0.154 ns to that figure and stopped when a
+  further round gained nothing.
+* Global route reads the design within 0.029 ns of the routed layout on
+  average over the worst 200 endpoints of run r5 (r4: 0.137 ns), but the
+  mean absolute gap is 0.110 ns and 94 endpoints differ by more than 0.1 ns
+  (largest 0.583 ns, the divider's `numerator_held` bits behind a buffered
+  gated clock). The aim of a gap well under 0.1 ns is not met.
+* The clock insertion is 2.94 ns on average at the slow corner after the tree
+  (run r5), under the aim of 3 ns, with a maximum of 3.08 ns. The gated
+  groups take 329 balancing buffers, against 427 in r4.
+* The timing models hold only the latest clock to output, so a chip that
+  times hold on the outputs reads them late, and there is no model for mode
+  `shift`. Flat timing of a port buffer steps by up to 0.078 ns in clock
+  to output where OpenSTA's effective capacitance switches, between 0.22 and
+  1.19 pF on about half of the outputs. The generator adds load points where flat timing
+  bends, but a load that falls inside the 2 to 4 fF around a step can still
+  read up to one step off.
 * The lanes and the basis unit are placed east of the conditioning unit, not
   at the centre beside the accumulator file as the floorplan plans. Placement
-  guides tried on r3 made routed timing worse, and no failing path in r4
-  comes from the distance.
+  guides tried on r3 made routed timing worse, and no failing path in r5 or
+  r6 comes from the distance.
 * Two mutants survive the bench and change no port: the sequencer's abort
   constant in the pass request, and the divider's step clock-gate enable held
   open (power only). Each has a proof on its unit (`python3
@@ -120,13 +102,12 @@ started at 52.46%.
   third survivor of r3, `carry_zero[321]` of the multiplier's final adder, is
   the carry out of bits 3:2 and not an unused carry; the division vectors now
   catch it with an update whose n0 is 0.
-* The bench's runs took 73 s in all after the carry-save package, against
-  313 s before it, under the same load. With the reduction as modules and the accumulator file's select
-  mask as straight-line slices, they took 24.9 to 31.7 s in all against 44 to
-  47 s for the form before, back to back under a load average of 3 to 7. Run
-  r4 had neither change and its runs took 88 s in all. About half of what is
-  left is Verilator's scheduler, which checks the triggers of about 100 gated
-  clocks at every evaluation.
+* The bench's runs took 31.2 s of simulation in all in run r6's sign-off,
+  which ran other checks beside it, against 40 s allowed; r4, before the
+  simulation-speed changes, measured 88 s. About half of the time is
+  Verilator's scheduler, which checks the triggers of about 100 gated clocks
+  at every evaluation. Run alone at a load average of 2 to 3 they took
+  36.3 s. They were not measured on an idle machine.
 * The post-freeze proofs in `formal/` (`formal/run.sh`, `make -C formal`,
   `formal/revision_equivalence.sh`, `formal/simulation_equivalence.sh`) add a
   bounded check of the first 5 cycles from reset to yosys' equivalence
@@ -194,6 +175,8 @@ report and `signoff run --early` on the placed database.
 
 `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to
 `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars.
+A release compares its figures with that record and may not write it, so
+the record comes from a run of its own.
 The reports behind a run record come from `flow/report_clock_tree.tcl`,
 `flow/report_clock_pessimism.tcl`, `scripts/report_endpoint_slack.tcl` with
 `scripts/correlate_slack.py`, and `make -C flow unit_image` (cells coloured by
