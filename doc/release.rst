@@ -14,8 +14,7 @@ release bars::
     PASS  record       16 of 16 items passed
     SIGNOFF PASS tansy_dpd: 31 passed; not applicable: frozen, levels, faults
 
-``signoff/pending`` is empty. The release run proper, the same command from a
-clean checkout of 88fb316, is run r7. The run records are
+``signoff/pending`` is empty. The run records are
 ``runs/r5_closure.rst`` and ``runs/r6_release_flags.rst``.
 
 The figures, each from run r6's sign-off, equal to the record of run r5:

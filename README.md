@@ -18,8 +18,7 @@ a clean checkout (every stage from synthesis to GDS and the views, and the own
 checks). Its sign-off with the release bars, on that build after the record of
 run r5 was committed (88fb316), ended in SIGNOFF PASS, with 31 checks passed,
 `signoff/pending` empty and every figure equal to the record's. The release
-run from a clean checkout of 88fb316 is run r7; its record is in `runs/`
-once it has ended. The release notes are in `doc/release.rst`.
+notes are in `doc/release.rst`.
 
 ## Targets and results
 
