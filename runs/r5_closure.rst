@@ -36,8 +36,10 @@ Placement with the port cells held at their pins starts 0.157 ns better than
 r4's (+0.254 against +0.097 ns at detailed placement), and global route ends
 at -0.036 against -0.096 ns. Global route had no overflow and no antenna net
 after its repair, and detailed routing ended with 0 violations. The ECO stage
-kept one round (3 cells resized, 650 s) with ``open_nets 0`` in its own
-extraction, and no slew or capacitance miss.
+kept one round (4 cells changed, 3 of them resized, 9 nets and the 13
+wide-rule nets routed again, 650 s). Its own extraction found no open net and
+no slew or capacitance miss, and the stage stops at the first round that
+leaves no miss.
 
 Placement by unit
 -----------------

@@ -72,8 +72,9 @@ started at 52.60%.
 
 * The setup margin at the slow corner is small: +0.006 ns, on
   `u_coef_port.coef_write` to `coef_data[3]` (run r6). The ECO stage's round
-  took the routed layout from -0.154 ns to that figure and stopped when a
-  further round gained nothing.
+  took the routed layout from -0.154 ns to that figure, and the stage stops
+  at the first round that leaves no setup, hold, slew or capacitance miss, so
+  it seeks no further margin.
 * Global route reads the design within 0.029 ns of the routed layout on
   average over the worst 200 endpoints of run r5 (r4: 0.137 ns), but the
   mean absolute gap is 0.110 ns and 94 endpoints differ by more than 0.1 ns
