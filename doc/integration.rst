@@ -9,8 +9,9 @@ notes (Tansy-DPD interface). The figures are those of release 1.0 (commit
 88fb316). Figures read from the committed views (abstract, timing models, pin
 order, scan chains and SDC) are those of its build. Figures of the sign-off
 checks (power, IR drop, the clocks' mean arrival and port skew) are named by
-run. Runs r5 and r6 have the same layout, netlist and views, and the release's
-sign-off gave every figure of run r5's record again.
+run. Runs r5, r6 and r7 (the release run) have the same layout, netlist and
+views, and the release run's sign-off gave every figure of run r5's record
+again.
 
 Views
 -----
@@ -273,7 +274,7 @@ What is not signed off
 ----------------------
 
 Release 1.0 passes sign-off with the release bars and an empty pending list
-(SIGNOFF PASS, 31 checks passed). Nothing that sign-off checks is open.
+(run r7, SIGNOFF PASS, 31 checks passed). Nothing that sign-off checks is open.
 
 Sign-off leaves these parts unchecked.
 

@@ -1,43 +1,47 @@
 Tansy-DPD release 1.0
 =====================
 
-Release 1.0 is commit 88fb316. Its build is run r6: a clean checkout of
-9cf0ba2, which differs from 88fb316 only in ``runs/`` and the
-documents, built by ``make signoff NUM_CORES=8`` from an empty build folder
-through synthesis, GDS, the views and the own checks. With the checkout moved
-to 88fb316 (no stage was rebuilt), ``make signoff NUM_CORES=8
-SIGNOFF_FLAGS=--release`` ran the own checks and the whole sign-off with the
-release bars::
+Release 1.0 is commit 88fb316. Run r7 is its release run: a clean checkout
+of that commit with an empty build folder, and one ``make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--release``. It rebuilt every stage from synthesis
+to GDS and the views, ran the own checks and then the whole sign-off with the
+release bars, which compare the run's figures with the record of run r5 in
+``runs/signoff.csv``::
 
     5 passed, 0 failed
     PASS  rebuilt      10 of 10 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        3 of 3 items passed
     PASS  record       16 of 16 items passed
     SIGNOFF PASS tansy_dpd: 31 passed; not applicable: frozen, levels, faults
 
-``signoff/pending`` is empty. The run records are
-``runs/r5_closure.rst`` and ``runs/r6_release_flags.rst``.
+``signoff/pending`` is empty. The run record is ``runs/r7_release.rst``.
 
-The figures, each from run r6's sign-off, equal to the record of run r5:
+The figures of run r7's sign-off:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
-   * - setup slack, slow corner
-     - +0.006 ns
+   * - setup slack, slow corner (mode func)
+     - +0.006 ns, TNS 0
    * - hold slack, worst corner
-     - +0.130 ns
+     - +0.130 ns (fast corner)
    * - slew, capacitance and fanout
      - 0 pins over at every corner and mode
    * - static IR drop
-     - 0.097% on ``VDD``, 0.211% on ``VSS``
+     - 0.097% on ``VDD``, 0.211% on ``VSS``, against 3%
    * - power at the workload
      - 73.8 mW
    * - die area (goal)
-     - 3386.88 x 846.72 um, 2,867,739 um2
+     - 3386.88 x 846.72 um, 2,867,739 um2, the frozen outline
    * - update latency
      - 36,441 cycles
+   * - accumulate loop (own check)
+     - setup +0.198 ns at slow, hold +0.134 ns at fast
 
 Views
 -----
@@ -56,16 +60,16 @@ are build outputs, identified by their checksums.
      - sha256
    * - GDS
      - ``build/flow/6_final.gds``
-     - ``715ab37a2d69a1c96ec0eca7aa6a61d034f81ad759b107cbcc20924a81b2ecbb``
+     - ``a7c49f5256d7861e2c04aaadfa7e92fd32ee944f80c0870e414ebaae7951db53``
    * - netlist
      - ``build/flow/views/tansy_dpd.v``
      - ``eb2a6637daaebc46bfc1e8f945c42e0c276f94c8f47eedc6a9c1b2113dd3519d``
    * - SPEF, slow corner
      - ``build/flow/views/tansy_dpd_slow.spef``
-     - ``7ce30c1f1f1dbd7ded2c211ffb40336264616a49f27103ed8c96227c9acecba9``
+     - ``5e27b49c07af908d0664307371af07bea5d791ee720ec9a2120e63f46bea6ff9``
    * - SPEF, fast corner
      - ``build/flow/views/tansy_dpd_fast.spef``
-     - ``6493b13ce74dd26c9b64a3836d8f22235fe9f1bc7ea8f70a38cc1257b3294860``
+     - ``f6bcf2136e30b160b41cea0770d6660d24699b94dbff7a67bf5bc03849633d04``
    * - abstract LEF
      - ``build/flow/views/tansy_dpd.lef``, committed as ``views/tansy_dpd.lef``
      - ``18066a910a5210eba717ed10cffc411de0cd06b066d291e022661de8aa192dab``

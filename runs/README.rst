@@ -155,3 +155,14 @@ standard-cell area with the eight SRAMs, without fill.
      - 1,674,840 (with macros)
      - +0.198
      - ``r6_release_flags.rst``
+   * - r7
+     - 2026-12-25
+     - release 1.0: GDS, views and sign-off with the release bars, ``make signoff`` from a clean checkout
+     - +0.006
+     - 0.000
+     - +0.130
+     - 0
+     - 0
+     - 1,674,840 (with macros)
+     - +0.198
+     - ``r7_release.rst``

@@ -11,42 +11,44 @@ writes the six new coefficients to the predistortion actuator in the transmit
 path. It is one flat IHP SG13G2 hard macro, top module `tansy_dpd`, clocked at
 135 MHz, with eight 256x32 SRAMs.
 
-![Routed layout of release 1.0 (run r5)](runs/r5_routed.png)
+![Routed layout of release 1.0 (runs r5 to r7 give the same layout)](runs/r5_routed.png)
 
-Release 1.0 passes sign-off on its layout. Run r6 built commit 9cf0ba2 from
-a clean checkout (every stage from synthesis to GDS and the views, and the own
-checks). Its sign-off with the release bars, on that build after the record of
-run r5 was committed (88fb316), ended in SIGNOFF PASS, with 31 checks passed,
-`signoff/pending` empty and every figure equal to the record's. The release
-notes are in `doc/release.rst`.
+Release 1.0 (commit 88fb316) is signed off. Run r7 was one `make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--release` from a clean checkout: every stage from
+synthesis to GDS and the views, the own checks and the whole sign-off with the
+release bars. It ended in SIGNOFF PASS, with 31 checks passed, the five own
+checks passed, `signoff/pending` empty and every figure equal to the record of
+run r5 in `runs/signoff.csv` (a release may not write the record, so r5, a
+clean-checkout `--record` run of the same flow and layout, wrote it). The
+release notes are in `doc/release.rst`.
 
 ## Targets and results
 
 Each figure names the run that gave it. The run records are in `runs/`. Run
-r6 is the build of commit 9cf0ba2 from a clean checkout, judged with the
-release bars (its layout is byte for byte run r5's); the RTL is the one
+r7 is the release run of commit 88fb316, `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release` from a clean checkout; the RTL is the one
 frozen at b587254 with the post-freeze changes, each of which names its
 reason in the history.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| update latency, trigger to `coef_commit` | 38,000 cycles | 36,441 cycles | r6 (sign-off bench) |
-| full updates bit-exact against the model | all | every bench run bit-exact, on RTL and on the synthesized and final netlists | r6 (bench 16 of 16, gatesim 24 of 24) |
-| accumulate loop setup slack, slow corner | >= 0 ns, no exception | +0.198 ns, extracted | r6 (own check) |
-| accumulate loop hold slack, fast corner | >= 0 ns | +0.134 ns, extracted | r6 (own check) |
-| core clock, slow corner with OCV | 7.407 ns | setup +0.006 ns, TNS 0 | r6 (sign-off slack) |
-| hold, every corner and mode | >= 0 ns | worst +0.130 ns | r6 (sign-off slack) |
-| fabric clock and scan shift | 20 ns, 50 ns | met | r6 (sign-off slack) |
-| slew, capacitance, fanout | Liberty's | met | r6 (sign-off electrical) |
-| a buffer at each port | every port | met | r6 (sign-off electrical) |
-| starting utilization | 52% | 52.60% | r6 (floorplan check) |
-| outline | 4:1 strip, fixed at RTL freeze | 3386.88 x 846.72 um, unchanged since the freeze | r6 (floorplan check, goals) |
-| static IR drop | 3% per rail | 0.097% on VDD, 0.211% on VSS | r6 (sign-off ir) |
-| DRC, LVS, antennas | clean | 0 DRC errors, LVS matched, 0 antenna nets, 0 router violations | r6 (sign-off) |
-| line and branch coverage | 90% | 98.6% and 97.6% | r6 (sign-off coverage) |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r6 (sign-off mutants) |
-| standard cells (estimate) | about 32,000 planned | 66,026 logic cells at synthesis, 87,815 placed with buffers and clock tree | r6 |
-| power, workload | | 73.8 mW | r6 (sign-off power) |
+| update latency, trigger to `coef_commit` | 38,000 cycles | 36,441 cycles | r7 (sign-off bench) |
+| full updates bit-exact against the model | all | every bench run bit-exact, on RTL and on the synthesized and final netlists | r7 (bench 16 of 16, gatesim 24 of 24) |
+| accumulate loop setup slack, slow corner | >= 0 ns, no exception | +0.198 ns, extracted | r7 (own check) |
+| accumulate loop hold slack, fast corner | >= 0 ns | +0.134 ns, extracted | r7 (own check) |
+| core clock, slow corner with OCV | 7.407 ns | setup +0.006 ns, TNS 0 | r7 (sign-off slack) |
+| hold, every corner and mode | >= 0 ns | worst +0.130 ns | r7 (sign-off slack) |
+| fabric clock and scan shift | 20 ns, 50 ns | met | r7 (sign-off slack) |
+| slew, capacitance, fanout | Liberty's | met | r7 (sign-off electrical) |
+| a buffer at each port | every port | met | r7 (sign-off electrical) |
+| starting utilization | 52% | 52.60% | r7 (floorplan check) |
+| outline | 4:1 strip, fixed at RTL freeze | 3386.88 x 846.72 um, unchanged since the freeze | r7 (floorplan check, goals) |
+| static IR drop | 3% per rail | 0.097% on VDD, 0.211% on VSS | r7 (sign-off ir) |
+| DRC, LVS, antennas | clean | 0 DRC errors, LVS matched, 0 antenna nets, 0 router violations | r7 (sign-off) |
+| line and branch coverage | 90% | 98.6% and 97.6% | r7 (sign-off coverage) |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r7 (sign-off mutants) |
+| standard cells (estimate) | about 32,000 planned | 66,026 logic cells at synthesis, 87,815 placed with buffers and clock tree | r7 |
+| power, workload | | 73.8 mW | r7 (sign-off power) |
 
 The planned cell count was an estimate. The specification's section on unit
 sizes gives each unit as synthesized on its own beside the first estimate:
@@ -65,13 +67,13 @@ section RTL freeze) derives it.
 
 Each change after the freeze names the report that called for it in its
 commit message and was proved equal to its earlier form or, where it moves a
-cycle, checked by the bench at cycle level. They fill the same outline: run r6
+cycle, checked by the bench at cycle level. They fill the same outline: run r7
 started at 52.60%.
 
 ## Open items and weaknesses
 
 * The setup margin at the slow corner is small: +0.006 ns, on
-  `u_coef_port.coef_write` to `coef_data[3]` (run r6). The ECO stage's round
+  `u_coef_port.coef_write` to `coef_data[3]` (run r7). The ECO stage's round
   took the routed layout from -0.154 ns to that figure, and the stage stops
   at the first round that leaves no setup, hold, slew or capacitance miss, so
   it seeks no further margin.
@@ -92,8 +94,8 @@ started at 52.60%.
   read up to one step off.
 * The lanes and the basis unit are placed east of the conditioning unit, not
   at the centre beside the accumulator file as the floorplan plans. Placement
-  guides tried on r3 made routed timing worse, and no failing path in r5 or
-  r6 comes from the distance.
+  guides tried on r3 made routed timing worse, and no failing path in r5 to
+  r7 comes from the distance.
 * Two mutants survive the bench and change no port: the sequencer's abort
   constant in the pass request, and the divider's step clock-gate enable held
   open (power only). Each has a proof on its unit (`python3
@@ -102,7 +104,7 @@ started at 52.60%.
   third survivor of r3, `carry_zero[321]` of the multiplier's final adder, is
   the carry out of bits 3:2 and not an unused carry; the division vectors now
   catch it with an update whose n0 is 0.
-* The bench's runs took 31.2 s of simulation in all in run r6's sign-off,
+* The bench's runs took 29.8 s of simulation in all in run r7's sign-off,
   which ran other checks beside it, against 40 s allowed; r4, before the
   simulation-speed changes, measured 88 s. About half of the time is
   Verilator's scheduler, which checks the triggers of about 100 gated clocks
