@@ -50,7 +50,9 @@ The views are written by ``make views`` from the final database, each timing
 view in a session with only its own corner loaded. The small views are
 committed under ``views/`` and sign-off's rebuilt check found each equal to
 the one that the release build made. The GDS, the SPEF files and the netlist
-are build outputs, identified by their checksums.
+are build outputs, identified by their checksums. The two Liberty files are
+the ones regenerated in run v1 with the timing groups in a fixed order (see
+below); their figures are run r7's.
 
 .. list-table::
    :header-rows: 1
@@ -75,10 +77,10 @@ are build outputs, identified by their checksums.
      - ``18066a910a5210eba717ed10cffc411de0cd06b066d291e022661de8aa192dab``
    * - Liberty, slow corner
      - ``build/flow/views/tansy_dpd_slow.lib``, committed as ``views/tansy_dpd_slow.lib``
-     - ``157168f8bd41cb8fbed5a3985afdb184b20408284d77b86973f540c6e060400b``
+     - ``4ae6781254a1d53508261d1b4c5e99e31f4fac7a9236e42b89d6aecb09e2afd3``
    * - Liberty, fast corner
      - ``build/flow/views/tansy_dpd_fast.lib``, committed as ``views/tansy_dpd_fast.lib``
-     - ``468146f900a92292564b3a5e34ef846e40c44c22449be08deff3b7bda36cf9f7``
+     - ``a6e31bc22c0491d9c5c8be4156064a596a67f672bf52a3e6c212f980d9a00c7b``
    * - SDC, func, slow
      - ``build/flow/views/tansy_dpd_func_slow.sdc``, committed as ``views/tansy_dpd_func_slow.sdc``
      - ``3fe7c67821589158a0417b22f4eb3422f18b4d2ef7213c67f19fe15b8291a0d0``
@@ -104,10 +106,29 @@ are build outputs, identified by their checksums.
 Rebuilding
 ----------
 
-The release is rebuilt from its commit with the installed tools that the
-README lists::
+Release 1.0's own commit, 88fb316, does not rebuild its committed timing
+models byte for byte on every machine. ``write_timing_model`` writes the two
+timing groups of ``rst_n`` (related to ``clk`` and to ``fab_clk``) in an order
+that differs from one machine to the next, and the generator of that commit
+kept its order. A clean ``make signoff NUM_CORES=8`` of 53d8165 on another
+machine rebuilt every stage with the release's netlist and LEF, and then
+failed the rebuilt check on 6 entries of each Liberty file, with the same
+values in the other order::
 
-    git checkout 88fb316
+    FAIL  rebuilt      8 of 10 items passed
+            fail views/tansy_dpd_fast.lib: 6 entries differ from build/flow/views/tansy_dpd_fast.lib: tansy_dpd/rst_n/timing/related_pin (clk against fab_clk), tansy_dpd/rst_n/timing/rise_constraint/value
+
+The generator now writes every pin's timing groups sorted by related pin and
+timing type, whatever order ``write_timing_model`` gives. Run v1 wrote the
+views again from run r7's final database with it. Its Liberty files equal
+r7's with each pin's groups sorted, and no figure changed. The other eight
+views were byte-identical to r7's, and the rebuilt check passed 10 of 10.
+With the groups reversed in ``write_timing_model``'s output, the generator
+wrote the same slow-corner file byte for byte.
+
+The release is rebuilt with the installed tools that the README lists, from
+the commit that carries this note or a later one::
+
     make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release
 
 The flow repeats exactly at a fixed thread count. Run r5 (commit 67605b7,

@@ -317,6 +317,8 @@ puts "flat timing without derates agrees with write_timing_model at [dict size $
 
 # LIBERTY WITH THE DERATED FIGURES
 set model [open $views/tansy_dpd_$corner.lib w]
+set depth 0
+set groups {}
 puts $model "/* Timing model of tansy_dpd at the $corner corner, mode func, with the SDC's derates, written by flow/timing_model.tcl from flat timing of the final database on write_timing_model's pins and arcs */"
 set pin ""
 foreach line [lrange $model_lines 0 end-1] {
@@ -336,8 +338,25 @@ foreach line [lrange $model_lines 0 end-1] {
     if {[regexp {^(\s*)values\(} $line -> indent]} {
         set line "${indent}values(\"[join [lmap value [dict get $figures [list $pin $related $type $table]] { format %.5f $value }] ,]\");"
     }
+
+    # A pin's timing groups go out sorted by related pin and type. write_timing_model's own order
+    # of them differs between machines, and so would the committed model.
+    if {$depth == 0 && [regexp {^\s*timing\(\) \{$} $line]} {
+        set depth 1
+        set group [list $line]
+        continue
+    }
+    if {$depth > 0} {
+        lappend group $line
+        incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+        if {$depth == 0} { lappend groups [list "$related $type" $group] }
+        continue
+    }
+    foreach sorted [lsort -index 0 $groups] { puts $model [join [lindex $sorted 1] \n] }
+    set groups {}
     puts $model $line
 }
+if {$depth || [llength $groups]} { error "a timing group of $pin does not end in $plain_model" }
 close $model
 puts "wrote $views/tansy_dpd_$corner.lib"
 

@@ -166,3 +166,14 @@ standard-cell area with the eight SRAMs, without fill.
      - 1,674,840 (with macros)
      - +0.198
      - ``r7_release.rst``
+   * - v1
+     - 2026-12-25
+     - views only, from run r7's final database, with the models' timing groups sorted
+     - as r7 (same database)
+     - as r7 (same database)
+     - as r7 (same database)
+     - as r7 (same database)
+     - as r7 (same database)
+     - as r7 (same database)
+     - as r7 (same database)
+     - as r7 (same database)

@@ -22,6 +22,12 @@ run r5 in `runs/signoff.csv` (a release may not write the record, so r5, a
 clean-checkout `--record` run of the same flow and layout, wrote it). The
 release notes are in `doc/release.rst`.
 
+The committed Liberty models are those of run v1, written again from r7's
+final database with each pin's timing groups in a fixed order. Commit 88fb316
+kept the order that `write_timing_model` gives, which differs between
+machines, so that commit does not rebuild its committed models byte for byte
+on every machine (`runs/v1_liberty_order.rst`).
+
 ## Targets and results
 
 Each figure names the run that gave it. The run records are in `runs/`. Run
