@@ -130,7 +130,8 @@ address  name                    bits   reset       meaning
 0x06     ``CORRELATION_FLOOR``   16:0   0x0E000     floor of the normalized
                                                     correlation, 16 fractional
                                                     bits
-0x10     ``STATUS``              8:0    below       fields below; a write clears bit 8
+0x10     ``STATUS``              8:0    below       fields below; a write clears bits 6
+                                                    and 8
 0x11     ``UPDATES``             15:0   0           committed updates, wraps
 0x12     ``REFUSED``             7:0    0           refused triggers and loads,
                                                     stops at 255
@@ -148,10 +149,14 @@ bits   field             meaning
 3:0    ``error``         code of the last update that ended (0 after reset)
 4      ``busy``          an update or a commit sequence is running
 5      ``gain_valid``    an update has been committed since the core reset
+6      ``saturated``     an update committed since the last clear had a
+                         saturated coefficient (release 1.1 on; reads 0 in
+                         release 1.0)
 8      ``core_reset``    set by every core reset, cleared by any write to STATUS
 =====  ================  ===================================================
 
-A ``WRITE_REG`` to 0x10 clears ``core_reset`` and changes nothing else. A write
+A ``WRITE_REG`` to 0x10 clears ``saturated`` and ``core_reset`` and changes
+nothing else. A write
 to 0x11 to 0x15, or to an address not in the table, is ``BAD_PACKET``, and so
 is a read from an address not in the table.
 
@@ -182,6 +187,39 @@ a failed or aborted update.
   response from that buffer. If that cycle is a ``coef_commit`` cycle, the copy
   is the set from before the commit. A response therefore never mixes two sets.
 * ``READ_REG`` of ``GAIN_I`` or ``GAIN_Q`` returns the committed gain.
+
+Saturation flag
+---------------
+
+A component of the next set is saturated when its exact value lies outside
+-32768 to 32767 and is clipped, either at the step, ``n[i] = sat(w[i] +
+delta[i], 16)``, or at the rescale, ``w'k = sat(rnd(n[k] inv, 14), 16)``. A
+value that lands exactly on a limit is not saturated.
+
+* ``saturated`` is set at the end of the ``coef_commit`` cycle of an update in
+  which at least one component was saturated, so a read decoded in the next
+  cycle returns 1. It stays set until it is cleared.
+* Every core reset and every ``WRITE_REG`` to ``STATUS`` clears it, whatever the
+  data word.
+* The commit of a load, the commit of the identity set after a core reset, and
+  an update that ends with an error code (which commits nothing) leave it as it
+  is.
+
+Where a ``WRITE_REG`` to ``STATUS`` meets the commit that sets the flag, the
+outcome depends on the core cycle in which the command unit decodes the write,
+counted from the ``coef_commit`` cycle C:
+
+=================  ==============================================
+write decoded in   ``saturated`` afterwards
+=================  ==============================================
+C - 1              1 (cleared, then set by the commit)
+C                  1 (the commit wins over the write)
+C + 1              0 (set by the commit, then cleared)
+=================  ==============================================
+
+A ``READ_REG`` of ``STATUS`` copies the register in its decode cycle, like
+``READ_COEF``. Decoded in cycle C it returns the value from before the commit,
+and decoded in C + 1 or later it returns 1.
 
 Resets
 ------

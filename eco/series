@@ -1,0 +1,4 @@
+rtl.patch
+model.patch
+bench.patch
+checks.patch
