@@ -113,7 +113,7 @@ def numbers(text):
         raise CheckError(f"not a list of numbers: {text}")
 
 
-def read_liberty(path):
+def read_liberty(path, output_kind="output"):
     """{(port, clock, kind, edge): value or [(load, value)]} and {port: capacitance} of the block's cell."""
     items = tokens(path.read_text())
     heading = [(kind, text) for kind, text, _ in items[:5]]
@@ -166,7 +166,7 @@ def read_liberty(path):
                     values = numbers(fields["values"][0])
                     if len(loads) != len(values):
                         raise CheckError(f"{port}: {table} has {len(loads)} loads and {len(values)} values")
-                    arcs[(port, clock, "output", edge)] = list(zip(loads, values))
+                    arcs[(port, clock, output_kind, edge)] = list(zip(loads, values))
             else:
                 raise CheckError(f"{port}: timing type '{timing_type}' is not one this check reads")
     return arcs, capacitances
@@ -187,7 +187,7 @@ def lookup(table, load):
 
 
 # FLAT TIMING
-# The final netlist with its SPEF and the functional SDC without driving cell, as the model was
+# The final netlist with its SPEF and the mode's SDC without driving cell, as the model was
 # written. Each input figure is the model's: data delay from the port, less the capture clock's
 # latency, plus the register's own setup (for hold the other way round). Uncertainty and the
 # input delays' reference are left out, as the model leaves them out.
@@ -198,7 +198,13 @@ link_design tansy_dpd
 read_spef {SPEF}
 set ::clock_tree_built 1
 set ::timing_model 1
+
+# The shift SDC sets a driving cell in every case, so the command does nothing while the SDC is read.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
 read_sdc {SDC}
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 if {{WITHOUT_DERATES}} {
     foreach kind {cell_delay net_delay} { foreach side {early late} { set_timing_derate -$side 1.0 -$kind } }
 }
@@ -233,8 +239,9 @@ foreach port [get_ports -filter "direction == input"] {
 }
 
 # OUTPUTS
-# Clock to output from the clock port's edge, at each external load. OpenSTA keeps a net's reduced
-# parasitics after set_load on its port, so the SPEF is read again for each load.
+# Clock to output from the clock port's edge at each external load, the latest and where asked
+# the earliest. OpenSTA keeps a net's reduced parasitics after set_load on its port, so the SPEF
+# is read again for each load.
 set outputs [lmap port [get_ports -filter "direction == output"] { if {![in_group [get_full_name $port]]} continue; set port }]
 foreach load {LOADS} {
     set_load $load $outputs
@@ -243,13 +250,15 @@ foreach load {LOADS} {
         set name [get_full_name $port]
         foreach clock {clk fab_clk} {
             foreach edge {rise fall} {
-                set ends [find_timing_paths -from [get_clocks $clock] -${edge}_to $port -path_delay max]
-                if {![llength $ends]} continue
-                set end [lindex $ends 0]
-                if {[get_property $end startpoint] eq [get_property $end endpoint] || [get_property [get_property $end startpoint] direction] eq "input"} {
-                    puts "feedthrough $name"
+                foreach {kind side} {OUTPUT_SIDES} {
+                    set ends [find_timing_paths -from [get_clocks $clock] -${edge}_to $port -path_delay $side]
+                    if {![llength $ends]} continue
+                    set end [lindex $ends 0]
+                    if {[get_property $end startpoint] eq [get_property $end endpoint] || [get_property [get_property $end startpoint] direction] eq "input"} {
+                        puts "feedthrough $name"
+                    }
+                    puts "$kind $name $clock $edge $load [ns [$end data_arrival_time]]"
                 }
-                puts "output $name $clock $edge $load [ns [$end data_arrival_time]]"
             }
         }
     }
@@ -268,10 +277,10 @@ def library_paths(corner):
     return paths
 
 
-def flat_timing(corner, views, timeout, without_derates):
+def flat_timing(mode, corner, views, timeout, without_derates, early):
     netlist = views / "tansy_dpd.v"
     spef = views / f"tansy_dpd_{corner}.spef"
-    sdc = ROOT / "constraints/tansy_dpd_func.sdc"
+    sdc = ROOT / f"constraints/tansy_dpd_{mode}.sdc"
     for path in (netlist, spef, sdc):
         if not path.is_file():
             raise CheckError(f"missing {path}")
@@ -282,22 +291,24 @@ def flat_timing(corner, views, timeout, without_derates):
         "{GROUPS}": "{" + " ".join(GROUPS) + "}",
         "{WITHOUT_DERATES}": "1" if without_derates else "0",
         "{LOADS}": "{" + " ".join(f"{load:g}" for load in LOADS_PF) + "}",
+        "{OUTPUT_SIDES}": "{output max early min}" if early else "{output max}",
     }.items():
         script = script.replace(key, value)
     WORK.mkdir(parents=True, exist_ok=True)
-    script_path = WORK / f"flat_{corner}.tcl"
+    name = corner if mode == "func" else f"{mode}_{corner}"
+    script_path = WORK / f"flat_{name}.tcl"
     script_path.write_text(script)
-    log_path = WORK / f"flat_{corner}.log"
+    log_path = WORK / f"flat_{name}.log"
     try:
         run = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(script_path)],
                              capture_output=True, text=True, timeout=timeout)
     except subprocess.TimeoutExpired:
-        raise CheckError(f"flat timing at the {corner} corner ran past {timeout} s")
+        raise CheckError(f"flat timing of mode {mode} at the {corner} corner ran past {timeout} s")
     except FileNotFoundError:
         raise CheckError("sta is not installed")
     log_path.write_text(run.stdout + run.stderr)
     if run.returncode != 0 or "flat timing done" not in run.stdout:
-        raise CheckError(f"flat timing at the {corner} corner stopped (log in {log_path})")
+        raise CheckError(f"flat timing of mode {mode} at the {corner} corner stopped (log in {log_path})")
 
     figures = {}
     for line in run.stdout.splitlines():
@@ -305,9 +316,9 @@ def flat_timing(corner, views, timeout, without_derates):
         if fields[:1] == ["input"] and len(fields) == 6:
             _, port, clock, side, edge, value = fields
             figures[(port, clock, side, edge)] = float(value)
-        elif fields[:1] == ["output"] and len(fields) == 6:
-            _, port, clock, edge, load, value = fields
-            figures.setdefault((port, clock, "output", edge), []).append((float(load), float(value)))
+        elif fields[:1] in (["output"], ["early"]) and len(fields) == 6:
+            kind, port, clock, edge, load, value = fields
+            figures.setdefault((port, clock, kind, edge), []).append((float(load), float(value)))
         elif fields[:1] == ["feedthrough"]:
             raise CheckError(f"{fields[1]} is reached from an input port, which the model has no arc for")
     return figures
@@ -325,7 +336,7 @@ def within(model, flat):
     return abs(model - flat) <= max(TOLERANCE_NS, TOLERANCE_RELATIVE * abs(flat))
 
 
-KINDS = {"max": "setup", "min": "hold", "output": "clock to output"}
+KINDS = {"max": "setup", "min": "hold", "output": "clock to output", "early": "early clock to output"}
 
 
 def compare(corner, model, capacitances, flat):
@@ -339,7 +350,7 @@ def compare(corner, model, capacitances, flat):
             where = "the model" if key not in model else "flat timing"
             faults.append(f"{corner} {port} {KINDS[side]} ({edge}, {clock}) is missing from {where}")
             continue
-        if side == "output":
+        if side in ("output", "early"):
             # The tables are indexed by the net's whole load, as the chip's STA takes it, and
             # that includes the pin's own capacitance.
             if port not in capacitances:
@@ -360,67 +371,99 @@ def compare(corner, model, capacitances, flat):
     return rows, faults
 
 
+def model_names(corners, early_and_shift):
+    """{NAME: (mode, corner, kind of its clock to output)} of each model tansy_dpd_NAME.lib."""
+    names = {}
+    for corner in corners:
+        names[corner] = ("func", corner, "output")
+        if early_and_shift:
+            names[f"{corner}_early"] = ("func", corner, "early")
+            names[f"shift_{corner}"] = ("shift", corner, "output")
+            names[f"shift_{corner}_early"] = ("shift", corner, "early")
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", type=Path, default=VIEWS)
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=sorted(CORNER_LIBRARIES))
-    parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=FILE",
-                        help="a model file to judge in place of the views' own")
+    parser.add_argument("--early-and-shift", action="store_true",
+                        help="also the early models of mode func and both models of mode shift")
+    parser.add_argument("--liberty", action="append", default=[], metavar="NAME=FILE",
+                        help="a model file to judge in place of the views' tansy_dpd_NAME.lib")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each flat timing run")
     parser.add_argument("--without-derates", action="store_true",
                         help="diagnosis only: flat timing without the SDC's derates, never a pass")
+    parser.add_argument("--early-from-late", action="store_true",
+                        help="negative test: each late model stands in for its early one, which the check must fail")
     args = parser.parse_args()
+    if args.early_from_late and not args.early_and_shift:
+        parser.error("--early-from-late needs --early-and-shift")
 
+    names = model_names(args.corners, args.early_and_shift)
     try:
-        models = {}
-        for corner in args.corners:
-            models[corner] = args.views / f"tansy_dpd_{corner}.lib"
+        models = {name: args.views / f"tansy_dpd_{name}.lib" for name in names}
         for entry in args.liberty:
-            corner, _, path = entry.partition("=")
-            if corner not in models or not path:
+            name, _, path = entry.partition("=")
+            if name not in models or not path:
                 raise CheckError(f"--liberty {entry}: give one of {', '.join(models)} and a file")
-            models[corner] = Path(path)
+            models[name] = Path(path)
+        if args.early_from_late:
+            for name in names:
+                if name.endswith("_early"):
+                    models[name] = models[name.removesuffix("_early")]
         arcs = {}
         capacitances = {}
-        for corner, path in models.items():
+        for name, path in models.items():
             if not path.is_file():
                 raise CheckError(f"missing {path}")
-            arcs[corner], capacitances[corner] = read_liberty(path)
-            print(f"{corner}: model {path}, {sum(1 for key in arcs[corner] if group_of(key[0]))} arcs at the port groups")
+            arcs[name], capacitances[name] = read_liberty(path, names[name][2])
+            print(f"{name}: model {path}, {sum(1 for key in arcs[name] if group_of(key[0]))} arcs at the port groups")
 
-        for corner in args.corners:
-            if not any(key[2] == "output" for key in arcs[corner]):
-                raise CheckError(f"the {corner} model has no clock-to-output arc")
+        for name, (mode, corner, kind) in names.items():
+            if not any(key[2] == kind for key in arcs[name]):
+                raise CheckError(f"the {name} model has no {'early ' if kind == 'early' else ''}clock-to-output arc")
 
-        with ThreadPoolExecutor(len(args.corners)) as pool:
-            futures = {corner: pool.submit(flat_timing, corner, args.views, args.timeout, args.without_derates)
-                       for corner in args.corners}
-            flats = {corner: future.result() for corner, future in futures.items()}
+        runs = sorted({(mode, corner) for mode, corner, _ in names.values()})
+        with ThreadPoolExecutor(len(runs)) as pool:
+            futures = {run: pool.submit(flat_timing, *run, args.views, args.timeout, args.without_derates,
+                                        args.early_and_shift)
+                       for run in runs}
+            flats = {run: future.result() for run, future in futures.items()}
     except (CheckError, OSError) as error:
         print(f"FAIL timing model check: {error}")
         return 2
 
     failed = False
-    print(f"{'corner':<6} {'group':<6} {'figure':<16} {'arcs':>5} {'model ns':>9} {'flat ns':>9} {'worst ns':>9}")
-    for corner in args.corners:
-        rows, faults = compare(corner, arcs[corner], capacitances[corner], flats[corner])
+    name_width = max(len(name) for name in ["corner", *names])
+    kind_width = max(16, *(len(KINDS[kind]) for _, _, kind in names.values()))
+    print(f"{'model' if args.early_and_shift else 'corner':<{name_width}} {'group':<6} {'figure':<{kind_width}} "
+          f"{'arcs':>5} {'model ns':>9} {'flat ns':>9} {'worst ns':>9}")
+    for name, (mode, corner, kind) in names.items():
+        other = "early" if kind == "output" else "output"
+        flat = {key: value for key, value in flats[(mode, corner)].items() if key[2] != other}
+        rows, faults = compare(name, arcs[name], capacitances[name], flat)
         for group in GROUPS:
-            found = [(kind, row) for (row_group, kind), row in sorted(rows.items()) if row_group == group]
+            found = [(row_kind, row) for (row_group, row_kind), row in sorted(rows.items()) if row_group == group]
             if not found:
-                print(f"{corner:<6} {group:<6} no arc in the model or in flat timing")
-            for kind, row in found:
-                print(f"{corner:<6} {group:<6} {kind:<16} {row['count']:>5} {row['model']:>9.4f} {row['flat']:>9.4f} "
-                      f"{row['worst']:>+9.4f}")
+                print(f"{name:<{name_width}} {group:<6} no arc in the model or in flat timing")
+            for row_kind, row in found:
+                print(f"{name:<{name_width}} {group:<6} {row_kind:<{kind_width}} {row['count']:>5} {row['model']:>9.4f} "
+                      f"{row['flat']:>9.4f} {row['worst']:>+9.4f}")
         for fault in faults[:20]:
             print(f"  {fault}")
         if len(faults) > 20:
             print(f"  and {len(faults) - 20} more")
         failed |= bool(faults)
-        print(f"{corner}: {len(faults)} figures outside {TOLERANCE_RELATIVE:.0%} or {TOLERANCE_NS * 1000:.0f} ps")
+        print(f"{name}: {len(faults)} figures outside {TOLERANCE_RELATIVE:.0%} or {TOLERANCE_NS * 1000:.0f} ps")
 
     if args.without_derates:
         print("FAIL timing model check: diagnosis without derates, never a pass")
         return 1
+    if args.early_from_late:
+        print("FAIL timing model check: negative test with the late models as the early ones, "
+              + ("caught" if failed else "not caught, so the check is broken"))
+        return 1 if failed else 3
     print("FAIL timing model check" if failed else "PASS timing model check")
     return 1 if failed else 0
 
