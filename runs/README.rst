@@ -176,4 +176,15 @@ standard-cell area with the eight SRAMs, without fill.
      - as r7 (same database)
      - as r7 (same database)
      - as r7 (same database)
-     - as r7 (same database)
+     - ``v1_liberty_order.rst``
+   * - r8
+     - 2026-12-25
+     - release 1.0 rebuilt to its views from a clean checkout of b433cb5, without a sign-off run
+     - as r7 (every view the same)
+     - as r7 (every view the same)
+     - as r7 (every view the same)
+     - as r7 (every view the same)
+     - as r7 (every view the same)
+     - as r7 (every view the same)
+     - as r7 (every view the same)
+     - ``r8_release_rebuild.rst``
