@@ -593,7 +593,8 @@ foreach entry $new_flops {
 # Release 1.0's chains are read from its report and checked against the database: each flop's scan
 # input must come from the flop before it, through buffers at most. A new flop goes in after the
 # nearest flop of a chain on its own clock, ahead of that flop's successor, so no chain changes
-# clock and none comes to end on a synchronizer's first stage.
+# clock and none comes to end on a synchronizer's first stage. Only the shortest chains of that
+# clock take a new flop, so that the chains of one clock stay within one flop of each other.
 proc source_instance {iterm} {
     set net [$iterm getNet]
     while {$net ne "NULL"} {
@@ -644,20 +645,31 @@ foreach chain $chains {
 puts "[llength $chains] chains of release 1.0 traced in the database"
 
 set chain_lines {}
-foreach entry $new_flops {
-    lassign $entry inst register
-    set clock [clock_port [$inst findITerm CLK]]
-    set point [centre $inst]
+set pending $new_flops
+while {[llength $pending]} {
+    # The closest pair of a pending flop and a flop of a shortest chain on its clock goes first.
     set best ""
-    foreach chain $chains {
-        if {[dict get $chain clock] ne $clock} continue
-        foreach name [dict get $chain flops] {
-            set gap [distance [centre [find_instance $name]] $point]
-            if {$best eq "" || $gap < [lindex $best 2]} { set best [list [dict get $chain index] $name $gap] }
+    foreach entry $pending {
+        set inst [lindex $entry 0]
+        set clock [clock_port [$inst findITerm CLK]]
+        set point [centre $inst]
+        set shortest [tcl::mathfunc::min {*}[lmap chain $chains {
+            expr {[dict get $chain clock] eq $clock ? [llength [dict get $chain flops]] : 1e9}
+        }]]
+        set candidates 0
+        foreach chain $chains {
+            if {[dict get $chain clock] ne $clock || [llength [dict get $chain flops]] > $shortest} continue
+            foreach name [dict get $chain flops] {
+                incr candidates
+                set gap [distance [centre [find_instance $name]] $point]
+                if {$best eq "" || $gap < [lindex $best 3]} { set best [list $entry [dict get $chain index] $name $gap] }
+            }
         }
+        if {!$candidates} { error "no chain on $clock for [$inst getName]" }
     }
-    if {$best eq ""} { error "no chain on $clock for [$inst getName]" }
-    lassign $best index name gap
+    lassign $best entry index name gap
+    set pending [lsearch -all -inline -not -exact $pending $entry]
+    lassign $entry inst register
     set position [lsearch -exact [lmap chain $chains { dict get $chain index }] $index]
     set chain [lindex $chains $position]
     set flops [dict get $chain flops]
