@@ -9,6 +9,8 @@ staging=$(mktemp -d)
 trap 'rm -rf "$staging"' EXIT
 
 cp -r rtl tb model tests scripts constraints flow design.json "$staging"/
+mkdir -p "$staging/signoff"
+cp signoff/pending "$staging/signoff/"
 while read -r patch; do
     [ -n "$patch" ] || continue
     patch -p1 --quiet --forward --no-backup-if-mismatch -d "$staging" <"eco/$patch"

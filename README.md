@@ -28,6 +28,19 @@ kept the order that `write_timing_model` gives, which differs between
 machines, so that commit does not rebuild its committed models byte for byte
 on every machine (`runs/v1_liberty_order.rst`).
 
+ECO 1, to be released as 1.1, adds bit 6 (`saturated`) to `STATUS` and gives
+the coefficient port's word select and commit pulse registers of their own
+(`doc/interface.rst`, section Saturation flag). It is a scripted ECO on release
+1.0's final database: release 1.0's sources stay as they are, the RTL, model,
+vector and bench changes are patches in `eco/` that `scripts/eco_tree.sh`
+applies to a copy in `build/eco1`, and `flow/eco1.mk` copies the changed
+registers' cones into the locked layout and routes them. Its sign-off level is
+`tansy_dpd_eco1` (`signoff/tansy_dpd_eco1.toml`). ECO 1 is not signed off and
+not released. Its first run, e1, passed every sign-off check but two (the
+bound on rerouted nets, and the views of release 1.1, which are not yet
+committed), and failed the own floorplan check on the scan chains' balance
+(`runs/e1_eco.rst`). The items stand in `signoff/pending`.
+
 ## Targets and results
 
 Each figure names the run that gave it. The run records are in `runs/`. Run
@@ -177,9 +190,28 @@ so there is no own clock-slew script; sign-off's clocks check reads the slew at
 the registers' clock pins. A check that fails must stand in `signoff/pending`,
 or `make signoff` fails.
 
-`make ci` is what `.ci/run` calls: the tests, the flow through detailed
-placement with its design checks, the floorplan check, the accumulate-loop
-report and `signoff run --early` on the placed database.
+`make -j 2 ci` is what `.ci/run` calls. For release 1.0 it runs the tests,
+the flow through detailed placement with its design checks, the floorplan
+check, the accumulate-loop report and `signoff run --early` on the placed
+database. Beside them, for ECO 1, it runs the patched model's tests, `signoff
+run signoff/tansy_dpd_eco1.toml --only lock,design,bench,coverage,mutants` on
+the patched RTL, and `--early` on the ECO's synthesized netlist. The two
+halves run side by side; the dry run on a clean clone of fada1bc took 21
+minutes on a loaded machine, and nothing was moved out of CI for the ECO.
+
+ECO 1 has its own targets:
+
+    make eco-source     # build/eco1: the sources with the patches of eco/series
+    make eco-test       # the patched model's tests
+    make eco-function   # lock, design, bench, coverage and mutants of tansy_dpd_eco1
+    make eco-synth      # synthesis of the patched RTL with release 1.0's settings
+    make eco-layout     # cones, patch, route, timing rounds and GDS on release 1.0's database
+    make eco-views      # release 1.1's views in build/eco1/build/flow/views
+    make eco-own-checks # the own checks on the ECO's layout
+
+`make signoff` does both levels: it rebuilds release 1.0 and stops unless its
+final netlist has the checksum of the release notes, applies the ECO, runs the
+own checks on both layouts and then both sign-off runs side by side.
 
 `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to
 `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars.
