@@ -83,6 +83,43 @@ figures outside the tolerance. Setup and hold agree to 0.1 ps. Clock to output
 in the models is at most 0.004 ns below flat timing on the packet outputs and
 0.002 ns below it on ``coef_*``.
 
+Release 1.1 (ECO 1)
+-------------------
+
+Release 1.1 is release 1.0's layout with ECO 1. It is not released yet, and
+these notes give only what changes for the chip. The abstract, its pins and
+the pin order stay release 1.0's (run e1 wrote a LEF byte for byte release
+1.0's).
+
+* ``STATUS`` gains bit 6, ``saturated`` (interface notes, section Saturation
+  flag). No port changes.
+* The six new flops join the chains on ``clk``, into the shortest ones, so the
+  chains on ``clk`` hold 1,095 or 1,096 flops. The chain view of release 1.1
+  gives the order.
+* Each corner gets an early model beside the late one, and mode ``shift``
+  gets a pair of its own. The late models of mode ``func`` keep release 1.0's
+  names (``tansy_dpd_slow.lib``, ``tansy_dpd_fast.lib``). The early ones
+  (``tansy_dpd_slow_early.lib``, ``tansy_dpd_fast_early.lib``) differ only in
+  their clock-to-output tables, which give the earliest arrival with the
+  SDC's early derate. Mode ``shift`` has ``tansy_dpd_shift_slow.lib`` and
+  ``tansy_dpd_shift_slow_early.lib``, and the same pair at the fast corner,
+  with ``scan_in`` setup and hold and ``scan_out`` clock to output at the 20
+  MHz scan clock. ``flow/early_and_shift_models.tcl`` writes them, one session
+  for each corner and mode.
+
+Liberty has no pair of early and late tables for one arc that every timer
+reads, but every timer reads a pair of libraries for its min and max analysis.
+In OpenSTA and OpenROAD the chip reads the late model with ``read_liberty
+-max`` and the early one with ``-min``. Both libraries of a pair have the same
+cell, pins, arcs, setup, hold and insertion, so the timer matches them arc by
+arc. A flow that reads only the late model checks hold at the outputs with the
+latest clock to output, which on release 1.0's database is 0.31 to 0.38 ns
+late on ``coef_*`` and 0.11 to 0.18 ns late on the packet outputs at the slow
+corner. The chip times its scan shift through the block with the shift pair
+in place of the ``func`` pair. ``scripts/check_timing_model.py
+--early-and-shift`` compares all eight models with flat timing of their own
+mode, within 2% or 10 ps.
+
 Outline, pins and layers
 ------------------------
 

@@ -383,6 +383,24 @@ the real and one for the imaginary half of the entries. The file's read is an
 AND-OR of the entries with these selects, and the data reaches the solver's
 F and G registers in the cycle after the request with no decode on the way.
 
+The coefficient port's registers at the north pins drive the port only. From
+release 1.1 (ECO 1) the word select, which drives the six-way mux of the next
+set at the solver's west end, and the commit pulse, which enables the
+committed-set and gain clock gates and ends the sequencer's commit, are
+registers of their own. In release 1.0 the RTL kept ``running`` and
+``commit_pulse`` apart from ``coef_write`` and ``coef_commit``, but synthesis
+merged each pair, because their next states are the same function. Yosys's
+``opt_merge`` merges two equal flops even when one of them carries ``keep``
+(the attribute only chooses the survivor), and ``read_slang`` does not pass a
+``(* keep *)`` of the RTL on to the flops. ECO 1 therefore gives the new
+registers next states of their own: the word select holds the index of the
+next word, and the commit pulse follows the select. A later full rebuild must
+also keep port registers apart from internal state in synthesis. It will run
+its own synthesis script (ORFS's ``SYNTH_SCRIPT``) that sets ``keep`` after
+``proc`` on every flop that drives an output port and on every flop whose next
+state equals one of them, since only a pair with ``keep`` on both flops stays
+apart (a two-flop test with Yosys 0.69).
+
 Unit sizes
 ~~~~~~~~~~
 
