@@ -113,13 +113,15 @@ power-sources: layout
 	diff signoff/tansy_dpd.power.toml build/flow/tansy_dpd.power.toml > /dev/null || \
 		{ echo "signoff/tansy_dpd.power.toml differs from build/flow/tansy_dpd.power.toml"; exit 1; }
 
-# Both levels: release 1.0 and ECO 1. The two sign-off runs go side by side, four cores each.
+# Both levels: release 1.0 and ECO 1. The two sign-off runs go side by side, four cores each,
+# except that runs which write runs/signoff.csv go one after the other.
 signoff: views power-sources release-1.0 eco-views eco-power-sources eco-frozen
 	bash scripts/run_own_checks.sh; release=$$?; \
 	(cd $(ECO) && bash scripts/run_own_checks.sh); eco=$$?; \
 	$(SIGNOFF) -j 4 $(SIGNOFF_FLAGS) > build/signoff_tansy_dpd.log 2>&1 & first=$$!; \
+	case "$(SIGNOFF_FLAGS)" in *--record*) wait $$first; first_status=$$?; first="";; esac; \
 	$(ECO_SIGNOFF) -j 4 $(SIGNOFF_FLAGS) > build/signoff_tansy_dpd_eco1.log 2>&1 & second=$$!; \
-	wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
+	if [ -n "$$first" ]; then wait $$first; first_status=$$?; fi; wait $$second; second_status=$$?; \
 	cat build/signoff_tansy_dpd.log build/signoff_tansy_dpd_eco1.log; \
 	exit $$(( release || eco || first_status || second_status ))
 
