@@ -190,12 +190,12 @@ standard-cell area with the eight SRAMs, without fill.
      - ``r8_release_rebuild.rst``
    * - e1
      - 2026-12-25
-     - ECO 1 on release 1.0's final database: patch, route, timing rounds, GDS, views and sign-off (drc not finished)
+     - ECO 1 on release 1.0's final database: patch, route, timing rounds, GDS, views and sign-off (SIGNOFF FAIL on goals, rebuilt and record)
      - +0.021
      - 0.000
      - +0.069
      - 0
-     - 0 (router); sign-off drc not finished
+     - 0
      - 1,679,102 (with macros)
      - +0.193
      - ``e1_eco.rst``

@@ -77,22 +77,31 @@ flop stitched 11 um from its predecessor.
 Sign-off
 --------
 
-When this record was written the run had passed 28 checks, among them
-``frozen`` (7 of 7: the placement, pins, pin order, outline, ports and clock
-tree of release 1.0, with the 494 removed cells and the six new sinks listed
-in the frozen table), ``equiv`` (7,921 registers against the ECO's
-synthesized netlist), ``rtl``, ``lvs``, ``routing``, ``antenna``, ``slack``
-(36 of 36), ``electrical``, ``clocks``, ``ir``, ``bench``, ``gatesim`` (24 of
-24), ``coverage`` and ``mutants`` (the same two survivors as release 1.0). The
-``drc`` check runs the kit's extra rule decks outside a release run, and one
-of them (``extra0``) was still running 95 minutes after it started, so its
-verdict, and that of ``goals``, are not in this record. ``signoff run --only
-frozen`` on the same database gave the frozen figures: 996 cells added, 494
-removed, 2 resized, 0 moved and 2,994 nets rerouted. Two items fail or cannot pass:
+The run ended in ``SIGNOFF FAIL``::
 
+    PASS  drc          3 of 3 items passed, 7369 s
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail nets_rerouted: 2994 (at most 2620)
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for tansy_dpd_eco1: run once with --record, and commit it
+    SIGNOFF FAIL tansy_dpd_eco1 (not signed off): 29 passed; failed: rebuilt, goals, record; not applicable: levels, faults
+
+The 29 passed checks include ``frozen`` (7 of 7: the placement, pins, pin
+order, outline, ports and clock tree of release 1.0, with the 494 removed
+cells and the six new sinks listed in the frozen table), ``equiv`` (7,921
+registers against the ECO's synthesized netlist), ``rtl``, ``lvs``, ``drc``
+(with the kit's extra decks, which a run without the release bars includes,
+two hours on a loaded machine), ``routing``, ``antenna``, ``slack`` (36 of
+36), ``electrical``, ``clocks``, ``ir``, ``power`` (73.9 mW), ``bench``,
+``gatesim`` (24 of 24), ``coverage`` and ``mutants`` (the same two survivors as
+release 1.0). The frozen figures are 996 cells added, 494 removed, 2 resized,
+0 moved and 2,994 nets rerouted. The three failures:
+
+* ``record``: the ECO level has no row in ``runs/signoff.csv`` yet. It gets
+  one from a ``--record`` run of the final ECO layout.
 * ``rebuilt`` had no committed views for release 1.1 to compare, as
   expected: they are written from the release run.
-* ``goals`` cannot pass on ``nets_rerouted``: 2,994 against the bound of 2,620
+* ``goals`` failed on ``nets_rerouted``: 2,994 against the bound of 2,620
   that the configuration set from the cone file before the run. The patch
   itself changed 1,573 nets. The rest are nets that the detailed router tore
   up and laid again beside the changed ones, and the wide clock nets that

@@ -36,9 +36,10 @@ vector and bench changes are patches in `eco/` that `scripts/eco_tree.sh`
 applies to a copy in `build/eco1`, and `flow/eco1.mk` copies the changed
 registers' cones into the locked layout and routes them. Its sign-off level is
 `tansy_dpd_eco1` (`signoff/tansy_dpd_eco1.toml`). ECO 1 is not signed off and
-not released. Its first run, e1, passed every sign-off check but two (the
-bound on rerouted nets, and the views of release 1.1, which are not yet
-committed), and failed the own floorplan check on the scan chains' balance
+not released. Its first run, e1, passed 29 sign-off checks and failed three:
+the bound on rerouted nets (2,994 against 2,620), the views of release 1.1,
+which are not yet committed, and the record, which the ECO level does not
+have yet. It also failed the own floorplan check on the scan chains' balance
 (`runs/e1_eco.rst`). The items stand in `signoff/pending`.
 
 ## Targets and results
