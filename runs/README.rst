@@ -199,3 +199,14 @@ standard-cell area with the eight SRAMs, without fill.
      - 1,679,102 (with macros)
      - +0.193
      - ``e1_eco.rst``
+   * - e2
+     - 2026-12-25
+     - ECO 1 as e1 with the new flops in the shortest chains: patch, route, timing round and GDS (no sign-off run)
+     - +0.013 (flow's extraction)
+     - 0.000
+     - +0.071
+     - 0
+     - 0 (router)
+     - not measured
+     - not measured
+     - ``e2_chain_balance.rst``

@@ -39,8 +39,10 @@ registers' cones into the locked layout and routes them. Its sign-off level is
 not released. Its first run, e1, passed 29 sign-off checks and failed three:
 the bound on rerouted nets (2,994 against 2,620), the views of release 1.1,
 which are not yet committed, and the record, which the ECO level does not
-have yet. It also failed the own floorplan check on the scan chains' balance
-(`runs/e1_eco.rst`). The items stand in `signoff/pending`.
+have yet (`runs/e1_eco.rst`). Its own floorplan check failed on the scan
+chains' balance, and passed on run e2 once the new flops went into the
+shortest chains (`runs/e2_chain_balance.rst`). The open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
