@@ -34,8 +34,9 @@ FORCE:
 
 $(STAMPS)/eco1_cones.sha256: $(RELEASE)/stamps/6_final.sha256 $(RELEASE)/1_synth.v $(BUILD)/1_synth.v $(SCRIPTS)/eco1_cones.py
 $(STAMPS)/6_patch.sha256: $(STAMPS)/eco1_cones.sha256 $(SCRIPTS)/setup.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/eco1_patch.tcl
-$(STAMPS)/6_route.sha256: $(STAMPS)/6_patch.sha256 $(SCRIPTS)/setup.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/eco1_route.tcl $(SCRIPTS)/open_nets.tcl
-$(STAMPS)/6_final.sha256: $(STAMPS)/6_route.sha256 $(SCRIPTS)/setup.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_round.tcl $(SCRIPTS)/open_nets.tcl
+RESTORE := $(SCRIPTS)/eco1_restore.tcl $(SCRIPTS)/eco1_restore_pass.tcl
+$(STAMPS)/6_route.sha256: $(STAMPS)/6_patch.sha256 $(SCRIPTS)/setup.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/eco1_route.tcl $(SCRIPTS)/open_nets.tcl $(RESTORE)
+$(STAMPS)/6_final.sha256: $(STAMPS)/6_route.sha256 $(SCRIPTS)/setup.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_round.tcl $(SCRIPTS)/open_nets.tcl $(RESTORE)
 $(STAMPS)/6_final_gds.sha256: $(STAMPS)/6_final.sha256 $(SCRIPTS)/stream_gds.py $(SCRIPTS)/save_image.tcl $(SCRIPTS)/eco1_image.tcl
 $(STAMPS)/views.sha256: $(STAMPS)/6_final.sha256 $(SCRIPTS)/setup.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/views.tcl $(SCRIPTS)/timing_model.tcl $(SCRIPTS)/early_and_shift_models.tcl $(CONSTRAINTS)
 
@@ -48,12 +49,18 @@ $(BUILD)/eco1_cones.json: $(STAMPS)/eco1_cones.sha256 | $(BUILD)/1_synth.v $(REL
 $(BUILD)/6_patch.odb: $(STAMPS)/6_patch.sha256 | $(BUILD)/eco1_cones.json
 	RELEASE_DATABASE=$(RELEASE)/6_final.odb $(OPENROAD) $(SCRIPTS)/eco1_patch.tcl 2>&1 | tee $(LOGS)/6_1_patch.log
 
+# Untouched nets that the router relaid get release 1.0's wires back where that is clean
+# (eco1_restore.tcl), after the route and again after the timing rounds.
 $(BUILD)/6_route.odb: $(STAMPS)/6_route.sha256 | $(BUILD)/6_patch.odb
 	$(OPENROAD) $(SCRIPTS)/eco1_route.tcl 2>&1 | tee $(LOGS)/6_2_route.log
+	RESTORE_STAGE=6_route RELEASE_DATABASE=$(RELEASE)/6_final.odb \
+		$(OPENROAD) $(SCRIPTS)/eco1_restore.tcl 2>&1 | tee $(LOGS)/6_2_restore.log
 
 # TIMING ROUNDS
 $(BUILD)/6_final.odb: $(STAMPS)/6_final.sha256 | $(BUILD)/6_route.odb
 	$(OPENROAD) $(SCRIPTS)/eco.tcl 2>&1 | tee $(LOGS)/6_3_eco.log
+	RESTORE_STAGE=6_final RELEASE_DATABASE=$(RELEASE)/6_final.odb \
+		$(OPENROAD) $(SCRIPTS)/eco1_restore.tcl 2>&1 | tee $(LOGS)/6_3_restore.log
 
 # GDS AND PICTURES
 $(BUILD)/6_final.gds: $(STAMPS)/6_final_gds.sha256 | $(BUILD)/6_final.odb
