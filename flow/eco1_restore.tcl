@@ -86,12 +86,15 @@ foreach path [glob -nocomplain $build_dir/${stage}_restore_*.result $build_dir/$
 file delete $build_dir/$routed.odb
 
 # RESTORED DATABASE
-# Extracted after it is written, as the stages before it do.
+# The DEF, from which the GDS is streamed, is written before the extraction, which drops the
+# router's patches from the database in memory: written after it, run e3's DEF had 207 of the
+# patches' rectangles against 145,178, and the GDS broke the minimum area rules of Metal2 to
+# Metal4 at 87,086 places.
 set ::clock_tree_built 1
 open_stage $stage.odb
 set block [ord::get_db_block]
-extract_corners $build_dir/$stage
 if {$stage eq "6_final"} { write_def $build_dir/6_final.def }
+extract_corners $build_dir/$stage
 
 set antenna_nets [check_antennas -report_file $build_dir/reports/${stage}_antennas.rpt]
 set unrouted 0
