@@ -88,8 +88,8 @@ Release 1.1 (ECO 1)
 
 Release 1.1 is release 1.0's layout with ECO 1. It is not released yet, and
 these notes give only what changes for the chip. The abstract, its pins and
-the pin order stay release 1.0's (run e1 wrote a LEF byte for byte release
-1.0's).
+the pin order stay release 1.0's: runs e1 and e3 wrote a LEF and pin order
+files byte for byte release 1.0's, and ``views/1.1`` holds e3's views.
 
 * ``STATUS`` gains bit 6, ``saturated`` (interface notes, section Saturation
   flag). No port changes.

@@ -210,3 +210,14 @@ standard-cell area with the eight SRAMs, without fill.
      - not measured
      - not measured
      - ``e2_chain_balance.rst``
+   * - e3
+     - 2026-12-25
+     - ECO 1 as e2 with the untouched nets' wires restored: route, timing round, GDS, views and sign-off with --record (SIGNOFF PASS, 2,588 nets rerouted)
+     - +0.012
+     - 0.000
+     - +0.071
+     - 0
+     - 0
+     - 1,679,387 (with macros)
+     - +0.198
+     - ``e3_wire_restoration.rst``

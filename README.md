@@ -34,15 +34,21 @@ the coefficient port's word select and commit pulse registers of their own
 1.0's final database: release 1.0's sources stay as they are, the RTL, model,
 vector and bench changes are patches in `eco/` that `scripts/eco_tree.sh`
 applies to a copy in `build/eco1`, and `flow/eco1.mk` copies the changed
-registers' cones into the locked layout and routes them. Its sign-off level is
-`tansy_dpd_eco1` (`signoff/tansy_dpd_eco1.toml`). ECO 1 is not signed off and
-not released. Its first run, e1, passed 29 sign-off checks and failed three:
-the bound on rerouted nets (2,994 against 2,620), the views of release 1.1,
-which are not yet committed, and the record, which the ECO level does not
-have yet (`runs/e1_eco.rst`). Its own floorplan check failed on the scan
-chains' balance, and passed on run e2 once the new flops went into the
-shortest chains (`runs/e2_chain_balance.rst`). The open items stand in
-`signoff/pending`.
+registers' cones into the locked layout, routes them, and gives the untouched
+nets that the router relaid their release 1.0 wires back wherever the router's
+rule check stays clean (`flow/eco1_restore.tcl`). Its sign-off level is
+`tansy_dpd_eco1` (`signoff/tansy_dpd_eco1.toml`). ECO 1 is signed off at
+that level: run e3 (`make eco-views` with the restoration, then `signoff run
+signoff/tansy_dpd_eco1.toml --record` at 5c898d0) ended in SIGNOFF PASS with
+31 checks passed, 1,013 cells added, 494 removed, 3 resized, none moved and
+2,588 nets rerouted (bound 2,620), setup +0.012 ns and hold +0.071 ns, and
+the ECO tree's five own checks passed on its layout
+(`runs/e3_wire_restoration.rst`). Its figures are the ECO level's record in
+`runs/signoff.csv`.
+Release 1.1's views (`views/1.1`) are run e3's; its LEF and pin order files
+are byte for byte release 1.0's. ECO 1 is not released yet: release 1.1 comes
+from one `make signoff SIGNOFF_FLAGS=--release` of both levels from a clean
+checkout, which has not been run.
 
 ## Targets and results
 
@@ -144,6 +150,30 @@ started at 52.60%.
 * `signoff/tansy_dpd.power.toml` is generated from the routed database of the
   frozen outline; `make signoff` writes it again and stops if the committed
   copy differs.
+
+### ECO 1
+
+* The rerouted nets are 32 under their bound: 2,588 against 2,620 (run e3).
+  After the route and the timing round, 1,456 release 1.0 nets had another
+  wire, 870 of them with their pins unchanged; 375 took their release wire
+  back, and the other 495 stay relaid because nets of the patch took their
+  tracks (`runs/e3_wire_restoration.rst`).
+* The restoration stage judges each pass with the router's own rule check,
+  not with the kit's decks; sign-off's drc on the final GDS is the judge. Its
+  DEF was once written without the router's patches, which only sign-off's
+  drc showed (run e3, fixed in 5c898d0).
+* Setup at the slow corner is +0.012 ns, from `u_solver.accumulator_im[8]` to
+  the divider's `quotient_minus[18]` (run e3); the saturation detector loads
+  the accumulator. Hold is +0.071 ns on the scan input of the new
+  `word_select[0]`.
+* Five of the six new flops hang on clock leaves 70 to 115 um away, since the
+  nearer ungated leaves already drive 8 loads. Four of them join their chain
+  0.4 to 2.1 mm from the flop before them, since a new flop goes into a
+  shortest chain of its clock and those run far from it (the patch of runs e2
+  and e3).
+* The own accumulate-loop check times entry-to-entry paths only; the paths
+  from the file's `mux_select` registers to the entries, +0.146 ns in e1, are
+  not in its figure.
 
 ## Building and testing
 
