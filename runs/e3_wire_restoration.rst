@@ -27,8 +27,8 @@ relaid by the detailed router
 After the first detailed route iteration the router had 6,030 violations,
 3,559 of them shorts (2,826 on Metal2 and Metal3) and 1,310 spacing
 violations. Its repair iterations rip up the nets in a window around a
-violation, so untouched neighbours were relaid with the new nets: a median
-of 64% of their old segments survived.
+violation, so untouched neighbours were relaid with the new nets; in the
+comparison the median relaid net kept 64% of its old segments.
 
 What changed
 ------------
@@ -53,8 +53,10 @@ after the route        1,560               982         489 (1,845, 34, 0)
 after the round        1,456               870         375 (1,854, 34, 0)
 =====================  ==================  ==========  =========================
 
-Every violation of the first pass lay between a restored net and a net that
-the patch touched: the new nets took the tracks that the router had freed.
+Every violation of the first pass after the route lay between a restored net
+and a net whose pins the patch changed or made: the patch's nets now lie where
+those release wires ran. (This was counted on a copy of the stage run in a
+scratch folder on the same database, which restored the same 489 nets.)
 
 Tried and not taken
 -------------------

@@ -156,8 +156,9 @@ started at 52.60%.
 * The rerouted nets are 32 under their bound: 2,588 against 2,620 (run e3).
   After the route and the timing round, 1,456 release 1.0 nets had another
   wire, 870 of them with their pins unchanged; 375 took their release wire
-  back, and the other 495 stay relaid because nets of the patch took their
-  tracks (`runs/e3_wire_restoration.rst`).
+  back, and the other 495 keep the router's wire, since their release wire
+  would break the rules against the new wiring; after the route, every such
+  conflict was with a net of the patch (`runs/e3_wire_restoration.rst`).
 * The restoration stage judges each pass with the router's own rule check,
   not with the kit's decks; sign-off's drc on the final GDS is the judge. Its
   DEF was once written without the router's patches, which only sign-off's
