@@ -86,15 +86,18 @@ in the models is at most 0.004 ns below flat timing on the packet outputs and
 Release 1.1 (ECO 1)
 -------------------
 
-Release 1.1 is release 1.0's layout with ECO 1. It is not released yet, and
-these notes give only what changes for the chip. The abstract, its pins and
-the pin order stay release 1.0's: runs e1 and e3 wrote a LEF and pin order
-files byte for byte release 1.0's, and ``views/1.1`` holds e3's views.
+Release 1.1 is release 1.0's layout with ECO 1, released from commit 9d735a5
+by run r9 (release notes, section Tansy-DPD release 1.1). These notes give
+only what changes for the chip. The abstract, its pins and the pin order stay
+release 1.0's: runs e1, e3 and r9 wrote a LEF and pin order files byte for
+byte release 1.0's. ``views/1.1`` holds release 1.1's views, which run r9
+rebuilt byte for byte.
 
 * ``STATUS`` gains bit 6, ``saturated`` (interface notes, section Saturation
   flag). No port changes.
 * The six new flops join the chains on ``clk``, into the shortest ones, so the
-  chains on ``clk`` hold 1,095 or 1,096 flops. The chain view of release 1.1
+  chains on ``clk`` hold 1,095 or 1,096 flops, against 1,094 or 1,095 in
+  release 1.0. The chain view of release 1.1
   gives the order.
 * Each corner gets an early model beside the late one, and mode ``shift``
   gets a pair of its own. The late models of mode ``func`` keep release 1.0's
@@ -286,15 +289,17 @@ shift    1          1            held high        the 20 MHz scan clock on ``clk
 capture  1          0            as the pattern   one pulse, functional constraints
 =======  =========  ===========  ===============  ======================================
 
-=====  ===========  ==========
-chain  clock        flops
-=====  ===========  ==========
-0-2    ``clk``      1,095 each
-3-6    ``clk``      1,094 each
-7      ``fab_clk``  254
-=====  ===========  ==========
+=====  ===========  ===========  ===========
+chain  clock        release 1.0  release 1.1
+=====  ===========  ===========  ===========
+0-1    ``clk``      1,095 each   1,096 each
+2      ``clk``      1,095        1,095
+3-6    ``clk``      1,094 each   1,095 each
+7      ``fab_clk``  254          254
+=====  ===========  ===========  ===========
 
-The chain lengths are those of run r6. Chain ``n`` runs from ``scan_in[n]`` to
+The chain lengths of release 1.0 are those of run r6, and both columns are
+those of run r9's floorplan check. Chain ``n`` runs from ``scan_in[n]`` to
 ``scan_out[n]``, and ``tansy_dpd_scan_chains.txt`` lists its flops in order
 from ``scan_in``. No chain changes clock, and none ends on a synchronizer's
 first stage. Each ``scan_out`` is driven through an AND with ``scan_mode`` and

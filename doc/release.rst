@@ -1,3 +1,250 @@
+Tansy-DPD release 1.1
+=====================
+
+Release 1.1 is release 1.0's layout with ECO 1: bit 6 of ``STATUS``,
+``saturated``, and registers of their own for the coefficient port's word
+select and commit pulse (interface notes, section Saturation flag). It is
+commit 9d735a5. Run r9 is its release run: a clean checkout of that commit
+with an empty build folder, and one ``make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--release``. It rebuilt release 1.0 from synthesis
+to its views and checked that its final netlist has release 1.0's sha256,
+applied the ECO to that database and wrote release 1.1's views, ran the own
+checks on both layouts (five of five passed on each) and then both sign-off
+runs with the release bars. Each level's figures were compared with its record
+in ``runs/signoff.csv``: run r5's for ``tansy_dpd`` and run e3's for
+``tansy_dpd_eco1``. The lines of the two sign-off logs that judge the layout
+and the release::
+
+    tansy_dpd (release 1.0, rebuilt)
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      10 of 10 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS tansy_dpd: 31 passed; not applicable: frozen, levels, faults
+
+    tansy_dpd_eco1 (release 1.1)
+    PASS  rebuilt      16 of 16 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        6 of 6 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS tansy_dpd_eco1: 32 passed; not applicable: levels, faults
+
+``signoff/pending`` is empty. The run record is ``runs/r9_release.rst``.
+
+The change
+----------
+
+* ``STATUS`` bit 6, ``saturated``, is set in the ``coef_commit`` cycle of an
+  update in which a component of the next set was saturated, at the step or
+  at the rescale. Every core reset and every ``WRITE_REG`` to ``STATUS``
+  clears it; a load, and an update that ends with an error code, leave it as
+  it is. The interface notes give the outcome where a ``STATUS`` write meets
+  the commit that sets the bit.
+* The coefficient port's word select and commit pulse have registers of
+  their own beside the logic that they drive. In release 1.0 synthesis had
+  merged them with the port registers ``coef_write`` and ``coef_commit``, so
+  the worst path ran from the north pins to the word mux beside the solver
+  and back (+0.006 ns, ``coef_write`` to ``coef_data[3]``). In release 1.1 the
+  port's worst data path is +0.35 ns, ``coef_write`` to ``coef_data[25]``, on
+  the flow's extraction of the same database (run e3).
+* No port, pin, pin shape or pin order changes, and the outline is the
+  frozen one. The LEF and both pin order files are byte for byte release
+  1.0's.
+* The ECO is a scripted stage on release 1.0's final database
+  (``flow/eco1.mk``): the changed registers' fan-in cones from the patched
+  RTL's synthesis with the release's settings, new cells on free sites with
+  every existing cell locked, the six new scan flops stitched into the
+  shortest chains of their clock and hung on the nearest leaf of their
+  clock-gate group, incremental global and detailed route, antenna repair,
+  the release's timing round, fill, and release 1.0's wires put back on the
+  untouched nets wherever the router's rule check stays clean.
+
+Frozen figures
+--------------
+
+Sign-off's frozen check compares the final database with release 1.0's.
+Ports, pins, pin order, outline, placement and clock tree show no change
+beyond the cells that ``frozen.except`` names. The bounds were set from the
+patch's synthesized cone before the first ECO run, and not changed since:
+
+=================  ======  =============================================
+figure             run r9  bound
+=================  ======  =============================================
+cells added        1,013   1,130
+cells removed      494     none; the cells are named in ``frozen.except``
+cells resized      3       none
+cells moved        0       0
+nets rerouted      2,588   2,620
+=================  ======  =============================================
+
+Figures against release 1.0
+---------------------------
+
+Both columns are run r9's sign-off figures (release 1.0 rebuilt, and release
+1.1); release 1.0's equal those of its release run r7. The own checks' figures
+are from the own checks of run r9.
+
+========================================  ====================  ====================
+figure                                    release 1.0           release 1.1
+========================================  ====================  ====================
+setup slack, slow corner, mode func       +0.006 ns             +0.012 ns
+hold slack, worst corner                  +0.130 ns (fast)      +0.071 ns (fast)
+setup slack, mode shift, slow             +4.989 ns             +4.990 ns
+TNS                                       0                     0
+slew, capacitance, fanout                 0 pins over           0 pins over
+static IR drop, ``VDD``                   0.097% (1.16 mV)      0.097% (1.16 mV)
+static IR drop, ``VSS``                   0.211% (2.53 mV)      0.211% (2.53 mV)
+power at the workload                     73.8 mW               73.9 mW
+clock network power                       21.7 mW               21.7 mW
+clock skew, slow corner                   0.418 ns              0.426 ns
+update latency                            36,441 cycles         36,441 cycles
+accumulate loop, setup / hold             +0.198 / +0.134 ns    +0.198 / +0.134 ns
+flops in the scan chains (own check)      7,915                 7,921
+placed cells                              87,815                88,346
+standard-cell area                        1,278,932 um2         1,283,479 um2
+placed utilization                        60.37%                60.53%
+wire length                               4,353,099 um          4,460,861 um
+DRC, LVS, antennas, router                clean, matched        clean, matched
+line / branch coverage                    98.6% / 97.6%         98.6% / 97.6%
+mutants caught                            29 of 30, 19 of 20    29 of 30, 19 of 20
+chains on ``clk``                         1,094 or 1,095 flops  1,095 or 1,096 flops
+========================================  ====================  ====================
+
+The worst paths of release 1.1 in sign-off's timing of mode ``func``:
+
+* setup +0.012 ns at the slow corner, ``u_solver.accumulator_im[8]`` to
+  ``u_solver.u_divider.quotient_minus[18]``;
+* hold +0.071 ns at the fast corner, ``u_solver.u_divider.quotient_minus[6]``
+  to the scan input of the new ``u_coef_port.word_select[0]``.
+
+Views
+-----
+
+Release 1.1's views are written by ``make eco-views`` from the ECO's final
+database, each timing model in a session with only its own corner and mode
+loaded. The small views are committed under ``views/1.1``, and sign-off's
+rebuilt check at level ``tansy_dpd_eco1`` found each of the 16 equal to the
+one that run r9 built. Release 1.0's level keeps its own views under
+``views/`` and its own rebuilt check (10 of 10 in run r9). Beside the late
+models of mode ``func``, release 1.1 has early ``func`` models and an early and
+late pair for mode ``shift`` at each corner; the integration notes say how a
+chip reads them. The GDS, the SPEF files and the netlist are build outputs,
+identified by their checksums from run r9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - sha256
+   * - GDS
+     - ``build/eco1/build/flow/6_final.gds``
+     - ``56a28831f897d8d6411f19fb6c2f4f532cf27f6c1eee4d79d7dc797cc985866e``
+   * - netlist
+     - ``build/eco1/build/flow/views/tansy_dpd.v``
+     - ``14f16a85fe6e70cc9ad1fad3e5e05a2e24eb065a7847551f029176a6f5625595``
+   * - SPEF, slow corner
+     - ``build/eco1/build/flow/views/tansy_dpd_slow.spef``
+     - ``ba11b4c877b690461703910d1647f18e556b7729dd6d47d8a98be6d33a18b655``
+   * - SPEF, fast corner
+     - ``build/eco1/build/flow/views/tansy_dpd_fast.spef``
+     - ``2ac728f3aab13dee54cbfb9b6d5c0b7db182fb6c6bb1753563f7415e033be14b``
+   * - abstract LEF (release 1.0's)
+     - ``views/1.1/tansy_dpd.lef``
+     - ``18066a910a5210eba717ed10cffc411de0cd06b066d291e022661de8aa192dab``
+   * - Liberty, func, slow, late
+     - ``views/1.1/tansy_dpd_slow.lib``
+     - ``4f10e10e6c5e51f7c30e9c3a87882191eb62a5e1fdcc6a5533ad8f9f27afdb19``
+   * - Liberty, func, slow, early
+     - ``views/1.1/tansy_dpd_slow_early.lib``
+     - ``1593ea8011c106ca88c5397017ccb0e1326d96b4433120f3db7ae9adad118c75``
+   * - Liberty, func, fast, late
+     - ``views/1.1/tansy_dpd_fast.lib``
+     - ``43421e05ae9107ff613408e9ce654dc6ad5440e094e3fedd968e019db4fe0f85``
+   * - Liberty, func, fast, early
+     - ``views/1.1/tansy_dpd_fast_early.lib``
+     - ``c68c5f6a6f320762f8c7244a32c87693c507a6f8f20f12cc4114dda24e983f70``
+   * - Liberty, shift, slow, late
+     - ``views/1.1/tansy_dpd_shift_slow.lib``
+     - ``799e760c091a613ebd29144a6dfd189ab76e911745243eb3128967242ffdb762``
+   * - Liberty, shift, slow, early
+     - ``views/1.1/tansy_dpd_shift_slow_early.lib``
+     - ``f624ca4b3ca68bb5b9f26af187a10624ac515dae3c34cad6e16b7c915758d436``
+   * - Liberty, shift, fast, late
+     - ``views/1.1/tansy_dpd_shift_fast.lib``
+     - ``b6c0d367ddf3e04d2f4cbcaa75caeeae470ad93c6ee1608e9358d974fad4a62d``
+   * - Liberty, shift, fast, early
+     - ``views/1.1/tansy_dpd_shift_fast_early.lib``
+     - ``f6d85c9247df19b0809366df2e0cf9173ccdd50d338f925b370b135e6ebe60ff``
+   * - SDC, func, slow
+     - ``views/1.1/tansy_dpd_func_slow.sdc``
+     - ``3742182fc9278dc447eca608061054868011a5e7576942d7ff8cfbbf5a2cf188``
+   * - SDC, func, fast
+     - ``views/1.1/tansy_dpd_func_fast.sdc``
+     - ``ba33d97989b8e21eca8c7d81113bc645d46a463109bc02075a3548dc9da74576``
+   * - SDC, shift, slow
+     - ``views/1.1/tansy_dpd_shift_slow.sdc``
+     - ``ae07c00b66202df51de9922fab09bfb2ef7e8f4ecdc4fee2636b2e7071b0c1c4``
+   * - SDC, shift, fast
+     - ``views/1.1/tansy_dpd_shift_fast.sdc``
+     - ``fe19c3947fdfdb9d924deab11722c8036eb9c88b81a92cc3add3f3ca19f1a8b8``
+   * - pin order, north (release 1.0's)
+     - ``views/1.1/tansy_dpd_pins_north.txt``
+     - ``aab806a1f17f7b123f4ac4e6bf7d8801dfc2e5644836ffbc890c2febd7fc9643``
+   * - pin order, south (release 1.0's)
+     - ``views/1.1/tansy_dpd_pins_south.txt``
+     - ``7445e6d7873872d799763b5fd6612a262ece28af2505900bd4507c317933c1ac``
+   * - scan chains
+     - ``views/1.1/tansy_dpd_scan_chains.txt``
+     - ``0f37fa99ea96cb6c65251413376f270c0a1555af3b58b80e75d72196e492e232``
+
+Each committed file under ``views/1.1`` is the one that run r9 built, byte for
+byte, and the same as run e3's. Run r9 repeated e3's ECO exactly at 8
+threads: the final database, the final DEF and the final netlist are byte
+for byte e3's, the SPEF files differ from e3's only in their date line, and
+KLayout's layout comparison found the GDS equal to e3's (its bytes differ in
+the dates of its records). The restoration stage restored the same 375 nets,
+in passes with the same counts of violations (1,854, 34 and 0).
+
+Known limitations
+-----------------
+
+* Setup at the slow corner is +0.012 ns, from ``u_solver.accumulator_im[8]``
+  to ``u_solver.u_divider.quotient_minus[18]``; the saturation detector loads
+  the accumulator. Hold is +0.071 ns, on the scan input of the new
+  ``u_coef_port.word_select[0]``, against +0.130 ns in release 1.0.
+* 2,588 nets are rerouted, 32 under the bound of 2,620. After the timing
+  round, 870 release nets with unchanged pins had another wire; 375 took their
+  release wire back, and 495 keep the router's, since their release wire
+  breaks the rules against the patch's wiring.
+* The restoration stage judges each pass with the router's rule check, not
+  with the kit's decks; sign-off's drc on the final GDS is the judge. With
+  the release bars it ran without the kit's extra rules, as for release 1.0;
+  the ECO level's ``--record`` run e3 ran them on the same layout, with 0
+  violations.
+* Five of the six new flops hang on clock leaves 70 to 115 um away, and four
+  join their chain 0.4 to 2.1 mm from the flop before them.
+* The own accumulate-loop check times entry-to-entry paths only; the paths
+  from the file's ``mux_select`` registers to the entries (+0.146 ns in run
+  e1) are not in its figure.
+* Release 1.0's limitations that the ECO does not change stand (below): the
+  flat timing steps of the port buffers, the SRAMs as black boxes in DRC and
+  LVS, no density check, equivalence with scan off, no glitch power, static IR
+  drop from the feed points of ``signoff/tansy_dpd.power.toml``, the global
+  route estimate's gap, the lanes east of the conditioning unit, and the two
+  surviving bench mutants with their proofs. Release 1.1 gives early models
+  and a model of mode ``shift``, which release 1.0 lacks.
+
 Tansy-DPD release 1.0
 =====================
 

@@ -221,3 +221,14 @@ standard-cell area with the eight SRAMs, without fill.
      - 1,679,387 (with macros)
      - +0.198
      - ``e3_wire_restoration.rst``
+   * - r9
+     - 2026-12-25
+     - release 1.1: release 1.0 rebuilt, ECO 1, both levels' views and sign-off with the release bars, ``make signoff`` from a clean checkout (SIGNOFF PASS on both)
+     - +0.012 (1.0: +0.006)
+     - 0.000
+     - +0.071 (1.0: +0.130)
+     - 0
+     - 0
+     - 1,679,387 (with macros; 1.0: 1,674,840)
+     - +0.198
+     - ``r9_release.rst``

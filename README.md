@@ -13,70 +13,84 @@ path. It is one flat IHP SG13G2 hard macro, top module `tansy_dpd`, clocked at
 
 ![Routed layout of release 1.0 (runs r5 to r7 give the same layout)](runs/r5_routed.png)
 
-Release 1.0 (commit 88fb316) is signed off. Run r7 was one `make signoff
-NUM_CORES=8 SIGNOFF_FLAGS=--release` from a clean checkout: every stage from
-synthesis to GDS and the views, the own checks and the whole sign-off with the
-release bars. It ended in SIGNOFF PASS, with 31 checks passed, the five own
-checks passed, `signoff/pending` empty and every figure equal to the record of
-run r5 in `runs/signoff.csv` (a release may not write the record, so r5, a
-clean-checkout `--record` run of the same flow and layout, wrote it). The
-release notes are in `doc/release.rst`.
+Two releases are signed off, and both are rebuilt and checked by one
 
-The committed Liberty models are those of run v1, written again from r7's
-final database with each pin's timing groups in a fixed order. Commit 88fb316
-kept the order that `write_timing_model` gives, which differs between
-machines, so that commit does not rebuild its committed models byte for byte
-on every machine (`runs/v1_liberty_order.rst`).
+    make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release
 
-ECO 1, to be released as 1.1, adds bit 6 (`saturated`) to `STATUS` and gives
-the coefficient port's word select and commit pulse registers of their own
-(`doc/interface.rst`, section Saturation flag). It is a scripted ECO on release
-1.0's final database: release 1.0's sources stay as they are, the RTL, model,
-vector and bench changes are patches in `eco/` that `scripts/eco_tree.sh`
-applies to a copy in `build/eco1`, and `flow/eco1.mk` copies the changed
-registers' cones into the locked layout, routes them, and gives the untouched
-nets that the router relaid their release 1.0 wires back wherever the router's
-rule check stays clean (`flow/eco1_restore.tcl`). Its sign-off level is
-`tansy_dpd_eco1` (`signoff/tansy_dpd_eco1.toml`). ECO 1 is signed off at
-that level: run e3 (`make eco-views` with the restoration, then `signoff run
-signoff/tansy_dpd_eco1.toml --record` at 5c898d0) ended in SIGNOFF PASS with
-31 checks passed, 1,013 cells added, 494 removed, 3 resized, none moved and
-2,588 nets rerouted (bound 2,620), setup +0.012 ns and hold +0.071 ns, and
-the ECO tree's five own checks passed on its layout
-(`runs/e3_wire_restoration.rst`). Its figures are the ECO level's record in
-`runs/signoff.csv`.
-Release 1.1's views (`views/1.1`) are run e3's; its LEF and pin order files
-are byte for byte release 1.0's. ECO 1 is not released yet: release 1.1 comes
-from one `make signoff SIGNOFF_FLAGS=--release` of both levels from a clean
-checkout, which has not been run.
+from a clean checkout. The release notes are in `doc/release.rst`.
+
+* **Release 1.1** (commit 9d735a5, run r9) is release 1.0's layout with
+  ECO 1: bit 6 of `STATUS` (`saturated`), and registers of their own for the
+  coefficient port's word select and commit pulse (`doc/interface.rst`,
+  section Saturation flag). Run r9 (`runs/r9_release.rst`) was one `make
+  signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` from a clean checkout of that
+  commit. It rebuilt release 1.0 with its final netlist's sha256, applied the
+  ECO, passed the five own checks on both layouts, and ended in
+  `SIGNOFF PASS tansy_dpd: 31 passed` and `SIGNOFF PASS tansy_dpd_eco1: 32
+  passed`, with `signoff/pending` empty and every figure equal to its level's
+  record in `runs/signoff.csv`. The ECO added 1,013 cells, removed 494,
+  resized 3, moved none and rerouted 2,588 nets (bounds 1,130, 0 and 2,620).
+  Its setup slack is +0.012 ns and its hold slack +0.071 ns. Its views are
+  under `views/1.1`, and its LEF and pin order files are release 1.0's, byte
+  for byte.
+* **Release 1.0** (commit 88fb316, run r7) was one `make signoff NUM_CORES=8
+  SIGNOFF_FLAGS=--release` from a clean checkout: every stage from synthesis
+  to GDS and the views, the own checks and the whole sign-off with the
+  release bars. It ended in SIGNOFF PASS with 31 checks passed, the five own
+  checks passed, `signoff/pending` empty and every figure equal to the record
+  of run r5 (a release may not write the record, so r5, a clean-checkout
+  `--record` run of the same flow and layout, wrote it). Its views are under
+  `views/`. Run r9 rebuilt it and signed it off again with the same figures.
+
+The committed Liberty models of release 1.0 are those of run v1, written again
+from r7's final database with each pin's timing groups in a fixed order.
+Commit 88fb316 kept the order that `write_timing_model` gives, which differs
+between machines, so that commit does not rebuild its committed models byte
+for byte on every machine (`runs/v1_liberty_order.rst`).
+
+ECO 1 is a scripted ECO on release 1.0's final database. Release 1.0's
+sources stay as they are. The RTL, model, vector and bench changes are patches
+in `eco/`, which `scripts/eco_tree.sh` applies to a copy in `build/eco1`.
+`flow/eco1.mk` copies the changed registers' cones into the locked layout and
+routes them. It then gives the untouched nets that the router relaid their
+release 1.0 wires back, wherever the router's rule check stays clean
+(`flow/eco1_restore.tcl`). Its sign-off level is `tansy_dpd_eco1`
+(`signoff/tansy_dpd_eco1.toml`). Its record in `runs/signoff.csv` comes from
+run e3 (`runs/e3_wire_restoration.rst`), `make eco-views` with the restoration
+and then `signoff run signoff/tansy_dpd_eco1.toml --record` at 5c898d0. That
+run ended in SIGNOFF PASS with 31 checks passed, the kit's extra DRC decks
+included. Run r9 rebuilt e3's final database and views byte for byte.
 
 ## Targets and results
 
 Each figure names the run that gave it. The run records are in `runs/`. Run
-r7 is the release run of commit 88fb316, `make signoff NUM_CORES=8
-SIGNOFF_FLAGS=--release` from a clean checkout; the RTL is the one
-frozen at b587254 with the post-freeze changes, each of which names its
-reason in the history.
+r7 is the release run of release 1.0 (commit 88fb316), and run r9 the release
+run of release 1.1 (commit 9d735a5), in which release 1.0 was rebuilt with
+r7's figures; both are `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` from
+a clean checkout. The RTL of release 1.0 is the one frozen at b587254 with the
+post-freeze changes, each of which names its reason in the history; release
+1.1's is that RTL with the patches in `eco/`.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| update latency, trigger to `coef_commit` | 38,000 cycles | 36,441 cycles | r7 (sign-off bench) |
-| full updates bit-exact against the model | all | every bench run bit-exact, on RTL and on the synthesized and final netlists | r7 (bench 16 of 16, gatesim 24 of 24) |
-| accumulate loop setup slack, slow corner | >= 0 ns, no exception | +0.198 ns, extracted | r7 (own check) |
-| accumulate loop hold slack, fast corner | >= 0 ns | +0.134 ns, extracted | r7 (own check) |
-| core clock, slow corner with OCV | 7.407 ns | setup +0.006 ns, TNS 0 | r7 (sign-off slack) |
-| hold, every corner and mode | >= 0 ns | worst +0.130 ns | r7 (sign-off slack) |
-| fabric clock and scan shift | 20 ns, 50 ns | met | r7 (sign-off slack) |
-| slew, capacitance, fanout | Liberty's | met | r7 (sign-off electrical) |
-| a buffer at each port | every port | met | r7 (sign-off electrical) |
-| starting utilization | 52% | 52.60% | r7 (floorplan check) |
-| outline | 4:1 strip, fixed at RTL freeze | 3386.88 x 846.72 um, unchanged since the freeze | r7 (floorplan check, goals) |
-| static IR drop | 3% per rail | 0.097% on VDD, 0.211% on VSS | r7 (sign-off ir) |
-| DRC, LVS, antennas | clean | 0 DRC errors, LVS matched, 0 antenna nets, 0 router violations | r7 (sign-off) |
-| line and branch coverage | 90% | 98.6% and 97.6% | r7 (sign-off coverage) |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r7 (sign-off mutants) |
-| standard cells (estimate) | about 32,000 planned | 66,026 logic cells at synthesis, 87,815 placed with buffers and clock tree | r7 |
-| power, workload | | 73.8 mW | r7 (sign-off power) |
+| target | limit | release 1.0 | release 1.1 | run |
+|---|---|---|---|---|
+| update latency, trigger to `coef_commit` | 38,000 cycles | 36,441 cycles | 36,441 cycles | r7, r9 (sign-off bench) |
+| full updates bit-exact against the model | all | every bench run bit-exact, on RTL and on the synthesized and final netlists | the same | r7, r9 (bench 16 of 16, gatesim 24 of 24) |
+| accumulate loop setup slack, slow corner | >= 0 ns, no exception | +0.198 ns, extracted | +0.198 ns | r7, r9 (own check) |
+| accumulate loop hold slack, fast corner | >= 0 ns | +0.134 ns, extracted | +0.134 ns | r7, r9 (own check) |
+| core clock, slow corner with OCV | 7.407 ns | setup +0.006 ns, TNS 0 | setup +0.012 ns, TNS 0 | r7, r9 (sign-off slack) |
+| hold, every corner and mode | >= 0 ns | worst +0.130 ns | worst +0.071 ns | r7, r9 (sign-off slack) |
+| fabric clock and scan shift | 20 ns, 50 ns | met | met | r7, r9 (sign-off slack) |
+| slew, capacitance, fanout | Liberty's | met | met | r7, r9 (sign-off electrical) |
+| a buffer at each port | every port | met | met | r7, r9 (sign-off electrical) |
+| starting utilization | 52% | 52.60% | 52.60% (release 1.0's placement) | r7, r9 (floorplan check) |
+| outline | 4:1 strip, fixed at RTL freeze | 3386.88 x 846.72 um, unchanged since the freeze | the same | r7, r9 (floorplan check, goals, frozen) |
+| static IR drop | 3% per rail | 0.097% on VDD, 0.211% on VSS | 0.097% on VDD, 0.211% on VSS | r7, r9 (sign-off ir) |
+| DRC, LVS, antennas | clean | 0 DRC errors, LVS matched, 0 antenna nets, 0 router violations | the same | r7, r9 (sign-off) |
+| line and branch coverage | 90% | 98.6% and 97.6% | 98.6% and 97.6% | r7, r9 (sign-off coverage) |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | r7, r9 (sign-off mutants) |
+| ECO changes | own bounds, set from the patch's cone before the first ECO run: cells added <= 1,130, moved 0, nets rerouted <= 2,620 | not applicable | 1,013 added, 494 removed, 3 resized, 0 moved, 2,588 nets rerouted | r9 (sign-off frozen, goals) |
+| standard cells (estimate) | about 32,000 planned | 66,026 logic cells at synthesis, 87,815 placed with buffers and clock tree | 66,139 and 88,346 | r7, r9 |
+| power, workload | | 73.8 mW | 73.9 mW | r7, r9 (sign-off power) |
 
 The planned cell count was an estimate. The specification's section on unit
 sizes gives each unit as synthesized on its own beside the first estimate:
@@ -100,8 +114,10 @@ started at 52.60%.
 
 ## Open items and weaknesses
 
-* The setup margin at the slow corner is small: +0.006 ns, on
-  `u_coef_port.coef_write` to `coef_data[3]` (run r7). The ECO stage's round
+* Release 1.0's setup margin at the slow corner is small: +0.006 ns, on
+  `u_coef_port.coef_write` to `coef_data[3]` (run r7). Release 1.1 gives the
+  port its own word select register; its margin is +0.012 ns, at the divider
+  (below). The ECO stage's round
   took the routed layout from -0.154 ns to that figure, and the stage stops
   at the first round that leaves no setup, hold, slew or capacitance miss, so
   it seeks no further margin.
@@ -153,7 +169,8 @@ started at 52.60%.
 
 ### ECO 1
 
-* The rerouted nets are 32 under their bound: 2,588 against 2,620 (run e3).
+* The rerouted nets are 32 under their bound: 2,588 against 2,620 (runs e3
+  and r9).
   After the route and the timing round, 1,456 release 1.0 nets had another
   wire, 870 of them with their pins unchanged; 375 took their release wire
   back, and the other 495 keep the router's wire, since their release wire
@@ -164,7 +181,7 @@ started at 52.60%.
   DEF was once written without the router's patches, which only sign-off's
   drc showed (run e3, fixed in 5c898d0).
 * Setup at the slow corner is +0.012 ns, from `u_solver.accumulator_im[8]` to
-  the divider's `quotient_minus[18]` (run e3); the saturation detector loads
+  the divider's `quotient_minus[18]` (runs e3 and r9); the saturation detector loads
   the accumulator. Hold is +0.071 ns on the scan input of the new
   `word_select[0]`.
 * Five of the six new flops hang on clock leaves 70 to 115 um away, since the
