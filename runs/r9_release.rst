@@ -2,8 +2,9 @@ r9: release 1.1, one ``make signoff --release`` of both levels from a clean chec
 ====================================================================================
 
 Commit 9d735a5, cloned afresh with an empty build folder, then ``make
-signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` (17:42 to 20:21 on 2026-12-25, 2 hours 39 minutes, exit 0). The machine ran nothing
-else of the project meanwhile.
+signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` (17:42 to 20:21 on 2026-12-25,
+2 hours 39 minutes, exit 0). The machine ran nothing else of the project
+meanwhile.
 
 ==========================================  ===========  =======
 step                                        time         minutes
