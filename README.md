@@ -153,7 +153,13 @@ started at 52.60%.
   simulation-speed changes, measured 88 s. About half of the time is
   Verilator's scheduler, which checks the triggers of about 100 gated clocks
   at every evaluation. Run alone at a load average of 2 to 3 they took
-  36.3 s. They were not measured on an idle machine.
+  36.3 s. On a machine with nothing else running (load average 0.04 to 1.3
+  when each started), `signoff run --only bench` on the sources of 9d735a5 measured 22.5 s
+  and 25.8 s at level `tansy_dpd`, and 32.2 s and 33.0 s at level
+  `tansy_dpd_eco1`, whose bench adds the saturation runs and the `STATUS`
+  meetings at the commit; run r9's sign-off, with the two levels side by
+  side, measured 21.0 s and 29.7 s. The margin of release 1.1's bench to the
+  40 s is about 7 s.
 * The post-freeze proofs in `formal/` (`formal/run.sh`, `make -C formal`,
   `formal/revision_equivalence.sh`, `formal/simulation_equivalence.sh`) add a
   bounded check of the first 5 cycles from reset to yosys' equivalence
