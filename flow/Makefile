@@ -57,7 +57,7 @@ $(STAMPS)/5_global_route.sha256: $(STAMPS)/4_cts.sha256 setup.tcl wire_rc.tcl gl
 $(STAMPS)/6_route.sha256: $(STAMPS)/5_global_route.sha256 setup.tcl wire_rc.tcl detail_route.tcl
 $(STAMPS)/6_final.sha256: $(STAMPS)/6_route.sha256 setup.tcl wire_rc.tcl eco.tcl eco_round.tcl open_nets.tcl
 $(STAMPS)/6_final_gds.sha256: $(STAMPS)/6_final.sha256 stream_gds.py save_image.tcl
-$(STAMPS)/views.sha256: $(STAMPS)/6_final.sha256 setup.tcl wire_rc.tcl views.tcl timing_model.tcl $(CONSTRAINTS)
+$(STAMPS)/views.sha256: $(STAMPS)/6_final.sha256 setup.tcl wire_rc.tcl views.tcl timing_model.tcl early_and_shift_models.tcl $(CONSTRAINTS)
 
 # SYNTHESIS
 $(BUILD)/1_synth.v: $(STAMPS)/1_synth.sha256
@@ -128,11 +128,15 @@ $(BUILD)/reports/6_final.png: $(BUILD)/6_final.gds
 	STAGE=6_final $(OPENROAD) save_image.tcl 2>&1 | tee $(LOGS)/6_2_image.log
 
 # HAND-OFF VIEWS
-# Each timing model is written in a session that has only its own corner loaded.
+# Each timing model is written in a session that has only its own corner and mode loaded.
 $(BUILD)/views/tansy_dpd.lef: $(STAMPS)/views.sha256 | $(BUILD)/6_final.odb
 	$(OPENROAD) views.tcl 2>&1 | tee $(LOGS)/7_1_views.log
 	CORNER=slow $(OPENROAD) timing_model.tcl 2>&1 | tee $(LOGS)/7_2_model_slow.log
 	CORNER=fast $(OPENROAD) timing_model.tcl 2>&1 | tee $(LOGS)/7_3_model_fast.log
+	CORNER=slow MODE=func $(OPENROAD) early_and_shift_models.tcl 2>&1 | tee $(LOGS)/7_4_early_slow.log
+	CORNER=fast MODE=func $(OPENROAD) early_and_shift_models.tcl 2>&1 | tee $(LOGS)/7_5_early_fast.log
+	CORNER=slow MODE=shift $(OPENROAD) early_and_shift_models.tcl 2>&1 | tee $(LOGS)/7_6_shift_slow.log
+	CORNER=fast MODE=shift $(OPENROAD) early_and_shift_models.tcl 2>&1 | tee $(LOGS)/7_7_shift_fast.log
 
 # REPORTS AND CHECKS
 # These read the placed database as it stands and never rebuild it.

@@ -1,5 +1,5 @@
 from collections import Counter
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from typing import Optional
 
 import numpy as np
@@ -209,9 +209,19 @@ class State:
     g: tuple = (0, 0)                   # committed gain, 16 fractional bits
     gain_valid: bool = False
     lag: int = 0                        # committed alignment lag32, held with g
+    saturated: bool = False             # STATUS bit 6
 
     def coefficients(self):
         return [coefficient_value(word) for word in self.w]
+
+
+# A load changes w alone, and a WRITE_REG to STATUS clears the flag alone.
+def load_set(state, words):
+    return replace(state, w=tuple(words))
+
+
+def write_status(state):
+    return replace(state, saturated=False)
 
 
 @dataclass
@@ -645,6 +655,11 @@ def coefficient_step(t, q, c, s, w, clips):
     return delta, n
 
 
+# A clip at the step or at the rescale sets STATUS.saturated at the commit. Other stores do not.
+def next_set_clipped(clips):
+    return clips["n"] > 0 or clips["w"] > 0
+
+
 def rescale(n, clips):
     n0 = n[0]
     P = n0[0] ** 2 + n0[1] ** 2
@@ -724,7 +739,7 @@ def run_update(tx_words, fb_words, configuration, state, lanes, debug):
 
     # commit
     return State(tuple(coefficient_word(value) for value in debug.w_next), debug.g_new, True,
-                 debug.lag_used)
+                 debug.lag_used, state.saturated or next_set_clipped(clips))
 
 
 # SCHEDULE ESTIMATE

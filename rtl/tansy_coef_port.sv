@@ -32,12 +32,26 @@ module tansy_coef_port (
         end
     end
 
-    // PORT REGISTERS
-    // commit_pulse is a copy of coef_commit kept apart from the port register, which sits at the edge.
-    logic [2:0]  word_select;
+    // WORD SELECT AND COMMIT PULSE
+    // Both are registers of their own, placed beside the word mux and the commit logic. The
+    // select holds the index of the word that the port registers load next, so the port
+    // registers at the north pins drive neither the mux nor the committed set. The pulse
+    // follows the select, so that synthesis cannot merge it with coef_commit.
+    logic       writing;
+    logic [2:0] word_select;
     logic [31:0] word;
 
-    assign word_select = running ? step + 3'd1 : 3'd0;
+    assign writing = (!running && coef_start) || (running && !last_write);
+
+    always_ff @(posedge clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            word_select <= '0;
+            commit_pulse <= 1'b0;
+        end else begin
+            word_select <= writing ? word_select + 3'd1 : 3'd0;
+            commit_pulse <= (word_select == 3'd6);
+        end
+    end
 
     // word of the next set
     always_comb begin
@@ -63,17 +77,16 @@ module tansy_coef_port (
         endcase
     end
 
+    // PORT REGISTERS
     always_ff @(posedge clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
             coef_write <= 1'b0;
             coef_index <= '0;
             coef_data <= '0;
             coef_commit <= 1'b0;
-            commit_pulse <= 1'b0;
         end else begin
             coef_commit <= last_write;
-            commit_pulse <= last_write;
-            if ((!running && coef_start) || (running && !last_write)) begin
+            if (writing) begin
                 coef_write <= 1'b1;
                 coef_index <= word_select;
                 coef_data <= word;

@@ -39,7 +39,8 @@ module tansy_command (
     input  logic signed [23:0] gain_re,
     input  logic signed [23:0] gain_im,
     input  logic               gain_valid,
-    input  logic signed [10:0] lag32
+    input  logic signed [10:0] lag32,
+    input  logic               saturated_commit
 );
 
     localparam logic [3:0] OP_TRIGGER   = 4'h1;
@@ -103,6 +104,7 @@ module tansy_command (
     logic [2:0]  data_words;                    // response words after the header
     logic [3:0]  status_error;
     logic        status_core_reset;
+    logic        status_saturated;
     logic [15:0] update_count;
     logic [7:0]  refused_count;
 
@@ -193,6 +195,7 @@ module tansy_command (
                 read_value[3:0] = status_error;
                 read_value[4] = busy;
                 read_value[5] = gain_valid;
+                read_value[6] = status_saturated;
                 read_value[8] = status_core_reset;
             end
             ADDRESS_UPDATES: begin
@@ -408,6 +411,7 @@ module tansy_command (
         if (!core_reset_n) begin
             status_error <= '0;
             status_core_reset <= 1'b1;
+            status_saturated <= 1'b0;
             update_count <= '0;
             refused_count <= '0;
         end else begin
@@ -416,6 +420,13 @@ module tansy_command (
             end
             if (register_write && (address == ADDRESS_STATUS)) begin
                 status_core_reset <= 1'b0;
+            end
+
+            // A commit that saturated wins over a STATUS write in the same cycle.
+            if (saturated_commit) begin
+                status_saturated <= 1'b1;
+            end else if (register_write && (address == ADDRESS_STATUS)) begin
+                status_saturated <= 1'b0;
             end
             if (update_commit) begin
                 update_count <= update_count + 16'd1;

@@ -117,6 +117,7 @@ module tansy_dpd #(
     logic signed [23:0] gain_im;
     logic        gain_valid;
     logic signed [10:0] lag32;
+    logic        saturated_commit;
 
     tansy_command u_command (
         .clk                   (clk),
@@ -150,7 +151,8 @@ module tansy_dpd #(
         .gain_re               (gain_re),
         .gain_im               (gain_im),
         .gain_valid            (gain_valid),
-        .lag32                 (lag32)
+        .lag32                 (lag32),
+        .saturated_commit      (saturated_commit)
     );
 
     // SEQUENCER
@@ -373,7 +375,8 @@ module tansy_dpd #(
         .commit_gain           (commit_gain),
         .load_write            (load_write),
         .load_index            (load_index),
-        .load_data             (load_data)
+        .load_data             (load_data),
+        .saturated_commit      (saturated_commit)
     );
 
     // COEFFICIENT PORT

@@ -48,7 +48,8 @@ module tansy_solver #(
     output logic [191:0]       committed_set,
     output logic signed [23:0] gain_re,
     output logic signed [23:0] gain_im,
-    output logic               gain_valid
+    output logic               gain_valid,
+    output logic               saturated_commit      // committing an update whose next set saturated
 );
 
     // JOBS AND CODES
@@ -2507,6 +2508,31 @@ module tansy_solver #(
             step_saturated = saturate_16(50'(step_sum));
         end
     end
+
+    // SATURATION OF THE NEXT SET
+    // A part is saturated where its exact value lies outside 16 bits, at the step or at the
+    // rescale. The flag is cleared when a job starts, so it describes the set that the update
+    // commits.
+    logic step_clipped;
+    logic coefficient_clipped;
+    logic next_saturated;
+
+    assign step_clipped = (scale_destination_3 == SCALE_STEP_RE || scale_destination_3 == SCALE_STEP_IM)
+        && ((scale_result[34:16] != '0 && scale_result[34:16] != '1) || (step_sum[17:15] != '0 && step_sum[17:15] != '1));
+    assign coefficient_clipped = mac_store && (control_5.destination == MAC_COEFFICIENT_RE || control_5.destination == MAC_COEFFICIENT_IM)
+        && ((coefficient_high[26:15] != '0 && coefficient_high[26:15] != '1) || (coefficient_high[15:0] == 16'sh7FFF && coefficient_round));
+
+    always_ff @(posedge clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            next_saturated <= 1'b0;
+        end else if (state == IDLE && solver_start) begin
+            next_saturated <= 1'b0;
+        end else if (step_clipped || coefficient_clipped) begin
+            next_saturated <= 1'b1;
+        end
+    end
+
+    assign saturated_commit = commit && commit_gain && next_saturated;
 
     for (genvar k = 0; k < 6; k++) begin : gen_next
         logic load_hit;

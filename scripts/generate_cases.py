@@ -42,6 +42,7 @@ class Planned:
     reset: bool = False                 # a core reset comes before the update
     load: Optional[tuple] = None        # six coefficient words loaded before the trigger
     saturates: tuple = ()               # divisions that must saturate: gain, L, y, inv
+    clipped: Optional[tuple] = None     # exactly the stores that clip the next set: n0, n (w1 to w5), w
 
 
 @dataclass
@@ -79,7 +80,7 @@ def run_case(case, lanes):
             state = tm.State()
             lag_register = 0
         if plan.load is not None:
-            state = dataclasses.replace(state, w=plan.load)
+            state = tm.load_set(state, plan.load)
         tx, fb = planned_captures(rng, plan, state)
         result = tm.update(tx, fb, plan.configuration, state, lanes)
         if result.error != plan.expected:
@@ -91,6 +92,10 @@ def run_case(case, lanes):
         if missing:
             raise SystemExit(f"{case.name} update {number}: {', '.join(sorted(missing))} not saturated; "
                              f"change the seed or the plan")
+        if plan.clipped is not None and clipped_stores(result, state) != set(plan.clipped):
+            raise SystemExit(f"{case.name} update {number}: the next set clips at "
+                             f"{sorted(clipped_stores(result, state)) or 'no store'}, not at "
+                             f"{sorted(plan.clipped) or 'no store'}; change the seed or the plan")
         if result.lag32 is not None:
             lag_register = result.lag32
         state = result.state
@@ -122,6 +127,20 @@ def saturated_divisions(result):
     return found
 
 
+def clipped_stores(result, state):
+    debug = result.debug
+    if debug.n is None:
+        return set()
+    found = set()
+    for i, value in enumerate(state.coefficients()):
+        exact = (value[0] + debug.delta[i][0], value[1] + debug.delta[i][1])
+        if exact != debug.n[i]:
+            found.add("n0" if i == 0 else "n")
+    if debug.clips["w"]:
+        found.add("w")
+    return found
+
+
 def block_words(plan, result, lag_register, tx, fb, lanes):
     state = result.state
     words = plan.configuration.registers()
@@ -133,6 +152,7 @@ def block_words(plan, result, lag_register, tx, fb, lanes):
     words.append(int(plan.reset))
     words.append(int(plan.load is not None))
     words += list(plan.load or (0,) * tm.COEFFICIENTS)
+    words.append(int(state.saturated))
     words += [0] * (HEADER_WORDS - len(words))
     words += list(tx) + list(fb)
     assert len(words) == BLOCK_WORDS
@@ -176,6 +196,15 @@ def cases():
     # shift 15 leaves n0 at w0.
     small_w0 = (tm.coefficient_word((-3, -2)), 0, 0, tm.coefficient_word((tm.ONE, 0)), 0, 0)
     zero_w0 = (tm.coefficient_word((0, 0)), 0, 0, tm.coefficient_word((tm.ONE, 0)), 0, 0)
+    # A w0 of 0.25 makes inv exactly 4, and step shift 15 moves each component by one at most, so
+    # w'1 is four times n1. The first set gives 32768 (clipped), the second -32768 (not clipped),
+    # the third -32772 (clipped).
+    rescale = tm.Configuration(window=2, step_shift=15)
+    over = (tm.coefficient_word((0x1000, 0)), tm.coefficient_word((0x2001, -0x2000)), 0, 0, 0, 0)
+    edge = (tm.coefficient_word((0x1000, 0)), tm.coefficient_word((0x2000, -0x2000)), 0, 0, 0, 0)
+    under = (tm.coefficient_word((0x1000, 0)), tm.coefficient_word((0x1000, -0x2002)), 0, 0, 0, 0)
+    # With w0 at 2.0, inv is about 0.5, so a step that clips leaves the rescale unclipped.
+    double = (tm.coefficient_word((0x7FFF, 0)),) + (0,) * 5
     return [
         Case("workload", 11, [
             Planned("compressive amplifier, W 16", tm.OK),
@@ -242,6 +271,23 @@ def cases():
             # n0 stays 0, so its power P is 0, and each of the two products that form P is 0.
             Planned("w0 of 0 loaded, W 2, step shift 15: n0 is 0", tm.NON_POSITIVE_PIVOT,
                     tm.Configuration(window=2, step_shift=15), delayed(0.0), load=zero_w0),
+        ]),
+        Case("saturated", 18, [
+            Planned("w0 of 0.25 loaded, W 2, step shift 15: w'1 is 32768 and clips", tm.OK, rescale,
+                    delayed(0.6), reset=True, load=over, clipped=("w",)),
+            Planned("load after that update: w'1 reaches -32768 and clips nothing", tm.OK, rescale,
+                    delayed(0.6), load=edge, clipped=()),
+            Planned("core reset, the same load and update", tm.OK, rescale, delayed(0.6), reset=True,
+                    load=edge, clipped=()),
+            Planned("load: w'1 is -32772 and clips", tm.OK, rescale, delayed(0.6), load=under,
+                    clipped=("w",)),
+            Planned("core reset, w0 of 2.0 loaded, strongly compressive amplifier, step shift 0, damping "
+                    "0x0010: w1 and w2 clip at the step", tm.OK,
+                    tm.Configuration(window=2, step_shift=0, damping=0x0010),
+                    dataclasses.replace(STRONG, delay=0.6), reset=True, load=double, clipped=("n",)),
+            Planned("core reset, w0 of 2.0 loaded, linear amplifier: n0 clips at the step", tm.OK,
+                    tm.Configuration(window=2), dataclasses.replace(LINEAR, delay=0.6), reset=True,
+                    load=double, clipped=("n0",)),
         ]),
     ]
 

@@ -50,6 +50,7 @@ module tansy_dpd_tb;
 
   localparam logic [31:0] STATUS_BUSY       = 32'h010;
   localparam logic [31:0] STATUS_GAIN_VALID = 32'h020;
+  localparam logic [31:0] STATUS_SATURATED  = 32'h040;
   localparam logic [31:0] STATUS_CORE_RESET = 32'h100;
 
   typedef logic [31:0] coefficient_set [6];

@@ -7,10 +7,12 @@
   logic [31:0] last_lag;
   int          updates;          // committed updates since the core reset
   bit          gain_valid;
+  bit          saturated;        // STATUS.saturated the bench expects
   int          update_count;     // updates in the vector file
   int          max_update_cycles;
   int          stream_delay;     // stream start after the trigger, 0 for at once
   longint      file_write_delay; // stream start to first coef_write in the last committed file update
+  longint      status_delay;     // stream start to coef_commit in update 0 of saturated.memh
 
   task automatic initialise_bench();
     in_lock = 1'b0;
@@ -101,10 +103,12 @@
     last_lag = 32'h0;
     updates = 0;
     gain_valid = 1'b0;
+    saturated = 1'b0;
     update_count = 0;
     max_update_cycles = 0;
     stream_delay = 0;
     file_write_delay = 0;
+    status_delay = 0;
     watchdog_cycles = 100000;
   endtask
 
@@ -140,7 +144,8 @@
 
   task automatic load_vectors(input string name);
     string path;
-    path = {"tests/cases/", name, ".memh"};
+    // The bench runs from the repository root, and its vectors are in the patched copy.
+    path = {"build/eco1/tests/cases/", name, ".memh"};
     for (int i = 0; i < VECTOR_WORDS; i++) vec[i] = 32'hFFFF_FFFF;
     $readmemh(path, vec);
     update_count = int'(vec[0]);
@@ -201,7 +206,7 @@
 
   function automatic logic [31:0] status_expected(bit busy);
     return last_error | (busy ? STATUS_BUSY : 32'h0) | (gain_valid ? STATUS_GAIN_VALID : 32'h0)
-      | (core_reset_unread ? STATUS_CORE_RESET : 32'h0);
+      | (saturated ? STATUS_SATURATED : 32'h0) | (core_reset_unread ? STATUS_CORE_RESET : 32'h0);
   endfunction
 
   // ACCESS PROCESS
@@ -275,6 +280,7 @@
         DO_WRITE: begin
           post_write(access_address, access_value, ACCEPTED, id);
           wait_answered(id);
+          if (access_address == REG_STATUS) saturated = 1'b0;
           for (int k = 0; k < 6; k++)
             if (access_address == CONFIG_ADDRESS[k]) config_value[k] = access_value & CONFIG_MASK[k];
         end
@@ -439,6 +445,7 @@
     last_lag = 32'h0;
     updates = 0;
     gain_valid = 1'b0;
+    saturated = 1'b0;
     core_reset_unread = 1'b1;
   endtask
 
@@ -523,6 +530,7 @@
     for (int k = 0; k < 6; k++) committed[k] = block_word(u, 10 + k);
     gain_i = block_word(u, 8);
     gain_q = block_word(u, 9);
+    saturated = block_word(u, 25)[0];
     updates++;
     gain_valid = 1'b1;
   endtask
@@ -548,6 +556,7 @@
     if (block_word(u, 18) == 32'd1) begin
       for (int k = 0; k < 6; k++) loaded[k] = block_word(u, 19 + k);
       load_coef(loaded);
+      expect_reg($sformatf("STATUS after the load before update %0d", u), REG_STATUS, status_expected(1'b0));
     end
     write_file_config(u);
     writes = write_cycles;
@@ -568,6 +577,7 @@
     wait_idle(UPDATE_LIMIT + 4000, status);
     last_error = 32'(error);
     last_lag = block_word(u, 7);
+    saturated = block_word(u, 25)[0];
     if (error != ERROR_OK) begin
       if (write_cycles != writes) fail($sformatf("%s: %0d coef_write cycles in a failed update", what, write_cycles - writes));
       if (commit_count != count) fail($sformatf("%s: commit in a failed update", what));

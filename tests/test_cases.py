@@ -20,6 +20,7 @@ EXPECTED = {
     "zero_composite": [tm.PEAK_ON_EDGE, tm.LOW_COMPOSITE, tm.OK],
     "saturation": [tm.OK] * 4,
     "division": [tm.OK] * 4 + [tm.NON_POSITIVE_PIVOT],
+    "saturated": [tm.OK] * 6,
 }
 
 
@@ -55,7 +56,7 @@ def check_case(path, expected):
             state = tm.State()
             lag_register = 0
         if block[18]:
-            state = dataclasses.replace(state, w=tuple(block[19:25]))
+            state = tm.load_set(state, block[19:25])
         else:
             assert block[19:25] == [0] * 6, f"update {u}"
         configuration = tm.Configuration.from_registers(*block[0:6])
@@ -69,7 +70,8 @@ def check_case(path, expected):
         assert block[8:10] == [tm.signed_word(part) for part in state.g], f"update {u}"
         assert block[10:16] == list(state.w), f"update {u}"
         assert block[16] == tm.result_cycles(result, configuration), f"update {u}"
-        assert block[25:32] == [0] * 7, f"update {u}"
+        assert block[25] == int(state.saturated), f"update {u}"
+        assert block[26:32] == [0] * 6, f"update {u}"
         results.append(result)
     return results
 
@@ -100,6 +102,98 @@ def test_divisions_saturate():
     assert results[2].debug.clips["y"] > 0
     assert results[3].debug.clips["inv"] == 2
     assert results[3].debug.inv == (-high - 1, high)
+
+
+# STATUS.saturated before and after each update, with the loads and resets of the file.
+def saturated_flags(path):
+    words = read_memh(path)
+    state = tm.State()
+    flags = []
+    for u in range(words[0]):
+        block = words[1 + BLOCK_WORDS * u:1 + BLOCK_WORDS * (u + 1)]
+        if block[17]:
+            state = tm.State()
+        if block[18]:
+            state = tm.load_set(state, block[19:25])
+        before = state.saturated
+        result = tm.update(block[32:1056], block[1056:2080], tm.Configuration.from_registers(*block[0:6]), state)
+        state = result.state
+        flags.append((bool(block[17]), bool(block[18]), before, state.saturated, result))
+    return flags
+
+
+def test_saturated_flag_cases():
+    flags = {name: saturated_flags(CASES / f"{name}.memh") for name in EXPECTED}
+    every = [flag for name in EXPECTED for flag in flags[name]]
+    assert any(not before and after for _, _, before, after, _ in every)
+    assert any(not before and not after and result.error == tm.OK for _, _, before, after, result in every)
+    assert any(load and before and after and not tm.next_set_clipped(result.debug.clips)
+               for _, load, before, after, result in every)
+    assert any(before and after and result.error != tm.OK for _, _, before, after, result in every)
+
+    # The rescale cases of saturated.memh sit on the limits: inv is exactly 4.
+    cases = flags["saturated"]
+    assert [after for _, _, _, after, _ in cases] == [True, True, False, True, True, True]
+    for u, part, exact in ((0, 0, 32768), (1, 1, -32768), (2, 1, -32768), (3, 1, -32772)):
+        debug = cases[u][4].debug
+        assert debug.inv == (4 << 14, 0), f"update {u}"
+        assert 4 * debug.n[1][part] == exact, f"update {u}"
+    assert [sorted(cases[u][4].debug.clips) for u in range(6)] == [["w"], [], [], ["w"], ["n"], ["n"]]
+    # w0 is loaded at 32767, so a positive step clips n0 alone.
+    debug = cases[5][4].debug
+    assert debug.delta[0][0] > 0 and debug.n[0][0] == 32767 and debug.clips["n"] == 1
+
+
+def test_changed_flag_is_caught(tmp_path):
+    lines = (CASES / "saturated.memh").read_text().splitlines()
+    words_seen = 0
+    for number, line in enumerate(lines):
+        if not line.startswith("//"):
+            words_seen += 1
+            if words_seen == 1 + 2 * BLOCK_WORDS + 1 + 25:
+                lines[number] = f"{int(line, 16) ^ 1:08x}"
+                break
+    changed = tmp_path / "saturated.memh"
+    changed.write_text("\n".join(lines) + "\n")
+    with pytest.raises(AssertionError, match="update 2"):
+        check_case(changed, EXPECTED["saturated"])
+
+
+# SYNTHETIC STREAM
+# The bench's own stream (synthetic_tx and synthetic_fb of tansy_dpd_tb), which its races commit
+# from a core reset with W 1 and seed 1. The bench expects STATUS bit 6 low after those commits.
+def mix(value):
+    h = (value ^ 0x9E3779B9) & 0xFFFFFFFF
+    h ^= h >> 16
+    h = (h * 0x7FEB352D) & 0xFFFFFFFF
+    h ^= h >> 15
+    h = (h * 0x846CA68B) & 0xFFFFFFFF
+    return h ^ (h >> 16)
+
+
+def synthetic_part(n, shift, seed):
+    return tm.signed(mix((2 * n + seed) & 0xFFFFFFFF) >> shift, 14)
+
+
+def synthetic_words(seed):
+    tx = []
+    fb = []
+    for n in range(1024):
+        tx.append(((synthetic_part(n, 0, seed) & 0xFFFF) << 16) | (synthetic_part(n, 16, seed) & 0xFFFF))
+        re = (synthetic_part(n, 0, seed) + (synthetic_part(n - 1, 0, seed) >> 2)) >> 4
+        im = (synthetic_part(n, 16, seed) + (synthetic_part(n - 1, 16, seed) >> 2)) >> 4
+        low = mix(n ^ 0xA5A50000)
+        fb.append(((re & 0xFFF) << 20) | ((low & 0xF) << 16) | ((im & 0xFFF) << 4) | ((low >> 4) & 0xF))
+    return tx, fb
+
+
+def test_synthetic_stream_clips_nothing():
+    result = tm.update(*synthetic_words(1), tm.Configuration(window=1))
+    assert result.error == tm.OK
+    # the set that the bench's reference update of its races commits
+    assert result.state.w == (0x40000000, 0x0184011B, 0xFF60FEFF, 0xF8B20015, 0xF922FDF8, 0x18120A3D)
+    assert not tm.next_set_clipped(result.debug.clips)
+    assert not result.state.saturated
 
 
 # Longest run of consecutive committing updates aligned on a negative lag, and the number of

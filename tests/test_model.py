@@ -328,6 +328,60 @@ def test_lag_hold():
     assert tm.alignment_lag(108, tm.State()) == 108
 
 
+# STATUS SATURATED
+def test_clips_that_set_saturated():
+    clips = tm.Counter()
+    delta, n = tm.coefficient_step([(1, 0), (0, -1)] + [(0, 0)] * 4, [0] * 6, 14, 0,
+                                   [(32767, 0), (0, -32768)] + [(0, 0)] * 4, clips)
+    assert n[:2] == [(32767, 0), (0, -32768)] and clips["n"] == 2
+    assert tm.next_set_clipped(clips)
+
+    # inv is exactly 4, so w'1 is 4 * n1
+    clips = tm.Counter()
+    P, inv, w_next = tm.rescale([(0x1000, 0), (0x1FFF, -0x2000)] + [(0, 0)] * 4, clips)
+    assert inv == (1 << 16, 0) and w_next[1] == (32764, -32768)
+    assert not tm.next_set_clipped(clips)
+    P, inv, w_next = tm.rescale([(0x1000, 0), (0x2000, -0x2001)] + [(0, 0)] * 4, clips)
+    assert w_next[1] == (32767, -32768) and clips["w"] == 2
+
+    assert not tm.next_set_clipped(tm.Counter({"inv": 2, "L": 1, "y": 1, "t": 3, "u": 1}))
+
+
+def test_saturated_after_each_update_and_reset():
+    configuration = tm.Configuration(window=2, step_shift=15)
+    amplifier = st.Amplifier(delay=0.6, snr_db=45.0)
+    clipping = (tm.coefficient_word((0x1000, 0)), tm.coefficient_word((0x2100, 0)), 0, 0, 0, 0)
+    plain = (tm.coefficient_word((0x1000, 0)), tm.coefficient_word((0x1000, 0)), 0, 0, 0, 0)
+    assert not tm.State().saturated
+
+    # an update that clips nothing
+    first = run_once(30, amplifier, configuration, state=tm.load_set(tm.State(), plain))
+    assert first.error == tm.OK and not tm.next_set_clipped(first.debug.clips)
+    assert not first.state.saturated
+
+    # an update that clips w'1
+    second = run_once(31, amplifier, configuration, state=tm.load_set(first.state, clipping))
+    assert second.error == tm.OK and second.debug.clips["w"] > 0
+    assert second.state.saturated
+
+    # a load, an update that clips nothing and a failed update leave it
+    loaded = tm.load_set(second.state, plain)
+    assert loaded.saturated and loaded.w == plain
+    third = run_once(32, amplifier, configuration, state=loaded)
+    assert third.error == tm.OK and not tm.next_set_clipped(third.debug.clips)
+    assert third.state.saturated
+    failed = run_once(33, st.Amplifier(delay=5.0), configuration, state=third.state)
+    assert failed.error == tm.PEAK_ON_EDGE
+    assert failed.state == third.state and failed.state.saturated
+
+    # a write to STATUS clears it alone
+    written = tm.write_status(third.state)
+    assert not written.saturated
+    assert written == tm.State(third.state.w, third.state.g, True, third.state.lag, False)
+    fourth = run_once(34, amplifier, configuration, state=written)
+    assert fourth.error == tm.OK and not fourth.state.saturated
+
+
 # ERROR CODES
 def assert_unchanged(result, state=tm.State()):
     assert result.state == state
