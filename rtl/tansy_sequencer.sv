@@ -366,9 +366,6 @@ module tansy_sequencer #(
             solver_start <= 1'b0;
             solver_job <= JOB_CLEAR;
             solver_lane_mask <= '0;
-            update_end <= 1'b0;
-            update_error <= 4'd0;
-            update_commit <= 1'b0;
             cfg_window <= 5'd0;
             cfg_damping <= 16'd0;
             cfg_step_shift <= 4'd0;
@@ -379,9 +376,6 @@ module tansy_sequencer #(
             state <= next_state;
             plan_load <= pass_request;
             solver_start <= job_request;
-            update_end <= end_request | commit_done;
-            update_error <= end_request ? end_code : 4'd0;
-            update_commit <= commit_done;
 
             // configuration of the update
             if ((state == IDLE) & trigger) begin
@@ -457,6 +451,12 @@ module tansy_sequencer #(
     assign solver_abort = abort & (state == JOB);
     assign commit_gain = commit_update;
     assign busy = (state != IDLE);
+
+    // The end of an update is told in the cycle that ends it, so that the command unit's status
+    // and count change at the same edge as busy.
+    assign update_end = end_request | commit_done;
+    assign update_error = end_request ? end_code : 4'd0;
+    assign update_commit = commit_done;
 
     // An abort in the cycle that would start an update's commit sequence still wins.
     assign coef_start = (state == BOOT) | ((state == COMMIT) & ~abort) | ((state == IDLE) & ~trigger & load_start);
