@@ -11,11 +11,13 @@ ROOT = Path(__file__).resolve().parents[1]
 FORMAL = ROOT / "formal"
 RTL = ROOT / "rtl"
 
-# Each task with the status that it must end in. A proof passes; a strict task compares in
-# every cycle and must fail, which shows that the mutation is in the model.
+# Each task with the status that it must end in. A proof passes; a strict task must fail,
+# which shows that the mutation is in the model.
 TASKS = [
     ("mutant_abort_request", "proof", "PASS"),
     ("mutant_abort_request", "strict", "FAIL"),
+    ("mutant_job_commit", "proof", "PASS"),
+    ("mutant_job_commit", "strict", "FAIL"),
     ("mutant_step_gate", "proof", "PASS"),
     ("mutant_step_gate", "strict", "FAIL"),
     ("mutant_final_carry", "exact", "FAIL"),
@@ -35,6 +37,24 @@ def write_sequencer_mutant(work):
     (work / "tansy_sequencer_mutant.sv").write_text(text)
 
 
+# The mutant check compares the state with PASS instead of JOB where it selects JOB's arm for
+# commit_done alone, so in JOB commit_done takes the value of the default arm, COMMIT_WAIT's.
+def write_job_commit_mutant(work):
+    text = (RTL / "tansy_sequencer.sv").read_text()
+    job_arm = "            JOB: begin\n"
+    job_first = "                if (solver_done) begin\n"
+    default_arm = ("            default: begin\n                if (commit_pulse) begin\n"
+                   "                    next_state = IDLE;\n                    commit_done = commit_update;\n")
+    header = "module tansy_sequencer #("
+    if any(text.count(part) != 1 for part in (job_arm + job_first, default_arm, header)) or text.count("commit_done =") != 2:
+        raise SystemExit("tansy_sequencer.sv: the JOB arm, the default arm, the module header or the two "
+                         "assignments of commit_done are not found once")
+    commit = "                if (commit_pulse) begin\n                    commit_done = commit_update;\n                end\n"
+    text = text.replace(job_arm + job_first, job_arm + commit + job_first)
+    text = text.replace(header, "module tansy_sequencer_mutant #(")
+    (work / "tansy_sequencer_mutant.sv").write_text(text)
+
+
 def prepare(name, output):
     work = output / name
     work.mkdir(parents=True, exist_ok=True)
@@ -44,6 +64,8 @@ def prepare(name, output):
         shutil.copy(source, work)
     if name == "mutant_abort_request":
         write_sequencer_mutant(work)
+    if name == "mutant_job_commit":
+        write_job_commit_mutant(work)
     return work
 
 
