@@ -257,11 +257,13 @@ through a reset synchronizer. Both must be held low for at least 16 ``fab_clk``
 periods (320 ns) with both clocks running, and they may overlap in any way and
 be released in any order.
 
-* ``rst_n`` alone lowers ``pkt_in_ready`` within 3 ``fab_clk`` cycles, then
-  resets the core. Configuration, status and coefficients return to their
-  reset values, the identity set is committed on the coefficient port, and a
-  response that was cut ends with a ``CUT`` word. ``pkt_in_ready`` rises within
-  8 ``fab_clk`` cycles of the release.
+* ``rst_n`` alone lowers ``pkt_in_ready``, then resets the core. Words can
+  still be taken at the first three ``fab_clk`` edges after ``rst_n`` falls,
+  or four where the synchronizer's first stage resolves late, and at none
+  after. Configuration, status and coefficients return to their reset values,
+  the identity set is committed on the coefficient port, and a response that
+  was cut ends with a ``CUT`` word. ``pkt_in_ready`` rises within 8
+  ``fab_clk`` cycles of the rising edge of ``rst_n``.
 * ``fab_rst_n`` alone resets the fabric half at once. The core drops the words
   it had not decoded and any unfinished response, and an update and the
   coefficient port go on. ``pkt_in_ready`` rises within 8 ``fab_clk`` cycles
@@ -286,7 +288,8 @@ step     scan_mode  scan_en      resets           clocks
 =======  =========  ===========  ===============  ======================================
 shift    1          1            held high        the 20 MHz scan clock on ``clk`` and
                                                   ``fab_clk``
-capture  1          0            as the pattern   one pulse, functional constraints
+capture  1          0            held high        one pulse of ``clk`` or of
+                                                  ``fab_clk``, never both
 =======  =========  ===========  ===============  ======================================
 
 =====  ===========  ===========  ===========

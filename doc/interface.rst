@@ -42,7 +42,10 @@ port               dir    bits  clock     meaning
 =================  =====  ====  ========  ==========================================
 
 A word moves on a packet port in a ``fab_clk`` cycle in which valid and ready
-are both high. ``coef_data`` and ``coef_index`` are 0 when ``coef_write`` is low.
+are both high. The fabric may change or withdraw a ``pkt_in`` word before it is
+taken. The block holds a word offered on ``pkt_out``, with its
+``pkt_out_last``, until it is taken. ``coef_data`` and ``coef_index`` are 0
+when ``coef_write`` is low.
 
 Coefficient port
 ----------------
@@ -73,6 +76,8 @@ bits    field     meaning
 15:8    --        0
 7:0     address   register address, for the register commands
 ======  ========  =================================================
+
+Bits 27:24 and 15:8, and the address of a command that has none, are ignored.
 
 ======  =============  ======  ===================================================
 opcode  command        words   action
@@ -113,7 +118,8 @@ Registers
 
 Configuration registers are cleared to their reset values by ``rst_n`` only.
 Unused bits read 0 and are ignored on write. ``LAG``, ``GAIN_I`` and ``GAIN_Q``
-are signed and read sign-extended to 32 bits.
+are signed and read sign-extended to 32 bits. The other registers are
+unsigned.
 
 The reset value of ``CORRELATION_FLOOR`` (0.875) rejects an alignment on a
 sidelobe of a periodic composite, which gives 0.54 to 0.61 in the model's
@@ -164,20 +170,25 @@ Requests that meet
 ------------------
 
 The engine is busy from an accepted trigger or load, and from the end of a core
-reset, to the cycle after the ``coef_commit`` of its sequence, or to the end of
-a failed or aborted update.
+reset, to the ``coef_commit`` of its sequence, or to the end of a failed or
+aborted update. ``busy`` reads 1 up to the ``coef_commit`` cycle C and 0 from
+C + 1, so a ``TRIGGER`` or ``LOAD_COEF`` decoded in C + 1 is accepted. Every
+other field that the end of an update sets is updated at the same edge as
+``busy``. A ``READ_REG`` decoded in the first cycle in which ``busy`` reads 0
+returns the ended update's code in ``error``, and ``UPDATES`` counts its
+commit.
 
 * ``TRIGGER`` while busy: ``REFUSED``, and ``REFUSED`` counts it. The running
   update goes on.
 * ``LOAD_COEF`` while busy: ``REFUSED`` and counted, and the set is dropped.
-  A load at idle sends its set in a commit sequence at once. It changes ``w``
-  and not ``g``.
-* ``ABORT`` is always ``ACCEPTED``. Before the first ``coef_write`` of the
-  update's commit sequence it ends the update with ``ABORTED`` at the next
-  cycle boundary of the sequencer, and ``g`` and ``w`` stay as they were. From
-  the first ``coef_write`` on, it has no effect: the sequence completes and the
-  update ends with ``OK``. At idle, or during a load's sequence, it has no
-  effect.
+  A load at idle sends its set in a commit sequence. Its first ``coef_write``
+  comes 8 cycles after its decode. It changes ``w`` and not ``g``.
+* ``ABORT`` is always ``ACCEPTED``. An ``ABORT`` decoded two or more cycles
+  before the first ``coef_write`` of the update's commit sequence ends the
+  update with ``ABORTED``, and ``busy`` reads 0 from the second cycle after its
+  decode. ``g`` and ``w`` stay as they were. Decoded later, it has no effect.
+  The sequence completes and the update ends with ``OK``. At idle, or during a
+  load's sequence, it has no effect.
 * ``WRITE_REG`` of a configuration register during an update is carried out at
   once, and the running update keeps the values it latched at its trigger.
 * A command is decoded in the cycle after its last word leaves the bridge, and
@@ -193,8 +204,9 @@ Saturation flag
 
 A component of the next set is saturated when its exact value lies outside
 -32768 to 32767 and is clipped, either at the step, ``n[i] = sat(w[i] +
-delta[i], 16)``, or at the rescale, ``w'k = sat(rnd(n[k] inv, 14), 16)``. A
-value that lands exactly on a limit is not saturated.
+delta[i], 16)`` for every ``i``, ``n[0]`` included, or at the rescale,
+``w'k = sat(rnd(n[k] inv, 14), 16)``. A value that lands exactly on a limit is
+not saturated.
 
 * ``saturated`` is set at the end of the ``coef_commit`` cycle of an update in
   which at least one component was saturated, so a read decoded in the next
@@ -229,16 +241,18 @@ reset synchronizer. Both resets must be held low for at least 16 ``fab_clk``
 periods (320 ns) with both clocks running, and they may overlap in any way.
 This covers the handshake below, three cycles of each clock to assert and three
 to release on the far side of the bridge, and the longest pipeline of the core,
-which is cleared by its own reset at once.
+which is cleared by its own reset at once. ``fab_clk`` may stop while no packet
+or response is in flight and both resets are high.
 
 ``rst_n`` alone:
 
-* The fabric side learns of the reset through a two-flop synchronizer and
-  lowers ``pkt_in_ready`` within 3 ``fab_clk`` cycles of the falling edge of
-  ``rst_n``. Only then is the core logic behind the bridge put in reset, so no
-  word is taken while that logic is in reset. Words taken before
-  ``pkt_in_ready`` fell, and not yet executed, are lost with the core reset,
-  and no response is sent for them.
+* The fabric side learns of the reset through a two-flop synchronizer and then
+  lowers ``pkt_in_ready``. Words can still be taken at the first three
+  ``fab_clk`` edges after ``rst_n`` falls, or four where the synchronizer's
+  first stage resolves late, and at none after. Only then is the core logic
+  behind the bridge put in reset, so no word is taken while that logic is in
+  reset. Words taken before ``pkt_in_ready`` fell, and not yet executed, are
+  lost with the core reset, and no response is sent for them.
 * The fabric side keeps a flag that says whether the last word it took ended a
   packet. If a packet was cut, the words of that packet that arrive after the
   reset are dropped up to and including its last word. A packet that starts
@@ -247,13 +261,15 @@ which is cleared by its own reset at once.
 * A response word that is being offered on ``pkt_out`` stays offered until it
   is taken. If the response packet was not complete, the fabric side then sends
   one word marked last with result ``CUT`` and opcode 0xF (the word
-  0xF3000000, tag 0), and nothing else of that response.
-* ``pkt_in_ready`` rises within 8 ``fab_clk`` cycles of the end of the core
-  reset.
-* The core keeps running for up to about 90 ns after ``rst_n`` falls, until the
-  handshake has put it in reset. A load taken just before can therefore start
-  a commit sequence that the reset then cuts, and the identity sequence after
-  the reset is the one that counts.
+  0xF3000000, tag 0), and nothing else of that response. Responses queued
+  behind the offered word are lost with the core reset, complete ones
+  included.
+* ``pkt_in_ready`` rises within 8 ``fab_clk`` cycles of the rising edge of
+  ``rst_n``.
+* The core keeps running for at most 4 ``fab_clk`` cycles and then 4 ``clk``
+  cycles after ``rst_n`` falls, until the handshake has put it in reset. A
+  load taken just before can therefore start a commit sequence that the reset
+  then cuts, and the identity sequence after the reset is the one that counts.
 * Two ``rst_n`` pulses separated by a high time that the fabric side misses
   still give exactly one core reset each. The core may then run for up to 6
   ``fab_clk`` cycles into the second pulse before it is reset again.

@@ -18,12 +18,13 @@ Update sequence
 A trigger packet starts an update. The engine runs these steps in order and
 changes no committed state until the last one.
 
-1. Capture. Both captures start in the first cycle after the trigger in which
-   the registered ``tx_valid`` and ``fb_valid`` are both high, and then write
-   the same index on every cycle for 1,024 cycles. A cycle in which either valid
-   is low before the capture is complete ends the update with error
-   ``CAPTURE_GAP``. A capture that has not started 4,096 cycles after the
-   trigger ends the update with ``CAPTURE_TIMEOUT``.
+1. Capture. Both captures start in the first of the 4,096 cycles from the
+   second cycle after the trigger's decode in which the registered
+   ``tx_valid`` and ``fb_valid`` are both high, and then write the same index
+   on every cycle for 1,024 cycles. A cycle in which either valid is low before
+   the capture is complete ends the update with error ``CAPTURE_GAP``. A
+   capture that has not started by then ends the update with
+   ``CAPTURE_TIMEOUT``.
 2. Lag search. For every lag ``l`` from ``-W`` to ``W`` (window ``W`` from 1 to
    16) the lanes accumulate the correlation ``c(l)`` of ``x[n]`` with
    ``conj(y[n+l])`` over the sample range. Lane ``k`` takes lag ``l0+k`` in the
@@ -49,11 +50,13 @@ changes no committed state until the last one.
    set is copied into the committed set ``w``, and the shadow gain and the
    alignment lag into the committed gain ``g`` and the committed lag.
 
-An update that fails a check, meets a non-positive pivot or is aborted leaves
-``g`` and ``w`` as they were, and ends with its error code in the status
-register. After a core reset ``w`` is the identity set (``w0`` = 1.0, the other
-five 0), and ``g`` and the committed lag are 0 with no history. The engine writes and commits the
-identity set once on the coefficient port before it accepts a trigger.
+An update that fails a check ends in the step that makes the check and runs no
+later step. An update that fails a check, meets a non-positive pivot or is
+aborted leaves ``g`` and ``w`` as they were, and ends with its error code in
+the status register. After a core reset ``w`` is the identity set
+(``w0`` = 1.0, the other five 0), and ``g`` and the committed lag are 0 with no
+history. The engine writes and commits the identity set once on the
+coefficient port before it accepts a trigger.
 
 Sample range
 ~~~~~~~~~~~~
@@ -383,23 +386,18 @@ the real and one for the imaginary half of the entries. The file's read is an
 AND-OR of the entries with these selects, and the data reaches the solver's
 F and G registers in the cycle after the request with no decode on the way.
 
-The coefficient port's registers at the north pins drive the port only. From
-release 1.1 (ECO 1) the word select, which drives the six-way mux of the next
-set at the solver's west end, and the commit pulse, which enables the
-committed-set and gain clock gates and ends the sequencer's commit, are
-registers of their own. In release 1.0 the RTL kept ``running`` and
-``commit_pulse`` apart from ``coef_write`` and ``coef_commit``, but synthesis
-merged each pair, because their next states are the same function. Yosys's
-``opt_merge`` merges two equal flops even when one of them carries ``keep``
-(the attribute only chooses the survivor), and ``read_slang`` does not pass a
-``(* keep *)`` of the RTL on to the flops. ECO 1 therefore gives the new
-registers next states of their own: the word select holds the index of the
-next word, and the commit pulse follows the select. A later full rebuild must
-also keep port registers apart from internal state in synthesis. It will run
-its own synthesis script (ORFS's ``SYNTH_SCRIPT``) that sets ``keep`` after
-``proc`` on every flop that drives an output port and on every flop whose next
-state equals one of them, since only a pair with ``keep`` on both flops stays
-apart (a two-flop test with Yosys 0.69).
+The coefficient port's registers at the north pins drive the port. The word
+select, which drives the six-way mux of the next set at the solver's west end,
+and the commit pulse, which enables the committed-set and gain clock gates and
+ends the sequencer's commit, are registers of their own. Each has a next state
+of its own, because synthesis merges two flops whose next states are the same
+function: Yosys's ``opt_merge`` does so even when one of them carries
+``keep`` (the attribute only chooses the survivor), and ``read_slang`` does not
+pass a ``(* keep *)`` of the RTL on to the flops. The word select therefore
+holds the index of the next word, and the commit pulse follows the select. The
+sequence flag ``running`` has the same next state as ``coef_write``, so the two
+are one flop in the netlist, which drives the step counter and the enables of
+the select and the port registers as well as its pin.
 
 Unit sizes
 ~~~~~~~~~~
@@ -494,8 +492,8 @@ commit                          8
 total                           about 36,400 (limit 38,000)
 ==============================  ==========
 
-Three lanes take about 24,000 cycles. One lane takes about 66,000 and misses the
-limit.
+Three lanes take about 24,300 cycles, within the same limit of 38,000. One
+lane takes about 66,000 and misses the limit.
 
 Clocks, modes and resets
 ------------------------
@@ -509,9 +507,14 @@ clock        period         domain
                             asynchronous to ``clk``
 ===========  =============  ==================================================
 
+The block is specified at these periods, with any phase between the two
+clocks.
+
 In mode ``func`` both clocks run at their own periods. In mode ``shift``,
 ``scan_mode`` and ``scan_en`` are 1 and both clock ports carry the 20 MHz scan
-clock. Capture uses the ``func`` constraints with ``scan_mode`` at 1.
+clock. Capture has no mode of its own. The ``func`` constraints cover a
+capture cycle only with both resets held high and one of the two clocks
+pulsed.
 
 ``rst_n`` resets the core domain and ``fab_rst_n`` the fabric domain. Each is
 released through a reset synchronizer in its own domain. In ``scan_mode`` the
