@@ -550,7 +550,7 @@ fills 52% of the core.
 Unit placement
 ~~~~~~~~~~~~~~
 
-The picture shows the placement of run r7 (release 1.0) by unit, drawn by
+The picture shows the placement of run r10 by unit, drawn by
 ``flow/save_unit_image.tcl`` on its final database. A cell whose instance
 name carries its unit is drawn in that unit's colour, and every other gate in
 the colour of its nearest named cell.
@@ -561,25 +561,29 @@ The units fall into three groups along the strip.
 
 * West. The packet bridge and the command unit lie at the west edge next to
   their pins. The solver fills the rest of the west third, round the west end
-  of both bank rows. Its next-set registers and the coefficient port's
-  sequence registers lie at its west end (x = 122 to 322 um).
+  of both bank rows. Its next-set registers and the coefficient port's word
+  select lie at its west end (x = 147 to 393 um).
 * Centre. The accumulator file lies between the two bank rows, mostly west of
   the channel. The sequencer lies along the south side of the solver and the
-  file. The composite mux registers sit just east of the channel (x = 1,775 to
-  2,152 um). The port registers and the coefficient port's output registers
-  sit in the channel at their pins.
+  file, and its plan and lane registers continue east along feedback banks 2
+  and 3 towards the lanes (up to x = 2,630 um). Its configuration registers
+  sit in the west third, beside the command unit (x = 433 to 675 um). The
+  composite mux registers sit just east of the channel (x = 1,823 to
+  2,077 um). The port registers and the coefficient port's output registers
+  sit in the channel at their pins, and the coefficient port's step counter
+  just west of it (x = 1,543 to 1,574 um).
 * East. The conditioning unit lies between the file and the lanes and again
-  at the east end. Lane 0 lies in the north half and lane 1 at the south edge,
-  both at about x = 2,000 to 2,900 um, and the basis unit in the north-east
-  corner. The feedback mux registers spread from the channel towards the
-  conditioning unit (x = 1,944 to 2,984 um).
+  at the east end. Lane 0 lies in the north half (x = 2,358 to 2,739 um) and
+  lane 1 at the south edge (x = 1,993 to 2,955 um), and the basis unit in the
+  north-east corner. The feedback mux registers lie along the north side of
+  feedback banks 2 and 3 (x = 2,011 to 2,611 um).
 
 The lanes and the basis unit are therefore not at the centre beside the file.
-Their centroids lie 893 um (lane 0), 1,052 um (lane 1) and 1,331 um (basis)
+Their centroids lie 940 um (lane 0), 1,068 um (lane 1) and 1,275 um (basis)
 east of the file's.
 
 The table counts for each unit the cells whose names carry it, mostly its
-registers and clock gates (13,387 of the 87,815 cells), from
+registers and clock gates (13,386 of the 88,314 cells), from
 ``scripts/report_unit_distances.tcl`` on the same database. Each span leaves
 out the 10% of cells at either end, and the script's output also gives the
 full extent. The die centre is at x = 1,693 um.
@@ -587,19 +591,19 @@ full extent. The die centre is at x = 1,693 um.
 ========================  =====  ================  ==============  =============
 unit                      cells  x (um)            y (um)          centroid (um)
 ========================  =====  ================  ==============  =============
-packet bridge               792  21 to 145         104 to 614      (78, 330)
-command                     597  91 to 436         319 to 784      (253, 512)
-solver                    2,603  218 to 1,051      210 to 724      (669, 460)
-sequencer                   227  438 to 1,972      168 to 516      (939, 304)
-accumulator file          3,996  1,214 to 1,901    229 to 633      (1,558, 428)
-capture bank registers    1,370  969 to 2,427      157 to 690      (1,678, 434)
-capture mux and control     252  1,651 to 2,441    149 to 690      (1,881, 439)
-port registers              130  1,645 to 1,715    25 to 811       (1,675, 410)
-coefficient port             40  1,667 to 1,741    784 to 818      (1,607, 803)
-conditioning              1,524  2,032 to 3,299    130 to 561      (2,738, 345)
-lane 0                      386  1,981 to 2,810    437 to 682      (2,451, 559)
-lane 1                      386  1,994 to 2,927    17 to 346       (2,610, 216)
-basis                     1,084  2,620 to 3,218    387 to 769      (2,889, 586)
+packet bridge               792  19 to 125         74 to 584       (73, 326)
+command                     598  148 to 501        164 to 584      (310, 333)
+solver                    2,603  225 to 909        176 to 769      (595, 486)
+sequencer                   221  481 to 2,297      176 to 467      (1,014, 275)
+accumulator file          3,996  1,224 to 1,899    214 to 626      (1,562, 414)
+capture bank registers    1,370  969 to 2,427      157 to 690      (1,677, 433)
+capture mux and control     252  1,641 to 2,126    146 to 694      (1,851, 433)
+port registers              130  1,644 to 1,715    25 to 807       (1,674, 410)
+coefficient port             44  1,543 to 1,737    671 to 818      (1,584, 771)
+conditioning              1,524  2,058 to 3,309    85 to 588       (2,754, 346)
+lane 0                      386  2,358 to 2,739    361 to 675      (2,502, 510)
+lane 1                      386  1,993 to 2,955    70 to 342       (2,630, 227)
+basis                     1,084  2,595 to 3,210    482 to 815      (2,837, 634)
 ========================  =====  ================  ==============  =============
 
 Routes between units
@@ -608,14 +612,14 @@ Routes between units
 The routes below carry data from register to register in every cycle of a
 pass. The last three do so in every cycle of a solve or of a coefficient
 write sequence. ``scripts/report_unit_distances.tcl`` times the worst path to
-every endpoint of each route on run r7's final database, with the flow's own
+every endpoint of each route on run r10's final database, with the flow's own
 extraction, and measures the path on the routed layout. The table gives the
 furthest pair of registers on the route and, for its worst path, the length
 along its pins from each driver to its load, the repeaters (buffers and
 inverters) that repair put on it and its setup slack at the slow corner. On
-every path we compared, this extraction gives the sign-off run's slack to
-within 1 ps (the twenty worst setup endpoints of run r7, and the worst
-path of the lane rows).
+the two paths we compared, the worst of the entry select and of the
+accumulate loop, this extraction gives run r10's sign-off slack to within
+1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -628,102 +632,107 @@ path of the lane rows).
      - setup slack (ns)
    * - composite banks to composite mux
      - A2 ``composite_data`` at each bank's pins, A3 ``composite_sample``
-     - 1,121
-     - 1,195
-     - 5
-     - +4.335
+     - 1,041
+     - 1,064
+     - 3
+     - +3.905
    * - feedback banks to feedback mux
      - A2 ``feedback_data`` at each bank's pins, A3 ``feedback_operand``
-     - 1,920
-     - 1,952
-     - 8
-     - +3.542
+     - 1,750
+     - 1,744
+     - 5
+     - +3.038
    * - composite mux to basis
      - A3 ``composite_sample``, the basis unit's ``x1``
-     - 1,124
-     - 1,388
-     - 6
-     - +1.325
+     - 800
+     - 886
+     - 3
+     - +1.710
    * - composite mux to conditioning
      - A3 ``composite_sample``, the composite delay line ``composite_line``
-     - 1,455
-     - 1,834
-     - 6
-     - +2.313
+     - 693
+     - 1,046
+     - 3
+     - +2.508
    * - feedback mux to conditioning
      - A3 ``feedback_operand``, the feedback delay line ``feedback_line``
-     - 718
-     - 139
-     - 1
-     - +5.475
+     - 1,082
+     - 631
+     - 2
+     - +5.328
    * - basis to lanes
      - ``term`` of the basis unit, L1 ``a_operand`` and ``b_operand``
-     - 765
-     - 860
-     - 2
-     - +4.607
+     - 793
+     - 821
+     - 1
+     - +4.460
    * - conditioning to lanes
      - ``error_term``, ``aligned_line`` and the lag taps of ``feedback_line``,
        L1 ``a_operand`` and ``b_operand``
-     - 694
-     - 392
+     - 491
+     - 412
      - 0
-     - +5.040
+     - +5.137
    * - lane rows to lane products
      - L2 ``save`` and ``carry``, L3 ``product``
-     - 1,758
-     - 1,819
-     - 10
-     - +0.338
+     - 1,351
+     - 1,662
+     - 6
+     - +0.565
    * - lanes to accumulator file
      - L3 ``product``, the entries' ``value``
-     - 2,130
-     - 2,267
-     - 14
-     - +0.485
+     - 1,986
+     - 1,913
+     - 10
+     - +0.461
    * - accumulate loop, inside the file
      - ``value``, ``value``
-     - 987
-     - 1,722
-     - 7
-     - +0.198
+     - 852
+     - 1,498
+     - 8
+     - +0.117
    * - entry select, inside the file
      - ``mux_select``, ``value``
-     - 1,009
-     - 1,717
-     - 7
-     - +0.150
+     - 745
+     - 1,531
+     - 6
+     - +0.070
    * - sequencer to bank addresses
-     - the sequencer's ``state`` and ``solver_lag0``, A0 ``composite_row``,
-       ``feedback_row`` and the bank enables
-     - 883
-     - 852
-     - 3
-     - +0.736
+     - the sequencer's ``state``, ``solver_lag0`` and counters, A0
+       ``composite_row``, ``feedback_row`` and the bank enables
+     - 830
+     - 731
+     - 7
+     - +1.368
    * - accumulator file to solver
      - ``value``, the solver's ``f`` and ``g``
-     - 1,586
-     - 1,774
-     - 5
-     - +2.840
+     - 1,710
+     - 1,804
+     - 6
+     - +2.699
    * - solver to its read select
-     - ``task_i``, ``solver_read_select_re`` and ``solver_read_select_im``
-     - 1,577
-     - 1,843
-     - 11
-     - +0.090
+     - ``task_kind``, ``solver_read_select_re`` and ``solver_read_select_im``
+     - 1,184
+     - 1,220
+     - 6
+     - +0.232
    * - coefficient write sequence
-     - ``coef_write`` (which synthesis also uses as the sequence's ``running``
-       flag), the port registers ``coef_data`` and ``coef_index``
-     - 124
-     - 4,101
-     - 21
-     - +0.006
+     - the step counter ``step`` and ``coef_write`` (which is also the
+       sequence's ``running`` flag), the port registers ``coef_data`` and
+       ``coef_index``
+     - 340
+     - 3,761
+     - 19
+     - +1.052
 
 No route has a register between its two ends. Hold at the fast corner is at
-least +0.134 ns on every route. The flat synthesis shares the composite delay
+least +0.128 ns on every route. The flat synthesis shares the composite delay
 line of the conditioning unit with the basis unit's own copies of ``x``, so
 only two of its registers take the mux output directly.
+
+The worst path of the coefficient write sequence runs from the step counter
+to the word mux beside the next-set registers at the west end (x = 267 um)
+and back to the port registers at the north pins.
 
 Distance and pipeline registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -733,44 +742,42 @@ no register for distance alone.
 
 * The reads cross first. A2 takes each bank's word at the macro's pins and A3
   takes the four banks' words at the mux, so each of these routes is one cycle
-  of wire and repeaters for up to 1,920 um, with at least 3.5 ns to spare. The
+  of wire and repeaters for up to 1,750 um, with at least 3.0 ns to spare. The
   composite read rounding lies after A3, on the way to the basis unit
-  (+1.325 ns).
+  (+1.710 ns).
 * The basis and conditioning units lie beside the lanes, so the basis bus to
-  the L1 operand registers spans at most 765 um and keeps at least 4.6 ns of
+  the L1 operand registers spans at most 793 um and keeps at least 4.4 ns of
   slack.
 * The distance between the lanes and the file is crossed in two stages.
-  Placement pulls each lane's L3 product registers towards the file (x = 1,256
-  to 2,950 um), so that L3 (rows to product, +0.338 ns) and L4 (product through
-  the entry select and the adder to the entry, +0.485 ns) share the crossing.
+  Placement pulls each lane's L3 product registers towards the file (x = 1,704
+  to 2,645 um), so that L3 (rows to product, +0.565 ns) and L4 (product through
+  the entry select and the adder to the entry, +0.461 ns) share the crossing.
 * The accumulate loop stays inside the file. Its worst path leaves an entry
-  for the lane's adder near the file's east edge (x = 1,770 to 1,970 um) and
-  comes back. It closes at +0.198 ns from an entry and at +0.150 ns from a
+  for the lane's adder near the file's east edge (x = 1,861 to 1,928 um) and
+  comes back. It closes at +0.117 ns from an entry and at +0.070 ns from a
   select register.
 
-Worst paths of run r7
-~~~~~~~~~~~~~~~~~~~~~
+Worst paths of run r10
+~~~~~~~~~~~~~~~~~~~~~~
 
-From the timing reports of run r7's sign-off run, in mode ``func``:
+From the timing reports of run r10's sign-off run, in mode ``func``:
 
-* None of the twenty worst setup endpoints at the slow corner (+0.006 to
-  +0.151 ns) and none of the twenty worst hold endpoints at the fast corner
-  (+0.130 to +0.139 ns) lies on a route that carries a pass's data from one
-  unit to another. The tightest of those routes, lane rows to products, is at
-  +0.339 ns, with 141 setup endpoints below it.
-* Four of the twenty worst setup endpoints, the worst among them (+0.006 ns,
-  ``u_coef_port.coef_write`` to ``coef_data[3]``), take the coefficient write
-  sequence's route. It runs from the port register at the north pins (x =
-  1,742 um) to the word mux beside the next-set registers at the west end (x
-  = 220 to 300 um) and back.
-* Nine run from the solver's ``task_i`` at the west end to its read select
-  registers at the file (+0.090 to +0.148 ns). Five run from the solver's
-  accumulator into its divider, with their registers at most 164 um apart, and
-  two are the file's entry select (+0.150 and +0.151 ns).
-* Every one of the twenty worst hold endpoints is a scan input, apart from
-  an SRAM address pin at +0.137 ns. Some of these scan paths join two units
-  through the chain order, the worst among them from the capture's
-  ``composite_bank[2]`` to an entry of the file (+0.130 ns).
+* The twenty worst setup endpoints at the slow corner (+0.070 to +0.142 ns)
+  lie in the accumulator file, apart from one in the basis unit. Fifteen are
+  the entry select, from the select copy ``gen_entry[0].mux_select[0]`` into
+  bits 18 and 20 of the even entries' real halves (+0.070 to +0.140 ns). Four
+  are the accumulate loop itself, from bit 0 of entry 11's imaginary half to
+  the top bits of entries 1, 9 and 21 (+0.117 to +0.142 ns). The basis unit's
+  ``cubic_im_save[5]`` is at +0.082 ns.
+* None of them lies on a route that carries a pass's data from one unit to
+  another. The tightest of those routes, lanes to file, is at +0.461 ns.
+* The coefficient port's registers close at +0.204 ns, from the sequencer's
+  state register through the port registers' enable, and the ``coef_*``
+  outputs at +2.976 ns against their budget.
+* Of the twenty worst hold endpoints at the fast corner (+0.126 to +0.140 ns),
+  eighteen are scan inputs, which join registers through the chain order.
+  The other two are ``feedback_word[0]`` and ``[3]`` into the feedback
+  capture's write data (+0.132 and +0.133 ns).
 
 RTL freeze
 ~~~~~~~~~~
