@@ -232,3 +232,14 @@ standard-cell area with the eight SRAMs, without fill.
      - 1,679,387 (with macros; 1.0: 1,674,840)
      - +0.198
      - ``r9_release.rst``
+   * - r10
+     - 2026-12-26
+     - the current RTL (release 1.1's function and the end-of-update fix) from synthesis to GDS and views, own checks and sign-off with --record (SIGNOFF PASS)
+     - +0.070
+     - 0.000
+     - +0.126
+     - 0
+     - 0 (with the kit's extra rules)
+     - 1,685,382 (with macros)
+     - +0.117
+     - ``r10_new_layout.rst``
