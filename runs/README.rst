@@ -243,3 +243,14 @@ standard-cell area with the eight SRAMs, without fill.
      - 1,685,382 (with macros)
      - +0.117
      - ``r10_new_layout.rst``
+   * - r11
+     - 2026-12-26
+     - release 1.2: a clean checkout of cd5cd1e, synthesis to GDS and views, own checks and sign-off with --release (SIGNOFF PASS, every figure equal to r10's record)
+     - +0.070
+     - 0.000
+     - +0.126
+     - 0
+     - 0 (the kit's extra rules not run)
+     - 1,685,382 (with macros)
+     - +0.117
+     - ``r11_release.rst``
