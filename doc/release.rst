@@ -1,7 +1,230 @@
+Tansy-DPD release 1.2
+=====================
+
+Release 1.2 has release 1.1's function, and a read of ``STATUS`` or
+``UPDATES`` in the first cycle in which ``busy`` reads 0 shows the update that
+has just ended (interface notes, section Requests that meet). It is laid out
+afresh from synthesis of its RTL with the flow of release 1.0, so its layout,
+netlist and views are new. It is commit cd5cd1e; the commits after it change
+only ``README.md``, ``doc/`` and ``runs/``. Run r11 is its release run: a
+clean checkout of that commit with an empty build folder, and one ``make
+signoff NUM_CORES=8 SIGNOFF_FLAGS=--release``. It rebuilt every stage from
+synthesis to GDS and the views, ran the own checks and then the whole
+sign-off with the release bars, which compare the run's figures with the
+record of run r10 in ``runs/signoff.csv``::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed
+    PASS  rebuilt      16 of 16 items passed
+    PASS  design       14 of 14 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  power        4 of 4 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  rtl          6 of 6 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS tansy_dpd: 31 passed; not applicable: frozen, levels, faults
+
+``signoff/pending`` is empty. The run record is ``runs/r11_release.rst``.
+
+The change
+----------
+
+* The sequencer tells the end of an update in the cycle that ends it, and the
+  command unit registers the error code and the count of committed updates at
+  the edge at which ``busy`` falls. A ``READ_REG`` decoded in the first cycle
+  with ``busy`` at 0 returns the ended update's code in ``STATUS.error``, and
+  ``UPDATES`` counts its commit. ``busy`` keeps its timing, so a ``TRIGGER``
+  decoded in that cycle is accepted.
+* The bench's ``registers`` run reads ``STATUS`` after a failed update and
+  ``UPDATES`` in the cycle after the ``coef_commit``. On release 1.1's RTL it
+  fails with "READ_REG of STATUS decoded in cycle C+1 returned busy 0 with
+  error 9, the code of the update before".
+* Release 1.1's changes (``STATUS`` bit 6 and the coefficient port's own
+  word select and commit pulse registers) are in the RTL and synthesized with
+  the rest. No port, pin or pin order changes: both pin order files are byte
+  for byte release 1.0's. The outline is the frozen one.
+
+Figures
+-------
+
+The figures of run r11's sign-off, which equal run r10's record, and of its
+own checks:
+
+========================================  ====================
+figure                                    value
+========================================  ====================
+setup slack, slow corner, mode func       +0.070 ns, TNS 0
+hold slack, worst corner                  +0.126 ns (fast)
+setup slack, mode shift, slow             +4.930 ns
+slew, capacitance, fanout                 0 pins over
+static IR drop, ``VDD``                   0.12% (1.47 mV)
+static IR drop, ``VSS``                   0.211% (2.54 mV)
+power at the workload                     75.0 mW
+clock network power                       22.6 mW
+clock skew, slow corner                   0.443 ns
+update latency                            36,441 cycles
+accumulate loop, setup / hold             +0.117 / +0.129 ns
+flops in the scan chains (own check)      7,914
+placed cells                              88,314
+standard-cell area                        1,289,474 um2
+placed utilization                        60.75%
+wire length                               4,381,400 um
+DRC, LVS, antennas, router                clean, matched
+line / branch coverage                    98.6% / 97.6%
+mutants caught                            29 of 30, 19 of 20
+chains on ``clk``                         1,094 or 1,095 flops
+========================================  ====================
+
+The worst paths in sign-off's timing of mode ``func``:
+
+* setup +0.070 ns at the slow corner, the accumulator file's entry select,
+  from ``u_accum.gen_entry[0].mux_select[0]`` to
+  ``u_accum.gen_entry[8].value_re[20]``;
+* hold +0.126 ns at the fast corner, from ``u_basis.x1_im[8]`` to the scan
+  input of ``u_accum.gen_entry[8].value_im[2]``.
+
+Views
+-----
+
+The views are written by ``make views`` from the final database, each timing
+model in a session with only its own corner and mode loaded. Beside the late
+models of mode ``func``, there are early ``func`` models and an early and late
+pair for mode ``shift`` at each corner; the integration notes say how a chip
+reads them. The 16 small views are committed under ``views/``, and sign-off's
+rebuilt check found each equal to the one that run r11 built. The GDS, the
+SPEF files and the netlist are build outputs, identified by their checksums
+from run r11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - sha256
+   * - GDS
+     - ``build/flow/6_final.gds``
+     - ``c9b7d0540d21011d1f4b95a92d3ca99c8ba4b9fff925747381860a31e4213afe``
+   * - netlist
+     - ``build/flow/views/tansy_dpd.v``
+     - ``b32e4877d25a9a0440684e74b0dc98bc07ce7fe02146b48eedb60b85c08d1e20``
+   * - SPEF, slow corner
+     - ``build/flow/views/tansy_dpd_slow.spef``
+     - ``19ebaa74c11605f0fd5b9429aeb5911f1a28ab2001e1864b5d31cc8eea8bb8eb``
+   * - SPEF, fast corner
+     - ``build/flow/views/tansy_dpd_fast.spef``
+     - ``b5a2624c9ccfba96c6d3ef6b78aa38ecfdf729999b7a003ec8123b7bb793cce5``
+   * - abstract LEF
+     - ``views/tansy_dpd.lef``
+     - ``8604be7af7ffa367fb3831cee038a722250047ea69973abe4036d18689270d05``
+   * - Liberty, func, slow, late
+     - ``views/tansy_dpd_slow.lib``
+     - ``b10b5ccd315341274f5164f07817874895c171884eccca9bbe2dc9884b75be8f``
+   * - Liberty, func, slow, early
+     - ``views/tansy_dpd_slow_early.lib``
+     - ``0ef47471fcb59a2aebbdbd1535b2bdb97738a91883ecc5d12c36abad015396c7``
+   * - Liberty, func, fast, late
+     - ``views/tansy_dpd_fast.lib``
+     - ``01b9d0cbb89663740dbc294f475ceda5cbfe84f8a1ccc3a8d6cdd05f35168b46``
+   * - Liberty, func, fast, early
+     - ``views/tansy_dpd_fast_early.lib``
+     - ``7f4db44a239a7686a1457a3f13923d26609f8e80e971a9828f9fa16ec0a28d6b``
+   * - Liberty, shift, slow, late
+     - ``views/tansy_dpd_shift_slow.lib``
+     - ``0e75e806bebc78de8685fcab98564ce2f7beef038c48f4e6053407307d67757c``
+   * - Liberty, shift, slow, early
+     - ``views/tansy_dpd_shift_slow_early.lib``
+     - ``d7c9b65853f658b1986f41af5dafff211fc60d1de8c8c220832543d317d3102d``
+   * - Liberty, shift, fast, late
+     - ``views/tansy_dpd_shift_fast.lib``
+     - ``a2c69d7bba24f9d86a6cadb0c579623154d29a8c3ffc5fa58880f96c2fef4f09``
+   * - Liberty, shift, fast, early
+     - ``views/tansy_dpd_shift_fast_early.lib``
+     - ``1105a2ecea810ef051fc2d6e33f1f7af36eecce7c454fbd89d5c68138fb5f378``
+   * - SDC, func, slow
+     - ``views/tansy_dpd_func_slow.sdc``
+     - ``8c146caced30cdd953f8e771f5d221f2f73a58fb1a7f532996bbed870af47763``
+   * - SDC, func, fast
+     - ``views/tansy_dpd_func_fast.sdc``
+     - ``6827b4a2940c95c55cb8615c391ebb9ccd90d9bbdd6c6b299a0d18efd3000bbb``
+   * - SDC, shift, slow
+     - ``views/tansy_dpd_shift_slow.sdc``
+     - ``bccf1bb3223ed93be29b06365077b069e33f7ff90f8787f3d03cd008a2fb046b``
+   * - SDC, shift, fast
+     - ``views/tansy_dpd_shift_fast.sdc``
+     - ``21996dc271ac98f43aeb9122360cb4fe145739fd0740462bb53dee9def652ae9``
+   * - pin order, north
+     - ``views/tansy_dpd_pins_north.txt``
+     - ``aab806a1f17f7b123f4ac4e6bf7d8801dfc2e5644836ffbc890c2febd7fc9643``
+   * - pin order, south
+     - ``views/tansy_dpd_pins_south.txt``
+     - ``7445e6d7873872d799763b5fd6612a262ece28af2505900bd4507c317933c1ac``
+   * - scan chains
+     - ``views/tansy_dpd_scan_chains.txt``
+     - ``63c5c79b828ead4e8e754e5920021d33394892a3fed0b25d66fbed563fa9faba``
+
+Known limitations
+-----------------
+
+* Setup at the slow corner is +0.070 ns, on the accumulator file's entry
+  select. The own accumulate-loop check times entry-to-entry paths only
+  (+0.117 ns); sign-off's slack check times the select paths.
+* The coefficient port's ``running`` flag and ``coef_write`` are one flop in
+  the netlist, since their next states are equal, so the port register at the
+  north pins also drives the step counter and the word select's enable.
+* Sign-off treats the SRAMs as black boxes in DRC and LVS and does not check
+  density. With the release bars it ran none of the kit's extra DRC rules (a
+  release of over 10,000 cells); the record run r10 ran them on its build of
+  the same sources, with 0 violations. Equivalence is checked with scan off; the chains
+  are covered by the own scan shift simulation through every chain. Power has
+  no glitch component and the IR drop is static, from the feed points of
+  ``signoff/tansy_dpd.power.toml`` at a 150 um pitch on the TopMetal1 straps.
+* Neighbouring SRAMs of a row abut, and the kit's decks mark 404 ``M1.b``
+  and 8 ``NW.b1`` errors at the two abutting edges (the drc reports of runs
+  r10 and r11), which sign-off does not count inside its black boxes.
+* Flat timing of a port buffer steps in clock to output where OpenSTA's
+  effective capacitance switches. The models follow the steps with extra load
+  points, but a chip tool with another delay calculator can differ by up to
+  one step near those loads.
+* The global route estimate was last correlated with the routed layout on
+  release 1.0's run r5 (0.110 ns of mean absolute gap over the worst 200
+  endpoints, against an aim of well under 0.1 ns).
+* The lanes and the basis unit are placed east of the conditioning unit, not
+  at the centre as the floorplan plans.
+* Two bench mutants survive and change no port; each has a proof on its
+  unit (``formal/run_mutant_proofs.py``).
+* The locked bench reads its vectors from ``build/eco1/tests/cases``, which
+  make fills from ``tests/cases``.
+
 Tansy-DPD release 1.1
 =====================
 
-Release 1.1 is release 1.0's layout with ECO 1: bit 6 of ``STATUS``,
+Release 1.1's sources, scripts and views are those of commit 9d735a5, and
+the paths below are that commit's. Release 1.1 is release 1.0's layout with ECO 1: bit 6 of ``STATUS``,
 ``saturated``, and registers of their own for the coefficient port's word
 select and commit pulse (interface notes, section Saturation flag). It is
 commit 9d735a5. Run r9 is its release run: a clean checkout of that commit
@@ -248,7 +471,7 @@ Known limitations
 Tansy-DPD release 1.0
 =====================
 
-Release 1.0 is commit 88fb316. Run r7 is its release run: a clean checkout
+Release 1.0 is commit 88fb316, and the paths below are that commit's. Run r7 is its release run: a clean checkout
 of that commit with an empty build folder, and one ``make signoff
 NUM_CORES=8 SIGNOFF_FLAGS=--release``. It rebuilt every stage from synthesis
 to GDS and the views, ran the own checks and then the whole sign-off with the
@@ -374,7 +597,7 @@ With the groups reversed in ``write_timing_model``'s output, the generator
 wrote the same slow-corner file byte for byte.
 
 The release is rebuilt with the installed tools that the README lists, from
-the commit that carries this note or a later one::
+any commit from b433cb5 to 34d4866 (runs r8 and r9 did so)::
 
     make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release
 
