@@ -5,13 +5,13 @@ Tansy-DPD integration notes
 135 MHz and ``fab_clk`` at 50 MHz), two active-low resets and eight scan
 chains. These notes give what the chip needs to place, supply, clock, time and
 test it. The ports, the packet protocol and the registers are in the interface
-notes (Tansy-DPD interface). The figures are those of release 1.0 (commit
-88fb316). Figures read from the committed views (abstract, timing models, pin
-order, scan chains and SDC) are those of its build. Figures of the sign-off
-checks (power, IR drop, the clocks' mean arrival and port skew) are named by
-run. Runs r5, r6 and r7 (the release run) have the same layout, netlist and
-views, and the release run's sign-off gave every figure of run r5's record
-again.
+notes (Tansy-DPD interface). The figures are those of release 1.2. Run r10 is
+its record run, and run r11, a rebuild of the same sources from a clean
+checkout, is its release run. Figures read from the committed views (abstract,
+timing models, pin order, scan chains and SDC) are those of run r10's build,
+which wrote each committed file byte for byte. Figures of the sign-off checks
+(power, IR drop, the clocks' mean arrival and port skew) are those of run
+r10's sign-off. Figures measured on run r10's final database or GDS say so.
 
 Views
 -----
@@ -21,31 +21,66 @@ Views
 a first comment line that names the script that wrote it, and sign-off
 compares each committed file with the one just built.
 
-=================================  ============================================  =========
-file                               contents                                      committed
-=================================  ============================================  =========
-``build/flow/6_final.gds``         the layout, kit cells and SRAMs included      no
-``tansy_dpd.lef``                  abstract with pins and obstructions           yes
-``tansy_dpd_slow.lib``             timing model, 1.08 V, 125 C, mode ``func``    yes
-``tansy_dpd_fast.lib``             timing model, 1.32 V, -40 C, mode ``func``    yes
-``tansy_dpd.v``                    final netlist                                 no
-``tansy_dpd_slow.spef``,           parasitics, one extraction scaled to each     no
-``tansy_dpd_fast.spef``            corner
-``tansy_dpd_func_slow.sdc`` and    constraints of each mode at each corner as    yes
-three more (``func``, ``shift``)   sign-off applies them
-``tansy_dpd_pins_north.txt``       pin order of the north edge, west to east     yes
-``tansy_dpd_pins_south.txt``       pin order of the south edge, west to east     yes
-``tansy_dpd_scan_chains.txt``      clock, ports, length and flop order of each   yes
-                                   chain
-=================================  ============================================  =========
+==================================  ===============================  =========
+file                                contents                         committed
+==================================  ===============================  =========
+``build/flow/6_final.gds``          the layout, kit cells and SRAMs  no
+                                    included
+``tansy_dpd.lef``                   abstract with pins and           yes
+                                    obstructions
+``tansy_dpd_slow.lib``              timing model, 1.08 V, 125 C,     yes
+                                    mode ``func``, late
+``tansy_dpd_slow_early.lib``        the same, early                  yes
+``tansy_dpd_fast.lib``              timing model, 1.32 V, -40 C,     yes
+                                    mode ``func``, late
+``tansy_dpd_fast_early.lib``        the same, early                  yes
+``tansy_dpd_shift_slow.lib``        timing model, 1.08 V, 125 C,     yes
+                                    mode ``shift``, late
+``tansy_dpd_shift_slow_early.lib``  the same, early                  yes
+``tansy_dpd_shift_fast.lib``        timing model, 1.32 V, -40 C,     yes
+                                    mode ``shift``, late
+``tansy_dpd_shift_fast_early.lib``  the same, early                  yes
+``tansy_dpd.v``                     final netlist                    no
+``tansy_dpd_slow.spef``,            parasitics, one extraction       no
+``tansy_dpd_fast.spef``             scaled to each corner
+``tansy_dpd_func_slow.sdc`` and     constraints of each mode at      yes
+three more (``func``, ``shift``)    each corner as sign-off
+                                    applies them
+``tansy_dpd_pins_north.txt``        pin order of the north edge,     yes
+                                    west to east
+``tansy_dpd_pins_south.txt``        pin order of the south edge,     yes
+                                    west to east
+``tansy_dpd_scan_chains.txt``       clock, ports, length and flop    yes
+                                    order of each chain
+==================================  ===============================  =========
 
-Each timing model is written in a session that has only its own corner
-loaded, from the functional SDC without a driving cell on the inputs, since
-``write_timing_model`` would count that cell into every arc. The script stops
-if the constraints it reads still set one. The fast SRAM view is the kit's
--55 C one, as the kit has none at -40 C. The SDC files differ between corners
-only in the register that the port delays refer to, which is picked at each
-corner as sign-off picks it.
+Each corner has a late and an early model of each mode. The two models of a
+pair have the same cell, pins, arcs, setup, hold and insertion, and differ
+only in their clock-to-output tables. The late model gives the latest arrival
+with the SDC's late derate, and the early model the earliest arrival with the
+early derate. The pair of mode ``shift`` adds ``scan_out`` clock to output at
+the 20 MHz scan clock. ``flow/timing_model.tcl`` writes the late models of
+mode ``func`` and ``flow/early_and_shift_models.tcl`` the other six, each in a
+session that has only its own corner and mode loaded.
+
+Liberty has no pair of early and late tables for one arc that every timer
+reads, but every timer reads a pair of libraries for its min and max analysis.
+In OpenSTA and OpenROAD the chip reads the late model with ``read_liberty
+-max`` and the early one with ``-min``, and the timer matches them arc by arc.
+The chip times its scan shift through the block with the ``shift`` pair in
+place of the ``func`` pair. A flow that reads only the late model checks hold
+at the outputs with the latest clock to output. In run r10's models, with no
+load beyond the pin, that is 0.34 to 0.40 ns later than the earliest on
+``coef_*`` and 0.10 to 0.15 ns later on the packet outputs at the slow corner,
+and 0.14 to 0.17 ns and 0.04 to 0.06 ns later at the fast corner.
+
+The models are written from the SDC of their mode without a driving cell on
+the inputs, since ``write_timing_model`` would count that cell into every arc.
+``flow/timing_model.tcl`` stops if the functional constraints still set one,
+and ``flow/early_and_shift_models.tcl`` ignores the one that the ``shift`` SDC
+sets. The fast SRAM view is the kit's -55 C one, as the kit has none at
+-40 C. The SDC files differ between corners only in the register that the port
+delays refer to, which is picked at each corner as sign-off picks it.
 
 The models carry the block's timing as sign-off times it, with the SDC's 5%
 derates (0.95 early, 1.05 late, on cell and net delays). ``write_timing_model``
@@ -53,11 +88,15 @@ leaves the derates out, so the flow keeps only its pins, their capacitance and
 their arcs, and takes every figure again from flat timing of the final netlist
 with its SPEF and the derates. These are setup and hold at each input, the
 early and late insertion of each clock, and clock to output with the output
-slew at 8 to 20 loads for each output. The loads start at fixed fractions of
-the table's range, and a gap is halved wherever flat timing at its middle is
-more than 2 ps off the line between its ends, down to gaps of 2 fF. Without
-the derates the same measurement gives ``write_timing_model``'s own setup,
-hold and insertion to 1 ps, and the script stops if it does not.
+slew at 8 to 22 loads for each output in run r10's models. The loads of the
+late models and of mode ``shift`` start at fixed fractions of the table's
+range, and a gap is halved wherever flat timing at its middle is more than
+2 ps off the line between its ends, down to gaps of 2 fF. The early models of
+mode ``func`` start from the late model's loads and apply the same rule to the
+earliest arrival, so their gaps go down to 1.2 fF in run r10. For the late
+models and for mode ``shift``, the same measurement without the derates gives
+``write_timing_model``'s own setup, hold and insertion to 1 ps, and the
+scripts stop if it does not.
 
 * The chip must not derate the block's arcs again. It sets the derates of the
   block's instance to 1.0 (``set_timing_derate -early 1.0`` and ``-late 1.0``
@@ -65,63 +104,28 @@ hold and insertion to 1 ps, and the script stops if it does not.
   its cells and nets, the nets at the block's pins included.
 * An output pin's capacitance is the block's own wire from the cell that drives
   the pin to the pin. The port buffers and port registers are held at their
-  pins through global placement, so in run r6 it is at most 0.011 pF on
-  ``coef_*`` (``coef_data[30]`` in the slow model, 0.009 pF in the fast one)
-  and at most 0.012 pF on the packet outputs (``pkt_out_data[11]``), against
-  0.065 pF in run r4. Each
-  clock-to-output table is indexed by the whole load of the net, with that
-  capacitance in it, as the chip's STA adds it. The tables run from the pin's
-  capacitance alone to 1.2 pF, where the port buffer's own table ends.
+  pins through global placement. In run r10's models the pin capacitance is
+  at most 0.018 pF on ``coef_*`` (``coef_data[30]`` in the slow model,
+  0.014 pF in the fast one) and at most 0.010 pF on the packet outputs
+  (``pkt_out_data[19]`` and ``pkt_out_data[24]``, 0.008 pF in the fast
+  model). Each clock-to-output table is indexed by the whole load of the net,
+  with that capacitance in it, as the chip's STA adds it. The tables run from
+  the pin's capacitance alone to 1.2 pF, where the port buffer's own table
+  ends.
 * Setup and hold assume an ideal edge at the input pin, since the models are
   written without a driving cell.
 
-``scripts/check_timing_model.py`` compares both models with flat timing that
-it runs itself on the final netlist, the SPEF and the functional SDC, at loads
-between the tables' points. Its tolerance is 2% or 10 ps. With the committed
-models on run r5's database the check passes at both corners, with 0 of 580
-figures outside the tolerance. Setup and hold agree to 0.1 ps. Clock to output
-in the models is at most 0.004 ns below flat timing on the packet outputs and
-0.002 ns below it on ``coef_*``.
-
-Release 1.1 (ECO 1)
--------------------
-
-Release 1.1 is release 1.0's layout with ECO 1, released from commit 9d735a5
-by run r9 (release notes, section Tansy-DPD release 1.1). These notes give
-only what changes for the chip. The abstract, its pins and the pin order stay
-release 1.0's: runs e1, e3 and r9 wrote a LEF and pin order files byte for
-byte release 1.0's. ``views/1.1`` holds release 1.1's views, which run r9
-rebuilt byte for byte.
-
-* ``STATUS`` gains bit 6, ``saturated`` (interface notes, section Saturation
-  flag). No port changes.
-* The six new flops join the chains on ``clk``, into the shortest ones, so the
-  chains on ``clk`` hold 1,095 or 1,096 flops, against 1,094 or 1,095 in
-  release 1.0. The chain view of release 1.1
-  gives the order.
-* Each corner gets an early model beside the late one, and mode ``shift``
-  gets a pair of its own. The late models of mode ``func`` keep release 1.0's
-  names (``tansy_dpd_slow.lib``, ``tansy_dpd_fast.lib``). The early ones
-  (``tansy_dpd_slow_early.lib``, ``tansy_dpd_fast_early.lib``) differ only in
-  their clock-to-output tables, which give the earliest arrival with the
-  SDC's early derate. Mode ``shift`` has ``tansy_dpd_shift_slow.lib`` and
-  ``tansy_dpd_shift_slow_early.lib``, and the same pair at the fast corner,
-  with ``scan_in`` setup and hold and ``scan_out`` clock to output at the 20
-  MHz scan clock. ``flow/early_and_shift_models.tcl`` writes them, one session
-  for each corner and mode.
-
-Liberty has no pair of early and late tables for one arc that every timer
-reads, but every timer reads a pair of libraries for its min and max analysis.
-In OpenSTA and OpenROAD the chip reads the late model with ``read_liberty
--max`` and the early one with ``-min``. Both libraries of a pair have the same
-cell, pins, arcs, setup, hold and insertion, so the timer matches them arc by
-arc. A flow that reads only the late model checks hold at the outputs with the
-latest clock to output, which on release 1.0's database is 0.31 to 0.38 ns
-late on ``coef_*`` and 0.11 to 0.18 ns late on the packet outputs at the slow
-corner. The chip times its scan shift through the block with the shift pair
-in place of the ``func`` pair. ``scripts/check_timing_model.py
---early-and-shift`` compares all eight models with flat timing of their own
-mode, within 2% or 10 ps.
+``scripts/check_timing_model.py`` compares the models with flat timing that it
+runs itself on the final netlist, the SPEF and the SDC of each model's mode,
+at loads between the tables' points. With ``--early-and-shift`` it compares
+all eight models, and without it the late models of mode ``func``. Its
+tolerance is 2% or 10 ps. Run r10's own checks ran it with
+``--early-and-shift`` on run r10's database and its models, which are the
+committed ones. The check passed for all eight models, with 0 figures outside
+the tolerance on the 580 port arcs of each ``func`` model and the 596 of each
+``shift`` model. Setup and hold agree to 0.1 ps. Clock to output in the models
+is at most 0.002 ns below flat timing on ``coef_*`` and on the packet outputs,
+and at most 0.005 ns below it on ``scan_out``.
 
 Outline, pins and layers
 ------------------------
@@ -129,21 +133,25 @@ Outline, pins and layers
 The block is 3386.88 x 846.72 um with its origin at the lower left, and its
 core runs from (10.08, 11.34) to (3376.80, 835.38). It abuts the transmit path
 on the north edge and the observation receiver on the south edge. The pin
-positions below are those of run r6's abstract and pin order files.
+positions below are those of the committed abstract and pin order files.
 
-=====  ===============================================  ========  ===================
-edge   pins                                             layer     x or y (um)
-=====  ===============================================  ========  ===================
-north  ``tx_valid``, ``tx_data``, ``coef_*`` (70)        Metal4    x 1644.0 to 1743.4
-south  ``fb_valid``, ``fb_data`` (33)                    Metal4    x 1670.4 to 1716.5
-west   ``pkt_*``, clocks, resets, ``scan_*``             Metal3
-=====  ===============================================  ========  ===================
+=====  ===========================================  ======  ==================
+edge   pins                                         layer   x or y (um)
+=====  ===========================================  ======  ==================
+north  ``tx_valid``, ``tx_data``, ``coef_*`` (70)   Metal4  x 1644.0 to 1743.4
+south  ``fb_valid``, ``fb_data`` (33)               Metal4  x 1670.4 to 1716.5
+west   ``pkt_*``, clocks, resets, ``scan_*`` (92)   Metal3  y 308.7 to 538.0
+=====  ===========================================  ======  ==================
 
 The pin order files give each north and south pin with its x centre. Signals
 use Metal1 to Metal5. The abstract blocks Metal1 to TopMetal1 over the full
-height from x = 0 to 3376.80 um, the east end of the core. The east margin of
-10.08 um is left open in the abstract, and run r5's GDS has no metal there,
-only well and implant shapes of the core rows. TopMetal2 carries nothing of the
+height from x = 0 to 3376.945 um. Its east end lies 0.145 um past the core's
+east edge, where run r10 routes one wire of net
+``u_condition.interpolated_save_re[21]`` on the Metal2 track at x = 3376.80 um
+(y = 560.28 to 580.02 um), with a Metal2 to Metal3 via at y = 576.66 um whose
+Metal3 pad ends at x = 3376.945 um. The rest of the east margin, 9.935 um
+wide, is left open in the abstract, and run r10's GDS has no metal there, only
+well and implant shapes of the core rows. TopMetal2 carries nothing of the
 block and is left to the chip.
 
 Power
@@ -151,11 +159,11 @@ Power
 
 The supply pins ``VDD`` and ``VSS`` are vertical TopMetal1 straps, 2.2 um
 wide, 44 of ``VDD`` and 45 of ``VSS``, running the height of the core (y =
-11.12 to 835.60 um, and 10.71 to 836.01 um for 23 of the ``VSS`` straps). Each
-net's straps are 75.6 um apart, with the ``VSS`` straps halfway between the
-``VDD`` straps. The first ``VSS`` strap is at x = 27.88 um and the first ``VDD``
-strap at x = 65.68 um. The chip connects them from horizontal TopMetal2
-straps.
+11.12 to 835.60 um, and 10.71 to 836.01 um for 23 of the ``VSS`` straps).
+Each net's straps are 75.6 um apart, with the ``VSS`` straps halfway between
+the ``VDD`` straps. The first ``VSS`` strap is at x = 27.88 um and the first
+``VDD`` strap at x = 65.68 um. These figures are those of the committed
+abstract. The chip connects the straps from horizontal TopMetal2 straps.
 
 The IR figures assume the chip feeds each rail where its TopMetal2 straps cross
 the block's pins, with each rail's straps 150 um apart and the ``VSS`` straps
@@ -163,14 +171,14 @@ halfway between the ``VDD`` ones (``scripts/report_power_sources.py --pitch
 150``). The chip's grid must feed the block at least that densely. The limit of
 3% per rail is shared between the block and the chip, since their drops add.
 
-===============================  ==========================  ======================
-figure                           value                       source
-===============================  ==========================  ======================
-power at the bench's workload    73.8 mW                     run r5, sign-off power
-clock network's share            21.7 mW                     run r5, sign-off power
-static IR drop, ``VDD``          0.097% (1.16 mV)            run r5, sign-off ir
-static IR drop, ``VSS``          0.211% (2.53 mV)            run r5, sign-off ir
-===============================  ==========================  ======================
+=============================  ================  =======================
+figure                         value             source
+=============================  ================  =======================
+power at the bench's workload  75.0 mW           run r10, sign-off power
+clock network's share          22.6 mW           run r10, sign-off power
+static IR drop, ``VDD``        0.123% (1.47 mV)  run r10, sign-off ir
+static IR drop, ``VSS``        0.211% (2.54 mV)  run r10, sign-off ir
+=============================  ================  =======================
 
 The power is at the typical corner, with the activity of a simulation without
 cell delays, so glitch power is left out. The IR drop is static.
@@ -187,18 +195,19 @@ arcs.
 ===========  ======  ==========================  ==========================
 clock        corner  insertion, min to max (ns)  mean at the registers (ns)
 ===========  ======  ==========================  ==========================
-``clk``      slow    2.27 to 2.98                2.756
-``clk``      fast    0.99 to 1.29                1.183
-``fab_clk``  slow    0.47 to 0.69                0.676
-``fab_clk``  fast    0.20 to 0.30                0.284
+``clk``      slow    2.44 to 3.23                2.919
+``clk``      fast    1.07 to 1.39                1.254
+``fab_clk``  slow    0.48 to 0.57                0.588
+``fab_clk``  fast    0.20 to 0.25                0.246
 ===========  ======  ==========================  ==========================
 
-The insertion is from run r6's models, early at its minimum and late at its
+The insertion is from run r10's models, early at its minimum and late at its
 maximum, from an ideal edge at the clock pin. The mean is the clock arrival of
-run r5's sign-off. In that sign-off every port register lies within 0.066 ns of
-its clock's mean in mode ``func`` and within 0.116 ns in mode ``shift``, both
-at the slow corner. The worst slew at a clock pin is 79 ps at the typical
-corner.
+run r10's sign-off, which times the clock pins with the SDC's driving cell
+(``sg13g2_buf_4``) and not from an ideal edge. In that sign-off every port
+register lies within 0.089 ns of its clock's mean in mode ``func`` and in mode
+``shift``, both at the slow corner. The worst slew at a clock pin is 75 ps at
+the typical corner.
 
 The specification's port budgets (3.0 ns on ``tx_*`` and ``coef_*``, 3.3 ns on
 ``fb_*``, 9 ns on ``pkt_*``) count from the clock's mean arrival at the block's
@@ -213,40 +222,40 @@ insertion.
 Port timing
 -----------
 
-The table gives the figures of run r6's models for each port group, with the
-derates and relative to the edge at the block's clock pin. Setup and hold are
-the worst over the group's bits and both transitions. Clock to output is with
-no load beyond the pin's own capacitance. Up to 1.2 pF it rises on average by
-0.10 to 0.12 ns at the slow corner and 0.04 to 0.06 ns at the fast one for
-each 0.1 pF that the chip adds, with a step at some loads (see the last
-section).
+The table gives the figures of run r10's late models of mode ``func`` for each
+port group, with the derates and relative to the edge at the block's clock pin.
+Setup and hold are the worst over the group's bits and both transitions. Clock
+to output is with no load beyond the pin's own capacitance. Up to 1.2 pF it
+rises on average by 0.10 to 0.12 ns at the slow corner and 0.04 to 0.06 ns at
+the fast one for each 0.1 pF that the chip adds, with a step at some loads
+(see the last section).
 
 =======  ======  =======  ===============  ===============  ================
 group    clock   corner   setup (ns)       hold (ns)        clock to output
                                                             (ns)
 =======  ======  =======  ===============  ===============  ================
-tx       clk     slow     -1.32            1.89
-fb       clk     slow     -1.40            1.93
-coef     clk     slow                                       3.30 to 3.95
-pkt      fab     slow     2.42             0.11             1.20 to 1.85
-scan_in  clk     slow     0.21             2.02
-scan_in  fab     slow     0.11             0.13
-tx       clk     fast     -0.61            0.83
-fb       clk     fast     -0.64            0.85
-coef     clk     fast                                       1.42 to 1.69
-pkt      fab     fast     0.90             0.07             0.50 to 0.78
-scan_in  clk     fast     -0.04            0.89
-scan_in  fab     fast     0.02             0.07
+tx       clk     slow     -1.42            2.03
+fb       clk     slow     -1.49            2.06
+coef     clk     slow                                       3.56 to 4.18
+pkt      fab     slow     3.37             -0.35            1.07 to 1.53
+scan_in  clk     slow     0.14             2.02
+scan_in  fab     slow     0.86             -0.58
+tx       clk     fast     -0.65            0.89
+fb       clk     fast     -0.68            0.90
+coef     clk     fast                                       1.52 to 1.78
+pkt      fab     fast     1.25             -0.14            0.45 to 0.61
+scan_in  clk     fast     -0.07            0.91
+scan_in  fab     fast     0.34             -0.22
 =======  ======  =======  ===============  ===============  ================
 
 A large hold and a negative setup on ``tx`` and ``fb`` follow from the
-insertion, since the block samples about 2.8 ns after the edge reaches its pin
+insertion, since the block samples about 2.9 ns after the edge reaches its pin
 at the slow corner. The ``scan_in`` pins of the ``clk`` chains have the largest
 setup of the ``clk`` inputs, because the first flop of a chain can sit far from
-its pin (2.6 mm east of ``scan_in[6]`` in run r6). In mode ``func``
-``scan_out`` is held low and ``scan_en`` and ``scan_mode`` are constant, so the
-models give them no arcs. The reset inputs
-carry only the bound of one core period that the SDC sets on them.
+its pin (2.6 mm east of ``scan_in[6]`` in run r10's final database). In mode
+``func`` ``scan_out`` is held low and ``scan_en`` and ``scan_mode`` are
+constant, so the models of that mode give them no arcs. The reset inputs carry
+only the bound of one core period that the SDC sets on them.
 
 Resets
 ------
@@ -292,22 +301,22 @@ capture  1          0            held high        one pulse of ``clk`` or of
                                                   ``fab_clk``, never both
 =======  =========  ===========  ===============  ======================================
 
-=====  ===========  ===========  ===========
-chain  clock        release 1.0  release 1.1
-=====  ===========  ===========  ===========
-0-1    ``clk``      1,095 each   1,096 each
-2      ``clk``      1,095        1,095
-3-6    ``clk``      1,094 each   1,095 each
-7      ``fab_clk``  254          254
-=====  ===========  ===========  ===========
+=====  ===========  ==========
+chain  clock        flops
+=====  ===========  ==========
+0-1    ``clk``      1,095 each
+2-6    ``clk``      1,094 each
+7      ``fab_clk``  254
+=====  ===========  ==========
 
-The chain lengths of release 1.0 are those of run r6, and both columns are
-those of run r9's floorplan check. Chain ``n`` runs from ``scan_in[n]`` to
-``scan_out[n]``, and ``tansy_dpd_scan_chains.txt`` lists its flops in order
-from ``scan_in``. No chain changes clock, and none ends on a synchronizer's
-first stage. Each ``scan_out`` is driven through an AND with ``scan_mode`` and
-then a port buffer, so it is low outside test. Every clock gate takes ``scan_en`` on its test enable, so all gates are
-open while the chains shift.
+The chain lengths are those of the committed chain view, and run r10's
+floorplan check traced the same lengths in the final database. Chain ``n``
+runs from ``scan_in[n]`` to ``scan_out[n]``, and
+``tansy_dpd_scan_chains.txt`` lists its flops in order from ``scan_in``. Each
+chain stays on one clock, and none ends on a synchronizer's first stage. Each
+``scan_out`` is driven through an AND with ``scan_mode`` and then a port
+buffer, so it is low outside test. Every clock gate takes ``scan_en`` on its
+test enable, so all gates are open while the chains shift.
 
 Each SRAM's BIST port is tied off: ``A_BIST_EN``, ``A_BIST_CLK``,
 ``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN`` at 0, and ``A_BIST_ADDR``,
@@ -318,36 +327,38 @@ BIST.
 What is not signed off
 ----------------------
 
-Release 1.0 passes sign-off with the release bars and an empty pending list
-(run r7, SIGNOFF PASS, 31 checks passed). Nothing that sign-off checks is open.
+Release 1.2 passes sign-off with the release bars and an empty pending list
+(run r11, SIGNOFF PASS, 31 checks passed). Nothing that sign-off checks is open.
 
 Sign-off leaves these parts unchecked.
 
-* The SRAMs are black boxes in DRC and LVS, density is not checked, and the
-  kit's extra DRC rules are not run on a block of over 10,000 cells. The
-  router's own checker skips some ``LEF58_ENCLOSURE`` rules of the LEF.
+* The SRAMs are black boxes in DRC and LVS, and density is not checked. A
+  release run leaves out the kit's extra DRC rules on a block of over 10,000
+  cells. Run r10's sign-off, a record run, ran them with the main rules (862
+  KLayout rules), and its drc check passed. The router's own checker skips
+  some ``LEF58_ENCLOSURE`` rules of the LEF.
+* Banks 0 and 1, and banks 2 and 3, of each SRAM row abut. At the two
+  abutting edges (x = 1216.80 and 2170.08 um) the kit's decks mark 404
+  ``M1.b`` spacing errors between the Metal1 shapes of neighbouring SRAMs,
+  0.12 um apart, and 8 ``NW.b1`` errors in the drc reports of runs r10 and
+  r11. Sign-off counts no error inside a black box, so its drc check passes.
+  Whether the kit's SRAM is meant to abut was not examined.
 * Equivalence compares the netlist with the RTL with ``scan_en`` and
   ``scan_mode`` at 0 and leaves ``scan_out`` out. The chains are covered by
   the flow's own shift simulation through every chain instead.
 * The power leaves out glitch power, and the IR drop is static only.
 
-The models have these known limits.
+The models have this known limit.
 
-* Each output has one clock-to-output table for each transition, with the
-  latest figure, so the chip uses the same figure for hold as for setup at the
-  outputs. At the slow corner flat timing of run r5's netlist and parasitics
-  gives each ``coef_*`` output 0.31 to 0.38 ns less at its earliest than at its
-  latest, and each packet output 0.11 to 0.18 ns less. At the fast corner the
-  spread is 0.14 to 0.16 ns and 0.05 to 0.07 ns.
 * Flat timing of a port buffer's output steps up where OpenSTA's delay
-  calculator stops reducing the load to an effective capacitance. In the release's
-  models clock to output rises by up to 0.070 ns at the slow corner and
-  0.078 ns at the fast one between two loads 4 fF apart (``pkt_out_data[19]``
-  falling at 1.14 pF), and by up to 0.062 ns on ``coef_*``. Steps of more
-  than 0.01 ns within 6 fF lie between 0.22 and 1.19 pF, on 36 of the 72
-  outputs at the slow corner and on 48 at the fast one. The generator follows
-  them with extra load points, so the models agree with flat timing there. A
-  chip tool with another delay calculator can differ from the models by up to
-  the step near those loads.
-* The models cover mode ``func`` only. Scan timing at the chip is from the
-  ``shift`` SDC files, for which no model is written.
+  calculator stops reducing the load to an effective capacitance. In run r10's
+  late models of mode ``func`` clock to output rises by up to 0.064 ns at the
+  slow corner (``pkt_out_data[7]`` falling at 1.01 pF) and 0.077 ns at the
+  fast one (``pkt_out_data[22]`` falling at 1.10 pF) between two loads 4 fF
+  apart, and by up to 0.058 ns on ``coef_*``. Steps of more than 0.01 ns
+  within 6 fF lie between 0.17 and 1.19 pF, on 37 of the 72 outputs at the
+  slow corner and on 42 at the fast one. In the early models and in those of
+  mode ``shift``, ``scan_out`` included, the steps are at most 0.077 ns too.
+  The generators follow the steps with extra load points, so the models agree
+  with flat timing there. A chip tool with another delay calculator can differ
+  from the models by up to the step near those loads.

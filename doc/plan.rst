@@ -617,7 +617,7 @@ extraction, and measures the path on the routed layout. The table gives the
 furthest pair of registers on the route and, for its worst path, the length
 along its pins from each driver to its load, the repeaters (buffers and
 inverters) that repair put on it and its setup slack at the slow corner. On
-the two paths we compared, the worst of the entry select and of the
+the two paths compared, the worst of the entry select and of the
 accumulate loop, this extraction gives run r10's sign-off slack to within
 1 ps.
 
