@@ -213,8 +213,8 @@ slew at the registers' clock pins. A check that fails must stand in
 `make -j 2 ci` is what `.ci/run` calls. It runs the tests, and beside them the
 flow through detailed placement with its design checks, the floorplan check,
 the accumulate-loop report and `signoff run --early` on the placed database.
-The two run side by side. A dry run of `.ci/run` on a clean clone of 363a4ae
-with an empty `HOME` took 16 minutes, with a layout run beside it.
+The two run side by side. A dry run of `.ci/run` on a clean clone of 7249130
+with an empty `HOME` passed in 12 minutes on an otherwise idle machine.
 
 `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to
 `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars.
