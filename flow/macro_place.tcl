@@ -39,13 +39,19 @@ set sram_width [ord::dbu_to_microns [$sram getWidth]]
 set sram_height [ord::dbu_to_microns [$sram getHeight]]
 set channel 120.0
 set site 0.48
-set row_width [expr {4 * $sram_width + $channel}]
+
+# Banks 0 and 1, and banks 2 and 3, must not abut. The SRAM's Metal1 lies 0.06 um inside its side
+# edges and its NWell reaches them, so abutted banks break M1.b (0.18 um) and NW.b1 (1.80 um of
+# PWell between NWells) in the kit's rule decks. Four sites clear both.
+set bank_gap 1.92
+set bank_offsets [list 0.0 $bank_gap [expr {$bank_gap + $channel}] [expr {2 * $bank_gap + $channel}]]
+set row_width [expr {4 * $sram_width + 2 * $bank_gap + $channel}]
 set die_centre [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2.0}]
 set row_left [expr {$site * round(($die_centre - $row_width / 2.0) / $site)}]
 
 proc bank_x {bank} {
-    global row_left sram_width channel
-    expr {$row_left + $bank * $sram_width + ($bank >= 2 ? $channel : 0.0)}
+    global row_left sram_width bank_offsets
+    expr {$row_left + $bank * $sram_width + [lindex $bank_offsets $bank]}
 }
 
 dict for {bank inst} $composite {

@@ -20,6 +20,9 @@ ASPECT = 4.0
 FROZEN_DIE_UM = (0.0, 0.0, 3386.88, 846.72)
 FROZEN_CORE_UM = (10.08, 11.34, 3376.80, 835.38)
 CHANNEL_UM = (100.0, 140.0)
+# The SRAM's Metal1 lies 0.06 um inside its side edges and its NWell reaches them, so two abutted
+# SRAMs break the kit's M1.b (0.18 um) and NW.b1 (1.80 um of PWell between NWells).
+SRAM_GAP_UM = 1.92
 KEEP_OUT_UM = 20.0
 BANK_REGISTER_UM = 50.0
 TOP_SIGNAL_LAYER = "Metal5"
@@ -81,6 +84,7 @@ def check_settings():
         "utilization": (floorplan, r"^set utilization ([\d.]+)", UTILIZATION),
         "keep_out": (macros, r"^set keep_out ([\d.]+)", KEEP_OUT_UM),
         "channel": (macros, r"^set channel ([\d.]+)", 120.0),
+        "bank_gap": (macros, r"^set bank_gap ([\d.]+)", SRAM_GAP_UM),
     }
     for name, (text, pattern, target) in settings.items():
         found = re.search(pattern, text, re.M)
@@ -190,6 +194,21 @@ def check_macros(block):
             fail(f"{kind} row is {centre_offset:.2f} um off the die centre")
         if not CHANNEL_UM[0] <= channel <= CHANNEL_UM[1]:
             fail(f"{kind} channel between banks 1 and 2 is {channel:.2f} um")
+
+    # SRAM SPACING
+    srams = [inst for banks in rows.values() for inst in banks.values()]
+    closest = None
+    for index, first in enumerate(srams):
+        for second in srams[index + 1:]:
+            a, b = first.getBBox(), second.getBBox()
+            gap_x = max(a.xMin() - b.xMax(), b.xMin() - a.xMax())
+            gap_y = max(a.yMin() - b.yMax(), b.yMin() - a.yMax())
+            gap = microns(block, max(gap_x, gap_y))
+            closest = gap if closest is None else min(closest, gap)
+            if gap < SRAM_GAP_UM - 1e-6:
+                fail(f"SRAMs {first.getName()} and {second.getName()} are {gap:.2f} um apart, under {SRAM_GAP_UM} um")
+    if closest is not None:
+        note(f"closest SRAMs {closest:.2f} um apart")
     return rows
 
 
