@@ -1675,17 +1675,17 @@ MACRO tansy_dpd
   END VDD
   OBS
     LAYER Metal1 ;
-     RECT  0 0 3376.945 846.72 ;
+     RECT  0 0 3376.8 846.72 ;
     LAYER Metal2 ;
-     RECT  0 0 3376.945 846.72 ;
+     RECT  0 0 3376.8 846.72 ;
     LAYER Metal3 ;
-     RECT  0 0 3376.945 846.72 ;
+     RECT  0 0 3376.8 846.72 ;
     LAYER Metal4 ;
-     RECT  0 0 3376.945 846.72 ;
+     RECT  0 0 3376.8 846.72 ;
     LAYER Metal5 ;
-     RECT  0 0 3376.945 846.72 ;
+     RECT  0 0 3376.8 846.72 ;
     LAYER TopMetal1 ;
-     RECT  0 0 3376.945 846.72 ;
+     RECT  0 0 3376.8 846.72 ;
   END
 END tansy_dpd
 END LIBRARY
