@@ -533,8 +533,13 @@ fills 52% of the core.
 * The four composite banks sit flush with the north core edge, pins facing
   south. The four feedback banks sit flush with the south edge, pins facing
   north. Each row is centred, with a channel of 120 um between banks 1 and 2
-  that carries the north or south pins to the centre. Both rows span x = 800 to
-  2,587 um.
+  that carries the north or south pins to the centre. Both rows span x = 798 to
+  2,589 um.
+* Banks 0 and 1, and banks 2 and 3, are 1.92 um (four sites) apart. The
+  SRAM's Metal1 lies 0.06 um inside its side edges and its NWell reaches them,
+  so two abutted banks would break the kit's Metal1 spacing rule (M1.b,
+  0.18 um) and its rule of 1.80 um between NWells (NW.b1). The floorplan
+  check fails on any two SRAMs closer than 1.92 um.
 * Transmit tap and coefficient port on the north edge, feedback on the south
   edge, packet stream, clocks, resets and scan on the west edge.
 * Signals route on Metal1 to Metal5. The grid uses Metal1 rails, vertical
@@ -550,7 +555,7 @@ fills 52% of the core.
 Unit placement
 ~~~~~~~~~~~~~~
 
-The picture shows the placement of run r10 by unit, drawn by
+The picture shows the placement of run r12 by unit, drawn by
 ``flow/save_unit_image.tcl`` on its final database. A cell whose instance
 name carries its unit is drawn in that unit's colour, and every other gate in
 the colour of its nearest named cell.
@@ -562,28 +567,29 @@ The units fall into three groups along the strip.
 * West. The packet bridge and the command unit lie at the west edge next to
   their pins. The solver fills the rest of the west third, round the west end
   of both bank rows. Its next-set registers and the coefficient port's word
-  select lie at its west end (x = 147 to 393 um).
+  select lie at its west end (x = 151 to 411 um).
 * Centre. The accumulator file lies between the two bank rows, mostly west of
   the channel. The sequencer lies along the south side of the solver and the
-  file, and its plan and lane registers continue east along feedback banks 2
-  and 3 towards the lanes (up to x = 2,630 um). Its configuration registers
-  sit in the west third, beside the command unit (x = 433 to 675 um). The
-  composite mux registers sit just east of the channel (x = 1,823 to
-  2,077 um). The port registers and the coefficient port's output registers
-  sit in the channel at their pins, and the coefficient port's step counter
-  just west of it (x = 1,543 to 1,574 um).
+  file, and its plan and lane registers continue east along feedback banks 1
+  and 2 (x = 1,332 to 2,048 um). Its lane operand select registers sit between
+  the two lanes (x = 2,560 to 2,770 um), and its configuration registers in
+  the west third, east of the command unit (x = 452 to 848 um). The composite
+  mux registers sit just east of the channel (x = 1,776 to 2,090 um). The port
+  registers and the coefficient port's output registers sit in the channel at
+  their pins, and the coefficient port's step counter just west of it
+  (x = 1,565 to 1,603 um).
 * East. The conditioning unit lies between the file and the lanes and again
-  at the east end. Lane 0 lies in the north half (x = 2,358 to 2,739 um) and
-  lane 1 at the south edge (x = 1,993 to 2,955 um), and the basis unit in the
+  at the east end. Lane 0 lies in the north half (x = 2,252 to 2,830 um) and
+  lane 1 at the south edge (x = 2,234 to 2,953 um), and the basis unit in the
   north-east corner. The feedback mux registers lie along the north side of
-  feedback banks 2 and 3 (x = 2,011 to 2,611 um).
+  feedback banks 2 and 3 and just beyond them (x = 2,088 to 2,659 um).
 
 The lanes and the basis unit are therefore not at the centre beside the file.
-Their centroids lie 940 um (lane 0), 1,068 um (lane 1) and 1,275 um (basis)
+Their centroids lie 936 um (lane 0), 1,085 um (lane 1) and 1,275 um (basis)
 east of the file's.
 
 The table counts for each unit the cells whose names carry it, mostly its
-registers and clock gates (13,386 of the 88,314 cells), from
+registers and clock gates (13,386 of the 88,845 cells), from
 ``scripts/report_unit_distances.tcl`` on the same database. Each span leaves
 out the 10% of cells at either end, and the script's output also gives the
 full extent. The die centre is at x = 1,693 um.
@@ -591,19 +597,19 @@ full extent. The die centre is at x = 1,693 um.
 ========================  =====  ================  ==============  =============
 unit                      cells  x (um)            y (um)          centroid (um)
 ========================  =====  ================  ==============  =============
-packet bridge               792  19 to 125         74 to 584       (73, 326)
-command                     598  148 to 501        164 to 584      (310, 333)
-solver                    2,603  225 to 909        176 to 769      (595, 486)
-sequencer                   221  481 to 2,297      176 to 467      (1,014, 275)
-accumulator file          3,996  1,224 to 1,899    214 to 626      (1,562, 414)
-capture bank registers    1,370  969 to 2,427      157 to 690      (1,677, 433)
-capture mux and control     252  1,641 to 2,126    146 to 694      (1,851, 433)
-port registers              130  1,644 to 1,715    25 to 807       (1,674, 410)
-coefficient port             44  1,543 to 1,737    671 to 818      (1,584, 771)
-conditioning              1,524  2,058 to 3,309    85 to 588       (2,754, 346)
-lane 0                      386  2,358 to 2,739    361 to 675      (2,502, 510)
-lane 1                      386  1,993 to 2,955    70 to 342       (2,630, 227)
-basis                     1,084  2,595 to 3,210    482 to 815      (2,837, 634)
+packet bridge               792  19 to 125         77 to 592       (73, 334)
+command                     598  150 to 501        146 to 584      (311, 328)
+solver                    2,603  226 to 917        172 to 773      (596, 488)
+sequencer                   221  474 to 2,024      168 to 455      (987, 279)
+accumulator file          3,996  1,219 to 1,904    214 to 629      (1,563, 415)
+capture bank registers    1,370  966 to 2,431      157 to 690      (1,678, 434)
+capture mux and control     252  1,644 to 2,404    149 to 694      (1,889, 432)
+port registers              130  1,643 to 1,715    25 to 803       (1,674, 409)
+coefficient port             44  1,565 to 1,737    667 to 818      (1,584, 774)
+conditioning              1,524  2,093 to 3,312    66 to 592       (2,756, 343)
+lane 0                      386  2,252 to 2,830    376 to 716      (2,499, 535)
+lane 1                      386  2,234 to 2,953    112 to 346      (2,648, 243)
+basis                     1,084  2,652 to 3,207    452 to 788      (2,838, 619)
 ========================  =====  ================  ==============  =============
 
 Routes between units
@@ -612,13 +618,13 @@ Routes between units
 The routes below carry data from register to register in every cycle of a
 pass. The last three do so in every cycle of a solve or of a coefficient
 write sequence. ``scripts/report_unit_distances.tcl`` times the worst path to
-every endpoint of each route on run r10's final database, with the flow's own
+every endpoint of each route on run r12's final database, with the flow's own
 extraction, and measures the path on the routed layout. The table gives the
 furthest pair of registers on the route and, for its worst path, the length
 along its pins from each driver to its load, the repeaters (buffers and
 inverters) that repair put on it and its setup slack at the slow corner. On
 the two paths compared, the worst of the entry select and of the
-accumulate loop, this extraction gives run r10's sign-off slack to within
+accumulate loop, this extraction gives run r12's sign-off slack to within
 1 ps.
 
 .. list-table::
@@ -632,107 +638,108 @@ accumulate loop, this extraction gives run r10's sign-off slack to within
      - setup slack (ns)
    * - composite banks to composite mux
      - A2 ``composite_data`` at each bank's pins, A3 ``composite_sample``
-     - 1,041
-     - 1,064
-     - 3
-     - +3.905
+     - 1,047
+     - 1,002
+     - 4
+     - +4.370
    * - feedback banks to feedback mux
      - A2 ``feedback_data`` at each bank's pins, A3 ``feedback_operand``
-     - 1,750
-     - 1,744
-     - 5
-     - +3.038
+     - 1,847
+     - 1,756
+     - 8
+     - +3.151
    * - composite mux to basis
      - A3 ``composite_sample``, the basis unit's ``x1``
-     - 800
-     - 886
-     - 3
-     - +1.710
+     - 702
+     - 690
+     - 2
+     - +2.324
    * - composite mux to conditioning
      - A3 ``composite_sample``, the composite delay line ``composite_line``
-     - 693
-     - 1,046
+     - 304
+     - 771
      - 3
-     - +2.508
+     - +3.156
    * - feedback mux to conditioning
      - A3 ``feedback_operand``, the feedback delay line ``feedback_line``
-     - 1,082
-     - 631
-     - 2
-     - +5.328
+     - 1,070
+     - 1,063
+     - 4
+     - +4.952
    * - basis to lanes
      - ``term`` of the basis unit, L1 ``a_operand`` and ``b_operand``
-     - 793
-     - 821
+     - 641
+     - 444
      - 1
-     - +4.460
+     - +4.633
    * - conditioning to lanes
      - ``error_term``, ``aligned_line`` and the lag taps of ``feedback_line``,
        L1 ``a_operand`` and ``b_operand``
-     - 491
-     - 412
-     - 0
-     - +5.137
+     - 728
+     - 821
+     - 2
+     - +4.819
    * - lane rows to lane products
      - L2 ``save`` and ``carry``, L3 ``product``
-     - 1,351
-     - 1,662
-     - 6
-     - +0.565
+     - 1,443
+     - 2,509
+     - 10
+     - +0.275
    * - lanes to accumulator file
      - L3 ``product``, the entries' ``value``
-     - 1,986
-     - 1,913
-     - 10
-     - +0.461
+     - 1,950
+     - 2,106
+     - 8
+     - +0.647
    * - accumulate loop, inside the file
      - ``value``, ``value``
-     - 852
-     - 1,498
-     - 8
-     - +0.117
+     - 889
+     - 1,781
+     - 9
+     - +0.212
    * - entry select, inside the file
      - ``mux_select``, ``value``
-     - 745
-     - 1,531
-     - 6
-     - +0.070
-   * - sequencer to bank addresses
-     - the sequencer's ``state``, ``solver_lag0`` and counters, A0
-       ``composite_row``, ``feedback_row`` and the bank enables
-     - 830
-     - 731
+     - 965
+     - 1,565
      - 7
-     - +1.368
+     - +0.018
+   * - sequencer to bank addresses
+     - the sequencer's ``state``, ``solver_lag0`` and ``capture_index``, A0
+       ``composite_row``, ``feedback_row`` and the bank enables
+     - 1,171
+     - 990
+     - 7
+     - +1.232
    * - accumulator file to solver
      - ``value``, the solver's ``f`` and ``g``
-     - 1,710
-     - 1,804
-     - 6
-     - +2.699
+     - 1,655
+     - 1,822
+     - 5
+     - +2.227
    * - solver to its read select
-     - ``task_kind``, ``solver_read_select_re`` and ``solver_read_select_im``
-     - 1,184
-     - 1,220
-     - 6
-     - +0.232
+     - ``task_kind`` and ``count``, ``solver_read_select_re`` and
+       ``solver_read_select_im``
+     - 1,212
+     - 1,499
+     - 11
+     - +0.369
    * - coefficient write sequence
-     - the step counter ``step`` and ``coef_write`` (which is also the
+     - the word select ``word_select`` and ``coef_write`` (which is also the
        sequence's ``running`` flag), the port registers ``coef_data`` and
        ``coef_index``
-     - 340
-     - 3,761
-     - 19
-     - +1.052
+     - 1,618
+     - 2,598
+     - 12
+     - +1.178
 
 No route has a register between its two ends. Hold at the fast corner is at
-least +0.128 ns on every route. The flat synthesis shares the composite delay
+least +0.131 ns on every route. The flat synthesis shares the composite delay
 line of the conditioning unit with the basis unit's own copies of ``x``, so
 only two of its registers take the mux output directly.
 
-The worst path of the coefficient write sequence runs from the step counter
-to the word mux beside the next-set registers at the west end (x = 267 um)
-and back to the port registers at the north pins.
+The worst path of the coefficient write sequence runs from the word select at
+the west end through the word mux beside the next-set registers (x = 308 to
+330 um) to the port registers at the north pins.
 
 Distance and pipeline registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -742,42 +749,45 @@ no register for distance alone.
 
 * The reads cross first. A2 takes each bank's word at the macro's pins and A3
   takes the four banks' words at the mux, so each of these routes is one cycle
-  of wire and repeaters for up to 1,750 um, with at least 3.0 ns to spare. The
+  of wire and repeaters for up to 1,847 um, with at least 3.1 ns to spare. The
   composite read rounding lies after A3, on the way to the basis unit
-  (+1.710 ns).
+  (+2.324 ns).
 * The basis and conditioning units lie beside the lanes, so the basis bus to
-  the L1 operand registers spans at most 793 um and keeps at least 4.4 ns of
+  the L1 operand registers spans at most 641 um and keeps at least 4.6 ns of
   slack.
 * The distance between the lanes and the file is crossed in two stages.
-  Placement pulls each lane's L3 product registers towards the file (x = 1,704
-  to 2,645 um), so that L3 (rows to product, +0.565 ns) and L4 (product through
-  the entry select and the adder to the entry, +0.461 ns) share the crossing.
+  Placement pulls each lane's L3 product registers towards the file (x = 1,689
+  to 2,709 um), so that L3 (rows to product, +0.275 ns) and L4 (product through
+  the entry select and the adder to the entry, +0.647 ns) share the crossing.
 * The accumulate loop stays inside the file. Its worst path leaves an entry
-  for the lane's adder near the file's east edge (x = 1,861 to 1,928 um) and
-  comes back. It closes at +0.117 ns from an entry and at +0.070 ns from a
+  for the lane's adder near the file's east edge (x = 1,892 to 1,986 um) and
+  comes back. It closes at +0.212 ns from an entry and at +0.018 ns from a
   select register.
 
-Worst paths of run r10
+Worst paths of run r12
 ~~~~~~~~~~~~~~~~~~~~~~
 
-From the timing reports of run r10's sign-off run, in mode ``func``:
+From the timing reports of run r12's sign-off run, in mode ``func``:
 
-* The twenty worst setup endpoints at the slow corner (+0.070 to +0.142 ns)
-  lie in the accumulator file, apart from one in the basis unit. Fifteen are
-  the entry select, from the select copy ``gen_entry[0].mux_select[0]`` into
-  bits 18 and 20 of the even entries' real halves (+0.070 to +0.140 ns). Four
-  are the accumulate loop itself, from bit 0 of entry 11's imaginary half to
-  the top bits of entries 1, 9 and 21 (+0.117 to +0.142 ns). The basis unit's
-  ``cubic_im_save[5]`` is at +0.082 ns.
+* The twenty worst setup endpoints at the slow corner (+0.018 to +0.127 ns)
+  lie in the accumulator file, apart from two in the solver. Eighteen are the
+  entry select, from the select copy ``gen_entry[0].mux_select[0]`` into bits
+  20, 21, 24 and 32 of the even entries' real halves (+0.018 to +0.124 ns).
+  The solver's two are bit 6 of both halves of next-set word 3, from
+  ``control_5[8]`` (+0.102 and +0.127 ns). The accumulate loop itself closes
+  at +0.212 ns, from bit 0 of entry 1's imaginary half to bit 23 of entry
+  17's.
 * None of them lies on a route that carries a pass's data from one unit to
-  another. The tightest of those routes, lanes to file, is at +0.461 ns.
-* The coefficient port's registers close at +0.204 ns, from the sequencer's
-  state register through the port registers' enable, and the ``coef_*``
-  outputs at +2.976 ns against their budget.
-* Of the twenty worst hold endpoints at the fast corner (+0.126 to +0.140 ns),
-  eighteen are scan inputs, which join registers through the chain order.
-  The other two are ``feedback_word[0]`` and ``[3]`` into the feedback
-  capture's write data (+0.132 and +0.133 ns).
+  another. The tightest of those routes, lanes to file, is at +0.647 ns.
+* The coefficient port's registers close at +0.132 ns, from the command
+  unit's ``trigger`` register through the sequence start and the port
+  registers' enable, which meets the word at the word mux at the west end.
+  The ``coef_*`` outputs close at +3.176 ns against their budget.
+* Of the twenty worst hold endpoints at the fast corner (+0.127 to +0.138 ns),
+  twelve are scan inputs, which join registers through the chain order. Seven
+  are ``coef_*`` outputs against their budget (+0.134 to +0.138 ns), and one
+  is the conditioning unit's ``feedback_line``, from one tap to the next
+  (+0.137 ns).
 
 RTL freeze
 ~~~~~~~~~~
