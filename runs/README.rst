@@ -254,3 +254,14 @@ standard-cell area with the eight SRAMs, without fill.
      - 1,685,382 (with macros)
      - +0.117
      - ``r11_release.rst``
+   * - r12
+     - 2026-12-26
+     - SRAM banks 0/1 and 2/3 placed 1.92 um apart: macro placement to GDS and views, own checks, sign-off with --record (every check but drc, SIGNOFF PARTIAL) and drc alone with the kit's extra rules (passed, 0 markers)
+     - +0.018
+     - 0.000
+     - +0.127
+     - 0
+     - 0 (with the kit's extra rules; 0 at SRAM edges)
+     - 1,692,542 (with macros)
+     - +0.212
+     - ``r12_bank_gap.rst``
