@@ -265,3 +265,14 @@ standard-cell area with the eight SRAMs, without fill.
      - 1,692,542 (with macros)
      - +0.212
      - ``r12_bank_gap.rst``
+   * - r13
+     - 2026-12-26
+     - release 1.3: a clean checkout of 54ad477, synthesis to GDS and views, own checks and sign-off with --release (SIGNOFF PASS, every figure equal to r12's record)
+     - +0.018
+     - 0.000
+     - +0.127
+     - 0
+     - 0 (the kit's extra rules not run; 0 at SRAM edges)
+     - 1,692,542 (with macros)
+     - +0.212
+     - ``r13_release.rst``
