@@ -1,3 +1,217 @@
+Tansy-DPD release 1.3
+=====================
+
+Release 1.3 has release 1.2's RTL and flow, with the SRAM banks of each row
+placed 1.92 um apart. The kit's SRAM keeps its Metal1 0.06 um inside its side
+edges and its NWell at them, so release 1.2's abutted banks 0 and 1, and 2
+and 3, broke the kit's ``M1.b`` and ``NW.b1`` rules at four edges, inside the
+black boxes that sign-off's drc check does not count. The layout, netlist and
+views are new from macro placement on, and the floorplan check fails on any
+two SRAMs closer than 1.92 um. It is commit 54ad477; the commits after it
+change only ``README.md``, ``doc/`` and ``runs/``. Run r13 is its release
+run: a clean checkout of that commit with an empty build folder, and one
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release``. It rebuilt every stage
+from synthesis to GDS and the views, ran the own checks and then the whole
+sign-off with the release bars, which compare the run's figures with the
+record of run r12 in ``runs/signoff.csv``::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed
+    PASS  rebuilt      16 of 16 items passed
+    PASS  design       14 of 14 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  size         2 of 2 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  power        4 of 4 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  rtl          6 of 6 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS tansy_dpd: 31 passed; not applicable: frozen, levels, faults
+
+``signoff/pending`` is empty. The run record is ``runs/r13_release.rst``.
+
+The change
+----------
+
+* ``flow/macro_place.tcl`` places banks 0 and 1, and banks 2 and 3, of each
+  row 1.92 um (four sites) apart. Each row stays centred with its 120 um
+  channel and runs from x = 798.24 to 2588.64 um. The outline, pins, pin
+  order files and supply pins are release 1.2's.
+* The kit's decks, main and extra rules, mark nothing in run r12's GDS, at
+  the SRAMs' edges included. Release 1.2's drc reports held 404 ``M1.b`` and
+  8 ``NW.b1`` markers at the abutting edges.
+* The RTL is release 1.2's, so the function, the bench and the vectors are
+  unchanged.
+
+Figures
+-------
+
+The figures of run r13's sign-off, which equal run r12's record, and of its
+own checks:
+
+========================================  ====================
+figure                                    value
+========================================  ====================
+setup slack, slow corner, mode func       +0.018 ns, TNS 0
+hold slack, worst corner                  +0.127 ns (fast)
+setup slack, mode shift, slow             +5.024 ns
+slew, capacitance, fanout                 0 pins over
+static IR drop, ``VDD``                   0.0995% (1.19 mV)
+static IR drop, ``VSS``                   0.210% (2.52 mV)
+power at the workload                     75.8 mW
+clock network power                       23.3 mW
+clock skew, slow corner                   0.522 ns
+update latency                            36,441 cycles
+accumulate loop, setup / hold             +0.212 / +0.135 ns
+flops in the scan chains (own check)      7,914
+placed cells                              88,845
+standard-cell area                        1,296,634 um2
+placed utilization                        61.01%
+wire length                               4,407,062 um
+DRC, LVS, antennas, router                clean, matched
+line / branch coverage                    98.6% / 97.6%
+mutants caught                            29 of 30, 19 of 20
+chains on ``clk``                         1,094 or 1,095 flops
+========================================  ====================
+
+The worst paths in sign-off's timing of mode ``func``:
+
+* setup +0.018 ns at the slow corner, the accumulator file's entry select,
+  from ``u_accum.gen_entry[0].mux_select[0]`` to
+  ``u_accum.gen_entry[12].value_re[32]``;
+* hold +0.127 ns at the fast corner, from
+  ``u_condition.corrected_re_high[5]`` to the scan input of
+  ``u_accum.gen_entry[25].value_im[2]``.
+
+Views
+-----
+
+The views are written by ``make views`` from the final database, each timing
+model in a session with only its own corner and mode loaded. The 16 small
+views are committed under ``views/``, and sign-off's rebuilt check found each
+equal to the one that run r13 built. The GDS, the SPEF files and the netlist
+are build outputs, identified by their checksums from run r13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - sha256
+   * - GDS
+     - ``build/flow/6_final.gds``
+     - ``89c1d94756943fdcd025c44d5d5b7d72c7814c85d416e8f39623695f0bc04595``
+   * - netlist
+     - ``build/flow/views/tansy_dpd.v``
+     - ``afd221a622753f79bdde4d2b2dd2cb72dad67d999a88673239533f799dea4243``
+   * - SPEF, slow corner
+     - ``build/flow/views/tansy_dpd_slow.spef``
+     - ``a28d53db98f0a669b7881207fbdf6fba014e5d80068f88cd0850534b0754a218``
+   * - SPEF, fast corner
+     - ``build/flow/views/tansy_dpd_fast.spef``
+     - ``d83539e39fa435bbbfd35dab65f11eec56c491132bd8892000d7122ef649a403``
+   * - abstract LEF
+     - ``views/tansy_dpd.lef``
+     - ``18066a910a5210eba717ed10cffc411de0cd06b066d291e022661de8aa192dab``
+   * - Liberty, func, slow, late
+     - ``views/tansy_dpd_slow.lib``
+     - ``1af8bc22cbe9546d3947a26c1ea990898149204b6615dc3d6f6f91929b577823``
+   * - Liberty, func, slow, early
+     - ``views/tansy_dpd_slow_early.lib``
+     - ``19a989e5013880c3b936f4a35544fb2b0263e6ed72b1d5b623a8423db42d2c12``
+   * - Liberty, func, fast, late
+     - ``views/tansy_dpd_fast.lib``
+     - ``9a9a7ec301e98d01889b9784004d65e2e2dde401abb5c5f24282ecce9beef9c0``
+   * - Liberty, func, fast, early
+     - ``views/tansy_dpd_fast_early.lib``
+     - ``a861611cb4f2a7de536c87a81b7a4b69e867a2c59585b0f5acb25d8a0905c182``
+   * - Liberty, shift, slow, late
+     - ``views/tansy_dpd_shift_slow.lib``
+     - ``b10a321238ce681b7d69b957ac8c0c952e70f182a42ff4f1b1dcfb7fa29c5b9e``
+   * - Liberty, shift, slow, early
+     - ``views/tansy_dpd_shift_slow_early.lib``
+     - ``fb1f6699205163dbd6227c6ca8eef3035c76f775bfd4496a97a7d6938456f273``
+   * - Liberty, shift, fast, late
+     - ``views/tansy_dpd_shift_fast.lib``
+     - ``14b352f867fb8db6517ba799fbaa5efd6712c1c7f2b4789e00d5a5bd3a693d24``
+   * - Liberty, shift, fast, early
+     - ``views/tansy_dpd_shift_fast_early.lib``
+     - ``e1b89ad7b4637a31a5b3ae071cb4be8e46f76449d1e7f6e680dedb44c45a43de``
+   * - SDC, func, slow
+     - ``views/tansy_dpd_func_slow.sdc``
+     - ``1f7ad881ca2aa221cbb1e055a61e74d332ce9b9a9948cf2b1e6c3dc65652ae7f``
+   * - SDC, func, fast
+     - ``views/tansy_dpd_func_fast.sdc``
+     - ``8a07d1b61047598afd4f531d7afa12df7ce20bdffcebbf427e5df69789127711``
+   * - SDC, shift, slow
+     - ``views/tansy_dpd_shift_slow.sdc``
+     - ``b472b1e6f6986ae2b1bc520bcc8576512f09594014ad1388844871a00a61190c``
+   * - SDC, shift, fast
+     - ``views/tansy_dpd_shift_fast.sdc``
+     - ``632f431b5ce3db2c1b5563478e3e4971ffce577854657ad53190e17fcc3b8b66``
+   * - pin order, north
+     - ``views/tansy_dpd_pins_north.txt``
+     - ``aab806a1f17f7b123f4ac4e6bf7d8801dfc2e5644836ffbc890c2febd7fc9643``
+   * - pin order, south
+     - ``views/tansy_dpd_pins_south.txt``
+     - ``7445e6d7873872d799763b5fd6612a262ece28af2505900bd4507c317933c1ac``
+   * - scan chains
+     - ``views/tansy_dpd_scan_chains.txt``
+     - ``650c403c0f54823b208b9f03ff5f66cb8ef2b5b0f12f81dbd2d767c3abb5fc5e``
+
+Known limitations
+-----------------
+
+* Setup at the slow corner is +0.018 ns, on the accumulator file's entry
+  select. The own accumulate-loop check times entry-to-entry paths only
+  (+0.212 ns); sign-off's slack check times the select paths.
+* The coefficient port's ``running`` flag and ``coef_write`` are one flop in
+  the netlist, since their next states are equal, so the port register at the
+  north pins also drives the step counter and the word select's enable.
+* Sign-off treats the SRAMs as black boxes in DRC and LVS and does not check
+  density. With the release bars it ran none of the kit's extra DRC rules (a
+  release of over 10,000 cells); run r12 ran them on its build of the same
+  sources, with no marker. Equivalence is checked with scan off; the chains
+  are covered by the own scan shift simulation through every chain. Power has
+  no glitch component and the IR drop is static, from the feed points of
+  ``signoff/tansy_dpd.power.toml`` at a 150 um pitch on the TopMetal1 straps.
+* Flat timing of a port buffer steps in clock to output where OpenSTA's
+  effective capacitance switches. The models follow the steps with extra load
+  points, but a chip tool with another delay calculator can differ by up to
+  one step near those loads.
+* The global route estimate was last correlated with the routed layout on
+  release 1.0's run r5 (0.110 ns of mean absolute gap over the worst 200
+  endpoints, against an aim of well under 0.1 ns).
+* The lanes and the basis unit are placed east of the conditioning unit, not
+  at the centre as the floorplan plans.
+* Two bench mutants survive and change no port; each has a proof on its
+  unit (``formal/run_mutant_proofs.py``).
+* The locked bench reads its vectors from ``build/eco1/tests/cases``, which
+  make fills from ``tests/cases``.
+
 Tansy-DPD release 1.2
 =====================
 
