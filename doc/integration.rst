@@ -7,7 +7,7 @@ chains. These notes give what the chip needs to place, supply, clock, time and
 test it. The ports, the packet protocol and the registers are in the interface
 notes (Tansy-DPD interface). The figures are those of release 1.3. Run r12 is
 its record run, and run r13, a rebuild of the same sources from a clean
-checkout, will be its release run. Figures read from the committed views
+checkout, is its release run. Figures read from the committed views
 (abstract, timing models, pin order, scan chains and SDC) are those of run
 r12's build, which wrote each committed file byte for byte. Figures of the
 sign-off checks (power, IR drop, the clocks' mean arrival and port skew) are
@@ -326,22 +326,17 @@ BIST.
 What is not signed off
 ----------------------
 
-Release 1.2 passes sign-off with the release bars and an empty pending list
-(run r11, SIGNOFF PASS, 31 checks passed). Nothing that sign-off checks is open.
+Release 1.3 passes sign-off with the release bars and an empty pending list
+(run r13, SIGNOFF PASS, 31 checks passed). Nothing that sign-off checks is open.
 
 Sign-off leaves these parts unchecked.
 
 * The SRAMs are black boxes in DRC and LVS, and density is not checked. A
   release run leaves out the kit's extra DRC rules on a block of over 10,000
-  cells. Run r10's sign-off, a record run, ran them with the main rules (862
-  KLayout rules), and its drc check passed. The router's own checker skips
-  some ``LEF58_ENCLOSURE`` rules of the LEF.
-* Banks 0 and 1, and banks 2 and 3, of each SRAM row abut. At the two
-  abutting edges (x = 1216.80 and 2170.08 um) the kit's decks mark 404
-  ``M1.b`` spacing errors between the Metal1 shapes of neighbouring SRAMs,
-  0.12 um apart, and 8 ``NW.b1`` errors in the drc reports of runs r10 and
-  r11. Sign-off counts no error inside a black box, so its drc check passes.
-  Whether the kit's SRAM is meant to abut was not examined.
+  cells. Run r12's drc check ran them with the main rules (862 KLayout
+  rules) on the same GDS, and it passed with no marker in any report, at the
+  SRAMs' edges included. No two SRAMs are closer than 1.92 um, and the SRAM
+  rows lie 11.34 um inside the north and south die edges. The router's own checker skips some ``LEF58_ENCLOSURE`` rules of the LEF.
 * Equivalence compares the netlist with the RTL with ``scan_en`` and
   ``scan_mode`` at 0 and leaves ``scan_out`` out. The chains are covered by
   the flow's own shift simulation through every chain instead.
