@@ -11,27 +11,27 @@ writes the six new coefficients to the predistortion actuator in the transmit
 path. It is one flat IHP SG13G2 hard macro, top module `tansy_dpd`, clocked at
 135 MHz, with eight 256x32 SRAMs.
 
-![Routed layout of release 1.2 (run r10)](runs/r10_routed.png)
+![Routed layout of release 1.3 (run r12)](runs/r12_routed.png)
 
-Release 1.2 is signed off. It is rebuilt and checked by one
+Release 1.3 is signed off. It is rebuilt and checked by one
 
     make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release
 
 from a clean checkout. The release notes are in `doc/release.rst`.
 
-* **Release 1.2** (commit cd5cd1e, run r11; later commits change only this
-  README, `doc/` and `runs/`) has release 1.1's function, and a read of `STATUS` or `UPDATES` in the first cycle in which `busy`
-  reads 0 shows the update that has just ended (interface notes, section
-  Requests that meet). It is laid out afresh from synthesis. Run r11
-  (`runs/r11_release.rst`) was one `make signoff NUM_CORES=8
+* **Release 1.3** (commit 54ad477, run r13; later commits change only this
+  README, `doc/` and `runs/`) has release 1.2's RTL and flow, with the SRAM
+  banks of each row placed 1.92 um apart so that no two SRAMs abut. Run r13
+  (`runs/r13_release.rst`) was one `make signoff NUM_CORES=8
   SIGNOFF_FLAGS=--release` from a clean checkout: every stage from synthesis
   to GDS and the views, the five own checks and the whole sign-off with the
   release bars. It ended in `SIGNOFF PASS tansy_dpd: 31 passed; not
   applicable: frozen, levels, faults`, with `signoff/pending` empty and every
-  figure equal to the record of run r10 in `runs/signoff.csv`.
-* **Release 1.1** (commit 9d735a5, run r9) was release 1.0's layout with
-  ECO 1, and **release 1.0** (commit 88fb316, run r7) the first release. The
-  release notes keep their verdicts and checksums.
+  figure equal to the record of run r12 in `runs/signoff.csv`.
+* **Release 1.2** (commit cd5cd1e, run r11), **release 1.1** (commit 9d735a5,
+  run r9, release 1.0's layout with ECO 1) and **release 1.0** (commit
+  88fb316, run r7) came before. The release notes keep their verdicts,
+  checksums and limitations.
 
 ECO 1 stays in the tree, outside make and CI: its stage (`flow/eco1.mk` and
 the `flow/eco1_*` scripts), its patches (`eco/`), `scripts/eco_tree.sh`,
@@ -43,30 +43,31 @@ current sources already hold their changes.
 ## Targets and results
 
 Each figure names the run that gave it. The run records are in `runs/`. Run
-r10 is the `--record` run of the current layout, and run r11 the release run;
-both are `make signoff NUM_CORES=8` on the same sources. Run r11 built
-every committed view byte for byte again, and its sign-off figures equal run
-r10's record.
+r12 is the `--record` run of the current layout, and run r13 the release run;
+both build with `NUM_CORES=8` from the same sources. Run r13 built the same
+final DEF and every committed view byte for byte again, and its sign-off
+figures equal run r12's record. Run r12's drc ran the kit's extra rules as
+well, on its own beside the record run.
 
-| target | limit | release 1.2 | run |
+| target | limit | release 1.3 | run |
 |---|---|---|---|
-| update latency, trigger to `coef_commit` | 38,000 cycles | 36,441 cycles | r10, r11 (sign-off bench) |
-| full updates bit-exact against the model | all | every bench run bit-exact, on RTL and on the synthesized and final netlists | r10, r11 (bench 16 of 16, gatesim 24 of 24) |
-| accumulate loop setup slack, slow corner | >= 0 ns, no exception | +0.117 ns entry to entry, +0.070 ns from the entry select, extracted | r10, r11 (own check; sign-off slack) |
-| accumulate loop hold slack, fast corner | >= 0 ns | +0.129 ns, extracted | r10, r11 (own check) |
-| core clock, slow corner with OCV | 7.407 ns | setup +0.070 ns, TNS 0 | r10, r11 (sign-off slack) |
-| hold, every corner and mode | >= 0 ns | worst +0.126 ns (fast) | r10, r11 (sign-off slack) |
-| fabric clock and scan shift | 20 ns, 50 ns | met, shift setup +4.930 ns | r10, r11 (sign-off slack) |
-| slew, capacitance, fanout | Liberty's | met | r10, r11 (sign-off electrical) |
-| a buffer at each port | every port | met | r10, r11 (sign-off electrical) |
-| starting utilization | 52% | 52.66% | r10, r11 (floorplan check) |
-| outline | 4:1 strip, fixed at RTL freeze | 3386.88 x 846.72 um, unchanged since the freeze | r10, r11 (floorplan check, goals) |
-| static IR drop | 3% per rail | 0.12% on VDD (1.47 mV), 0.211% on VSS (2.54 mV) | r10, r11 (sign-off ir) |
-| DRC, LVS, antennas | clean | 0 DRC errors (with the kit's extra rules in r10; a release runs without them), LVS matched, 0 antenna nets, 0 router violations | r10, r11 (sign-off) |
-| line and branch coverage | 90% | 98.6% and 97.6% | r10, r11 (sign-off coverage) |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r10, r11 (sign-off mutants) |
-| standard cells (estimate) | about 32,000 planned | 66,023 logic cells at synthesis, 88,314 placed with buffers and clock tree | r10, r11 |
-| power, workload | | 75.0 mW, 22.6 mW of it in the clock network | r10, r11 (sign-off power) |
+| update latency, trigger to `coef_commit` | 38,000 cycles | 36,441 cycles | r12, r13 (sign-off bench) |
+| full updates bit-exact against the model | all | every bench run bit-exact, on RTL and on the synthesized and final netlists | r12, r13 (bench 16 of 16, gatesim 24 of 24) |
+| accumulate loop setup slack, slow corner | >= 0 ns, no exception | +0.212 ns entry to entry, +0.018 ns from the entry select, extracted | r12, r13 (own check; sign-off slack) |
+| accumulate loop hold slack, fast corner | >= 0 ns | +0.135 ns, extracted | r12, r13 (own check) |
+| core clock, slow corner with OCV | 7.407 ns | setup +0.018 ns, TNS 0 | r12, r13 (sign-off slack) |
+| hold, every corner and mode | >= 0 ns | worst +0.127 ns (fast) | r12, r13 (sign-off slack) |
+| fabric clock and scan shift | 20 ns, 50 ns | met, shift setup +5.024 ns | r12, r13 (sign-off slack) |
+| slew, capacitance, fanout | Liberty's | met | r12, r13 (sign-off electrical) |
+| a buffer at each port | every port | met | r12, r13 (sign-off electrical) |
+| starting utilization | 52% | 52.66% | r12, r13 (floorplan check) |
+| outline | 4:1 strip, fixed at RTL freeze | 3386.88 x 846.72 um, unchanged since the freeze | r12, r13 (floorplan check, goals) |
+| static IR drop | 3% per rail | 0.0995% on VDD (1.19 mV), 0.210% on VSS (2.52 mV) | r12, r13 (sign-off ir) |
+| DRC, LVS, antennas | clean | 0 DRC markers in the kit's decks, none at an SRAM edge (with the kit's extra rules in r12; a release runs without them), LVS matched, 0 antenna nets, 0 router violations | r12, r13 (sign-off) |
+| line and branch coverage | 90% | 98.6% and 97.6% | r12, r13 (sign-off coverage) |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r12, r13 (sign-off mutants) |
+| standard cells (estimate) | about 32,000 planned | 66,023 logic cells at synthesis, 88,845 placed with buffers and clock tree | r12, r13 |
+| power, workload | | 75.8 mW, 23.3 mW of it in the clock network | r12, r13 (sign-off power) |
 
 The planned cell count was an estimate. The specification's section on unit
 sizes gives each unit as synthesized on its own beside the first estimate:
@@ -85,41 +86,35 @@ floorplan check fails on any other outline. The specification (section RTL freez
 Each change after the freeze names the report or the interface rule that
 called for it in its commit message and was proved equal to its earlier form
 or, where it changes what the ports show, checked by the bench at cycle level.
-They fill the same outline: run r10 started at 52.66%.
+They fill the same outline: run r12 started at 52.66%.
 
 ## Open items and weaknesses
 
-* Setup at the slow corner is +0.070 ns (runs r10 and r11), on the
+* Setup at the slow corner is +0.018 ns (runs r12 and r13), on the
   accumulator file's entry select, from the select copy
-  `gen_entry[0].mux_select[0]` to bit 20 of entry 8. The flow's ECO round
-  took the routed layout from -0.033 ns to that figure, and the stage stops
+  `gen_entry[0].mux_select[0]` to bit 32 of entry 12. The flow's ECO rounds
+  took the routed layout from -0.096 ns to that figure, and the stage stops
   at the first round that leaves no setup, hold, slew or capacitance miss, so
-  it seeks no further margin.
-* Banks 0 and 1, and banks 2 and 3, of each SRAM row abut. At those edges
-  the kit's decks mark 404 `M1.b` errors between the Metal1 shapes of
-  neighbouring SRAMs (0.12 um apart) and 8 `NW.b1` errors in the drc reports
-  of runs r10 and r11. Sign-off counts no error inside a black box, so its drc check
-  passes. The floorplan has placed the banks so since release 1.0. Whether
-  the kit's SRAM may abut was not examined, and the floorplan was not changed.
-* The own accumulate-loop check times entry-to-entry paths only (+0.117 ns in
-  run r10). The paths from the file's `mux_select` registers to the entries,
-  the worst of the design at +0.070 ns, are not in its figure; sign-off's
+  it seeks no further margin. The margin is 18 ps.
+* The own accumulate-loop check times entry-to-entry paths only (+0.212 ns in
+  run r12). The paths from the file's `mux_select` registers to the entries,
+  the worst of the design at +0.018 ns, are not in its figure; sign-off's
   slack check times them.
 * The coefficient port's `running` flag and `coef_write` have the same next
   state, so synthesis keeps one flop for both, at the north pins. It drives
   the step counter and the enables of the word select at the west end and of
   the port registers. The coefficient write sequence's worst path, from the
-  step counter to the word mux and back to the pins, closes at +1.052 ns on
-  the flow's extraction (run r10).
-* The clock insertion is 3.13 ns on average at the slow corner after the tree
-  (run r10), over the aim of 3 ns, with a maximum of 3.36 ns. The gated
-  groups take 427 balancing buffers.
+  word select at the west end through the word mux to the pins, closes at
+  +1.178 ns on the flow's extraction (run r12).
+* The clock insertion is 3.22 ns on average at the slow corner after the tree
+  (run r12), over the aim of 3 ns, with a maximum of 3.45 ns. The gated
+  groups take 507 balancing buffers.
 * Global route reads the design within 0.029 ns of the routed layout on
   average over the worst 200 endpoints of run r5 (release 1.0's layout), but
   the mean absolute gap is 0.110 ns and 94 endpoints differ by more than
   0.1 ns. The aim of a gap well under 0.1 ns is not met. This was not
-  measured again on run r10, whose global route read -0.080 ns after repair
-  against +0.070 ns after the ECO round.
+  measured again on run r12, whose global route read -0.065 ns after repair
+  and its detailed route -0.096 ns.
 * Flat timing of a port buffer steps in clock to output where OpenSTA's
   effective capacitance switches, on about half of the outputs. The models add
   load points where flat timing bends, but a load that falls inside the 2 to
@@ -127,22 +122,21 @@ They fill the same outline: run r10 started at 52.66%.
   r5).
 * The lanes and the basis unit are placed east of the conditioning unit, not
   at the centre beside the accumulator file as the floorplan plans. Placement
-  guides tried on r3 made routed timing worse, and in run r10 no route between
-  units is within 0.46 ns of failing.
+  guides tried on r3 made routed timing worse, and in run r12 no route between
+  units is within 0.64 ns of failing.
 * Two mutants survive the bench and change no port: a constant of the
   sequencer's `JOB` compare in the decode of `commit_done`, and the
   divider's step clock-gate enable held open (power only). Each has a proof
   on its unit (`python3 formal/run_mutant_proofs.py`, k-induction on smtbmc
   z3); the step from the unit to the ports is read from the RTL, as
   `formal/README.rst` says.
-* The bench's runs took 37.2 s of simulation in all in run r11's sign-off,
-  with sign-off's other checks beside them, and 41.1 s in run r10's, which had
-  another flow running beside it as well; sign-off notes a bench of over 40 s
-  as one that makes gatesim and mutants slow. Alone
-  on an idle machine the bench of release 1.1, one second shorter, measured
-  32.2 and 33.0 s at 9d735a5. About half of the time is Verilator's
-  scheduler, which checks the triggers of about 100 gated clocks at every
-  evaluation. The margin to the 40 s is small.
+* The bench's runs took 29.9 s of simulation in all in run r13's sign-off
+  and 30.3 s in run r12's, with sign-off's other checks beside them, and
+  41.1 s in run r10's, which had another flow beside it; sign-off
+  notes a bench of over 40 s as one that makes gatesim and mutants slow.
+  About half of the time is Verilator's scheduler, which checks the triggers
+  of about 100 gated clocks at every evaluation. The margin to the 40 s is
+  small.
 * The bench is locked and reads its vectors from `build/eco1/tests/cases`, a
   path of the ECO 1 tree; make copies the committed `tests/cases` there.
 * The post-freeze proofs in `formal/` (`formal/run.sh`, `make -C formal`,
@@ -196,8 +190,8 @@ own checks are
 * the accumulate loop's setup slack at the slow corner and hold slack at the
   fast corner on the extracted layout (`flow/report_accumulate_loop.tcl`),
 * the floorplan check: frozen outline, starting utilization, macro rows and
-  orientation, keep-outs, pin sides, supply and routing layers, scan chains
-  (`scripts/check_floorplan.py`),
+  orientation, at least 1.92 um between SRAMs, keep-outs, pin sides, supply
+  and routing layers, scan chains (`scripts/check_floorplan.py`),
 * the eight timing models against flat timing of the final netlist with its
   SPEF, each in its own mode: setup, hold and clock to output of each port
   group at both corners, within 2% or 10 ps (`scripts/check_timing_model.py
@@ -213,8 +207,8 @@ slew at the registers' clock pins. A check that fails must stand in
 `make -j 2 ci` is what `.ci/run` calls. It runs the tests, and beside them the
 flow through detailed placement with its design checks, the floorplan check,
 the accumulate-loop report and `signoff run --early` on the placed database.
-The two run side by side. A dry run of `.ci/run` on a clean clone of 7249130
-with an empty `HOME` passed in 12 minutes on an otherwise idle machine.
+The two run side by side. A dry run of `.ci/run` on a clean clone of 2f9e4c8
+with an empty `HOME` passed in 11 minutes, beside a release run.
 
 `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to
 `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars.
