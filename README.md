@@ -116,10 +116,10 @@ They fill the same outline: run r12 started at 52.66%.
   measured again on run r12, whose global route read -0.065 ns after repair
   and its detailed route -0.096 ns.
 * Flat timing of a port buffer steps in clock to output where OpenSTA's
-  effective capacitance switches, on about half of the outputs. The models add
-  load points where flat timing bends, but a load that falls inside the 2 to
-  4 fF around a step can still read up to one step off (up to 0.078 ns in run
-  r5).
+  effective capacitance switches, on 43 of the 72 outputs at the slow corner
+  and 58 at the fast one in run r12's models, by up to 0.072 ns. The models
+  add load points where flat timing bends, but a load that falls inside the 2
+  to 4 fF around a step can still read up to one step off.
 * The lanes and the basis unit are placed east of the conditioning unit, not
   at the centre beside the accumulator file as the floorplan plans. Placement
   guides tried on r3 made routed timing worse, and in run r12 no route between
