@@ -53,9 +53,9 @@ $(STAMPS)/3_scan_stitch.sha256: $(STAMPS)/3_place_global.sha256 setup.tcl wire_r
 $(STAMPS)/3_place_detail.sha256: $(STAMPS)/3_scan_stitch.sha256 setup.tcl wire_rc.tcl detail_place.tcl check_design.tcl save_image.tcl
 $(STAMPS)/4_cts.sha256: $(STAMPS)/3_place_detail.sha256 setup.tcl wire_rc.tcl cts.tcl
 $(STAMPS)/4_cts_clock_tree.sha256: $(STAMPS)/4_cts.sha256 setup.tcl wire_rc.tcl report_clock_tree.tcl
-$(STAMPS)/5_global_route.sha256: $(STAMPS)/4_cts.sha256 setup.tcl wire_rc.tcl global_route.tcl
+$(STAMPS)/5_global_route.sha256: $(STAMPS)/4_cts.sha256 setup.tcl wire_rc.tcl global_route.tcl sram_diodes.tcl
 $(STAMPS)/6_route.sha256: $(STAMPS)/5_global_route.sha256 setup.tcl wire_rc.tcl detail_route.tcl
-$(STAMPS)/6_final.sha256: $(STAMPS)/6_route.sha256 setup.tcl wire_rc.tcl eco.tcl eco_round.tcl open_nets.tcl
+$(STAMPS)/6_final.sha256: $(STAMPS)/6_route.sha256 setup.tcl wire_rc.tcl eco.tcl eco_round.tcl open_nets.tcl sram_diodes.tcl
 $(STAMPS)/6_final_gds.sha256: $(STAMPS)/6_final.sha256 stream_gds.py save_image.tcl
 $(STAMPS)/views.sha256: $(STAMPS)/6_final.sha256 setup.tcl wire_rc.tcl views.tcl timing_model.tcl early_and_shift_models.tcl $(CONSTRAINTS)
 

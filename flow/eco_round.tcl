@@ -154,6 +154,10 @@ foreach inst [get_cells -filter "ref_name == $sram_master" *] {
 }
 puts "$macro_buffers SRAM inputs buffered at the pin"
 
+# A buffer at an SRAM pin leaves the pin on a new net, which gets a diode of its own.
+source $flow_dir/sram_diodes.tcl
+set sram_diodes [add_sram_diodes]
+
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 report_stage ${output}_repaired [dict merge [electrical_figures] [dict create parasitics "extracted, changed nets estimated"]]
@@ -262,5 +266,5 @@ close $file
 
 report_stage $output [dict merge [electrical_figures] [dict create changed_cells $changed_cells \
     rerouted_nets $rerouted wide_nets [llength $wide_nets] router_violations $violations \
-    antenna_nets $antenna_nets unrouted_nets $unrouted open_nets [llength $open_nets] \
+    sram_diodes $sram_diodes antenna_nets $antenna_nets unrouted_nets $unrouted open_nets [llength $open_nets] \
     seconds [expr {[clock seconds] - $started}] parasitics "extracted, corner-scaled"]]

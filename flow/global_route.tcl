@@ -59,6 +59,16 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_global_route_congestion.rpt
 estimate_parasitics -global_routing
 
+# SRAM PIN DIODES
+# Placed after the repairs, so that no repair buffers a net for the diodes' load.
+source $flow_dir/sram_diodes.tcl
+global_route -start_incremental
+set sram_diodes [add_sram_diodes]
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_global_route_congestion.rpt
+estimate_parasitics -global_routing
+
 # ANTENNAS
 # Diodes where a net's antenna ratio comes within 30% of the rule, so that the detailed router's
 # own wire order leaves a margin.
@@ -79,6 +89,6 @@ estimate_parasitics -global_routing
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \
     > $build_dir/reports/5_global_route.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/reports/5_global_route.rpt
-report_stage 5_global_route [dict create overflow $overflow antenna_nets_after_repair $antenna_nets]
+report_stage 5_global_route [dict create overflow $overflow sram_diodes $sram_diodes antenna_nets_after_repair $antenna_nets]
 
 save_stage 5_global_route
