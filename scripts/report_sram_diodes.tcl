@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join $flow_dir sram_diodes.tcl]
 
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "6_final.odb"}]
-if {![file exists $build_dir/$database]} { error "$build_dir/$database does not exist" }
+if {![file exists [file join $build_dir $database]]} { error "[file join $build_dir $database] does not exist" }
 set ::clock_tree_built 1
 open_stage $database
 set block [ord::get_db_block]
