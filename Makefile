@@ -68,12 +68,13 @@ power-sources: layout
 	diff signoff/tansy_dpd.power.toml build/flow/tansy_dpd.power.toml > /dev/null || \
 		{ echo "signoff/tansy_dpd.power.toml differs from build/flow/tansy_dpd.power.toml"; exit 1; }
 
-# Every stage from synthesis to the views, the project's own checks on the final layout, then the
-# whole sign-off run. Each miss must stand in signoff/pending.
+# Every stage from synthesis to the views, then the project's own checks on the final layout beside
+# the whole sign-off run. Each miss must stand in signoff/pending.
 signoff: vectors views power-sources
-	bash scripts/run_own_checks.sh; own=$$?; \
+	bash scripts/run_own_checks.sh > build/own_checks.log 2>&1 & checks=$$!; \
 	$(SIGNOFF) -j $(NUM_CORES) $(SIGNOFF_FLAGS) > build/signoff_tansy_dpd.log 2>&1; status=$$?; \
-	cat build/signoff_tansy_dpd.log; \
+	wait $$checks; own=$$?; \
+	cat build/own_checks.log build/signoff_tansy_dpd.log; \
 	exit $$(( own || status ))
 
 # CI

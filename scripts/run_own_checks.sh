@@ -13,17 +13,24 @@ declare -A commands=(
     [accumulate_loop]="make -C flow accumulate_loop DATABASE=6_final.odb"
     [floorplan]="$openroad_python scripts/check_floorplan.py --placed build/flow/6_final.odb --chains 8"
     [timing_model]="python3 scripts/check_timing_model.py --early-and-shift"
+    [antenna]="python3 scripts/check_antenna.py --threads 4"
 )
-order=(scan_shift four_state accumulate_loop floorplan timing_model)
+order=(scan_shift four_state accumulate_loop floorplan timing_model antenna)
 
 # CHECKS
-# Every check runs, each to its own log. The script fails on a miss that does not stand in
-# signoff/pending under the check's own name.
+# Every check runs at once, each to its own log, since the antenna deck alone takes over half an
+# hour. The script fails on a miss that does not stand in signoff/pending under the check's own name.
+declare -A jobs
+for name in "${order[@]}"; do
+    ${commands[$name]} >"$logs/$name.log" 2>&1 &
+    jobs[$name]=$!
+done
+
 passed=0
 failed=0
 unlisted=()
 for name in "${order[@]}"; do
-    if ${commands[$name]} >"$logs/$name.log" 2>&1; then
+    if wait "${jobs[$name]}"; then
         echo "PASS $name"
         passed=$((passed + 1))
     else
