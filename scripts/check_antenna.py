@@ -87,10 +87,11 @@ def main():
     arguments = parser.parse_args()
 
     deck_dir = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks"
-    gds = Path(arguments.gds)
+    # KLayout takes a relative report path from the layout's folder.
+    gds = Path(arguments.gds).resolve()
     if not gds.is_file():
         sys.exit(f"check_antenna: {gds} does not exist")
-    out = Path(arguments.out)
+    out = Path(arguments.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     deck = out / "antenna_strict.drc"
     deck.write_text(strict_deck(deck_dir))
