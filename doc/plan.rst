@@ -551,14 +551,28 @@ fills 52% of the core.
   buffers and port registers (at their pins). Every other cell is placed by
   timing-driven global placement, or later by repair and the clock tree, with
   no region or guide for any unit.
+* Every SRAM input that logic drives (``A_CLK``, ``A_MEN``, ``A_WEN``,
+  ``A_REN``, ``A_ADDR``, ``A_DIN``), and every gate that an SRAM output drives,
+  gets an antenna diode (``sg13g2_antennanp``) on its net, put at the pin and
+  then legalized. The flow adds them after the repairs at global route, 352 at
+  SRAM inputs and 224 at gates on ``A_DOUT`` in run r15, and the ECO rounds
+  add one wherever a repair leaves such a pin without a diode within 60 um.
+  ``check_antennas`` counts neither the SRAM's own wire behind its pin nor
+  which metal first joins a driver to the net, so without the diodes the GDS
+  held SRAM input nets over the kit's cumulative ratio of 200. The tied pins
+  (``A_DLY``, ``A_BM`` and the BIST port) each have a tie cell of their own
+  beside them and get no diode. An input's diode stands below the 20 um
+  keep-out, 10 to 75 um from its pin (median 34 um) in run r15.
 
 Unit placement
 ~~~~~~~~~~~~~~
 
-The picture shows the placement of run r12 by unit, drawn by
+The picture shows the placement of run r15 by unit, drawn by
 ``flow/save_unit_image.tcl`` on its final database. A cell whose instance
 name carries its unit is drawn in that unit's colour, and every other gate in
-the colour of its nearest named cell.
+the colour of its nearest named cell. The 224 antenna diodes on SRAM output
+nets have only the SRAM as their driver, so they reach no named cell and are
+drawn in grey as not assigned.
 
 .. image:: floorplan_units.png
 
@@ -589,7 +603,7 @@ Their centroids lie 936 um (lane 0), 1,085 um (lane 1) and 1,275 um (basis)
 east of the file's.
 
 The table counts for each unit the cells whose names carry it, mostly its
-registers and clock gates (13,386 of the 88,845 cells), from
+registers and clock gates (13,386 of the 89,421 cells), from
 ``scripts/report_unit_distances.tcl`` on the same database. Each span leaves
 out the 10% of cells at either end, and the script's output also gives the
 full extent. The die centre is at x = 1,693 um.
@@ -618,14 +632,15 @@ Routes between units
 The routes below carry data from register to register in every cycle of a
 pass. The last three do so in every cycle of a solve or of a coefficient
 write sequence. ``scripts/report_unit_distances.tcl`` times the worst path to
-every endpoint of each route on run r12's final database, with the flow's own
+every endpoint of each route on run r15's final database, with the flow's own
 extraction, and measures the path on the routed layout. The table gives the
 furthest pair of registers on the route and, for its worst path, the length
 along its pins from each driver to its load, the repeaters (buffers and
 inverters) that repair put on it and its setup slack at the slow corner. On
 the two paths compared, the worst of the entry select and of the
-accumulate loop, this extraction gives run r12's sign-off slack to within
-1 ps.
+accumulate loop, this extraction gives run r15's sign-off slack to within
+0.2 ps. The entry select gets +0.103253 ns against sign-off's +0.103417 ns,
+and the loop gets +0.220066 ns in both.
 
 .. list-table::
    :header-rows: 1
@@ -638,156 +653,168 @@ accumulate loop, this extraction gives run r12's sign-off slack to within
      - setup slack (ns)
    * - composite banks to composite mux
      - A2 ``composite_data`` at each bank's pins, A3 ``composite_sample``
-     - 1,047
-     - 1,002
-     - 4
-     - +4.370
+     - 1,006
+     - 616
+     - 0
+     - +4.309
    * - feedback banks to feedback mux
      - A2 ``feedback_data`` at each bank's pins, A3 ``feedback_operand``
-     - 1,847
+     - 1,976
      - 1,756
      - 8
-     - +3.151
+     - +3.030
    * - composite mux to basis
      - A3 ``composite_sample``, the basis unit's ``x1``
      - 702
      - 690
      - 2
-     - +2.324
+     - +2.366
    * - composite mux to conditioning
      - A3 ``composite_sample``, the composite delay line ``composite_line``
+       and the gain correction's ``corrected_save_re``
      - 304
      - 771
      - 3
-     - +3.156
+     - +3.175
    * - feedback mux to conditioning
      - A3 ``feedback_operand``, the feedback delay line ``feedback_line``
      - 1,070
      - 1,063
      - 4
-     - +4.952
+     - +4.909
    * - basis to lanes
      - ``term`` of the basis unit, L1 ``a_operand`` and ``b_operand``
      - 641
      - 444
      - 1
-     - +4.633
+     - +4.683
    * - conditioning to lanes
      - ``error_term``, ``aligned_line`` and the lag taps of ``feedback_line``,
        L1 ``a_operand`` and ``b_operand``
      - 728
      - 821
      - 2
-     - +4.819
+     - +4.871
    * - lane rows to lane products
      - L2 ``save`` and ``carry``, L3 ``product``
      - 1,443
      - 2,509
      - 10
-     - +0.275
+     - +0.354
    * - lanes to accumulator file
      - L3 ``product``, the entries' ``value``
      - 1,950
      - 2,106
      - 8
-     - +0.647
+     - +0.621
    * - accumulate loop, inside the file
      - ``value``, ``value``
      - 889
-     - 1,781
-     - 9
-     - +0.212
+     - 1,477
+     - 10
+     - +0.220
    * - entry select, inside the file
      - ``mux_select``, ``value``
      - 965
-     - 1,565
+     - 1,276
      - 7
-     - +0.018
+     - +0.103
    * - sequencer to bank addresses
      - the sequencer's ``state``, ``solver_lag0`` and ``capture_index``, A0
        ``composite_row``, ``feedback_row`` and the bank enables
      - 1,171
      - 990
      - 7
-     - +1.232
+     - +1.223
    * - accumulator file to solver
      - ``value``, the solver's ``f`` and ``g``
      - 1,655
      - 1,822
      - 5
-     - +2.227
+     - +2.309
    * - solver to its read select
      - ``task_kind`` and ``count``, ``solver_read_select_re`` and
        ``solver_read_select_im``
-     - 1,212
+     - 1,233
      - 1,499
      - 11
-     - +0.369
+     - +0.319
    * - coefficient write sequence
      - the word select ``word_select`` and ``coef_write`` (which is also the
        sequence's ``running`` flag), the port registers ``coef_data`` and
        ``coef_index``
-     - 1,618
-     - 2,598
-     - 12
-     - +1.178
+     - 1,613
+     - 3,794
+     - 19
+     - +1.151
 
 No route has a register between its two ends. Hold at the fast corner is at
-least +0.131 ns on every route. The flat synthesis shares the composite delay
+least +0.135 ns on every route. The flat synthesis shares the composite delay
 line of the conditioning unit with the basis unit's own copies of ``x``, so
-only two of its registers take the mux output directly.
+only three of its registers take the mux output directly, two of the delay
+line and one of the gain correction.
 
-The worst path of the coefficient write sequence runs from the word select at
-the west end through the word mux beside the next-set registers (x = 308 to
-330 um) to the port registers at the north pins.
+The worst path of the coefficient write sequence starts at ``coef_write``,
+91 um from the ``coef_data`` bit that it ends at. It runs through the port
+registers' enable beside the step counter (x = 1,566 um), west to the word
+mux beside the next-set registers (x = 336 um) and back to the port
+registers at the north pins, 3,794 um along its pins.
 
 Distance and pipeline registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 We cross the strip on routes that have a whole cycle to themselves, and add
-no register for distance alone.
+no register for distance alone. The figures below are run r15's.
 
 * The reads cross first. A2 takes each bank's word at the macro's pins and A3
   takes the four banks' words at the mux, so each of these routes is one cycle
-  of wire and repeaters for up to 1,847 um, with at least 3.1 ns to spare. The
+  of wire and repeaters for up to 1,976 um, with at least 3.0 ns to spare. The
   composite read rounding lies after A3, on the way to the basis unit
-  (+2.324 ns).
+  (+2.366 ns).
 * The basis and conditioning units lie beside the lanes, so the basis bus to
   the L1 operand registers spans at most 641 um and keeps at least 4.6 ns of
   slack.
 * The distance between the lanes and the file is crossed in two stages.
   Placement pulls each lane's L3 product registers towards the file (x = 1,689
-  to 2,709 um), so that L3 (rows to product, +0.275 ns) and L4 (product through
-  the entry select and the adder to the entry, +0.647 ns) share the crossing.
+  to 2,709 um), so that L3 (rows to product, +0.354 ns) and L4 (product through
+  the entry select and the adder to the entry, +0.621 ns) share the crossing.
 * The accumulate loop stays inside the file. Its worst path leaves an entry
-  for the lane's adder near the file's east edge (x = 1,892 to 1,986 um) and
-  comes back. It closes at +0.212 ns from an entry and at +0.018 ns from a
+  for the lane's adder in the east part of the file (x = 1,746 to 1,883 um)
+  and comes back. It closes at +0.220 ns from an entry and at +0.103 ns from a
   select register.
 
-Worst paths of run r12
+Worst paths of run r15
 ~~~~~~~~~~~~~~~~~~~~~~
 
-From the timing reports of run r12's sign-off run, in mode ``func``:
+From the timing reports of run r15's sign-off run, in mode ``func``:
 
-* The twenty worst setup endpoints at the slow corner (+0.018 to +0.127 ns)
-  lie in the accumulator file, apart from two in the solver. Eighteen are the
-  entry select, from the select copy ``gen_entry[0].mux_select[0]`` into bits
-  20, 21, 24 and 32 of the even entries' real halves (+0.018 to +0.124 ns).
-  The solver's two are bit 6 of both halves of next-set word 3, from
-  ``control_5[8]`` (+0.102 and +0.127 ns). The accumulate loop itself closes
-  at +0.212 ns, from bit 0 of entry 1's imaginary half to bit 23 of entry
-  17's.
+* The twenty worst setup endpoints at the slow corner (+0.025 to +0.144 ns)
+  lie in the solver and the accumulator file, apart from one in the basis
+  unit and one in the coefficient port. Nine are bit 6 of the solver's
+  next-set words, from ``control_5[8]`` (+0.025 to +0.139 ns). They are both
+  halves of words 2, 3 and 5, the high half of word 1 and the low halves of
+  words 0 and 4, and the worst is the low half of word 3. The solver's tenth
+  is bit 4 of the multiplier's ``b`` operand, from ``count[4]`` (+0.104 ns).
+  Eight are the entry select, from the select copy
+  ``gen_entry[0].mux_select[0]`` into bits 20 and 32 of the real halves of
+  seven even entries (+0.103 to +0.144 ns). The basis unit's is
+  ``cubic_im_low``, from ``x3_im[4]`` (+0.056 ns). The accumulate loop itself
+  closes at +0.220 ns, from bit 0 of entry 16's imaginary half to bit 24 of
+  entry 6's.
 * None of them lies on a route that carries a pass's data from one unit to
-  another. The tightest of those routes, lanes to file, is at +0.647 ns.
-* The coefficient port's registers close at +0.132 ns, from the command
-  unit's ``trigger`` register through the sequence start and the port
-  registers' enable, which meets the word at the word mux at the west end.
-  The ``coef_*`` outputs close at +3.176 ns against their budget.
-* Of the twenty worst hold endpoints at the fast corner (+0.127 to +0.138 ns),
-  twelve are scan inputs, which join registers through the chain order. Seven
-  are ``coef_*`` outputs against their budget (+0.134 to +0.138 ns), and one
-  is the conditioning unit's ``feedback_line``, from one tap to the next
-  (+0.137 ns).
+  another. The tightest of those routes, lanes to file, is at +0.621 ns.
+* The coefficient port's registers close at +0.122 ns (``coef_data[4]``),
+  from the command unit's ``trigger`` register. The sign-off reports give
+  only the ends of this path. On the flow's extraction, which gives the same
+  slack, it runs through the sequence start and the port registers' enable,
+  which meets the word at the word mux at the west end. The ``coef_*``
+  outputs close at +3.141 ns against their budget.
+* Of the twenty worst hold endpoints at the fast corner (+0.128 to +0.138 ns),
+  ten are scan inputs, which join registers through the chain order. Eight
+  are ``coef_*`` outputs against their budget (+0.134 to +0.138 ns). The
+  other two are the conditioning unit's ``feedback_line``, from one tap to the
+  next (+0.137 ns), and the solver's scaler ``result[1]``, from ``left_1[1]``
+  (+0.138 ns).
 
 RTL freeze
 ~~~~~~~~~~
