@@ -5,14 +5,13 @@ Tansy-DPD integration notes
 135 MHz and ``fab_clk`` at 50 MHz), two active-low resets and eight scan
 chains. These notes give what the chip needs to place, supply, clock, time and
 test it. The ports, the packet protocol and the registers are in the interface
-notes (Tansy-DPD interface). The figures are those of release 1.3. Run r12 is
-its record run, and run r13, a rebuild of the same sources from a clean
-checkout, is its release run. Figures read from the committed views
-(abstract, timing models, pin order, scan chains and SDC) are those of run
-r12's build, which wrote each committed file byte for byte. Figures of the
-sign-off checks (power, IR drop, the clocks' mean arrival and port skew) are
-those of run r12's sign-off. Figures measured on run r12's final database or
-GDS say so.
+notes (Tansy-DPD interface). The figures are those of release 1.4. Run r15 is
+its record run, and run r16, a rebuild from a clean checkout, is its release
+run. Figures read from the committed views (abstract, timing models, pin
+order, scan chains and SDC) are those of run r15's build, which wrote each
+committed file byte for byte. Figures of the sign-off checks (power, IR drop,
+the clocks' mean arrival and port skew) are those of run r15's sign-off.
+Figures measured on run r15's final database or GDS say so.
 
 Views
 -----
@@ -70,7 +69,7 @@ In OpenSTA and OpenROAD the chip reads the late model with ``read_liberty
 -max`` and the early one with ``-min``, and the timer matches them arc by arc.
 The chip times its scan shift through the block with the ``shift`` pair in
 place of the ``func`` pair. A flow that reads only the late model checks hold
-at the outputs with the latest clock to output. In run r12's models, with no
+at the outputs with the latest clock to output. In run r15's models, with no
 load beyond the pin, that is 0.34 to 0.39 ns later than the earliest on
 ``coef_*`` and 0.10 to 0.15 ns later on the packet outputs at the slow corner,
 and 0.15 to 0.16 ns and 0.04 to 0.06 ns later at the fast corner.
@@ -89,12 +88,12 @@ leaves the derates out, so the flow keeps only its pins, their capacitance and
 their arcs, and takes every figure again from flat timing of the final netlist
 with its SPEF and the derates. These are setup and hold at each input, the
 early and late insertion of each clock, and clock to output with the output
-slew at 8 to 22 loads for each output in run r12's models. The loads of the
+slew at 8 to 22 loads for each output in run r15's models. The loads of the
 late models and of mode ``shift`` start at fixed fractions of the table's
 range, and a gap is halved wherever flat timing at its middle is more than
 2 ps off the line between its ends, down to gaps of 2 fF. The early models of
 mode ``func`` start from the late model's loads and apply the same rule to the
-earliest arrival, so their gaps go down to 1.2 fF in run r12. For the late
+earliest arrival, so their gaps go down to 1.2 fF in run r15. For the late
 models and for mode ``shift``, the same measurement without the derates gives
 ``write_timing_model``'s own setup, hold and insertion to 1 ps, and the
 scripts stop if it does not.
@@ -105,13 +104,14 @@ scripts stop if it does not.
   its cells and nets, the nets at the block's pins included.
 * An output pin's capacitance is the block's own wire from the cell that drives
   the pin to the pin. The port buffers and port registers are held at their
-  pins through global placement. In run r12's models the pin capacitance is
+  pins through global placement. In run r15's models the pin capacitance is
   at most 0.0083 pF on ``coef_*`` (``coef_data[30]`` in the slow model,
-  0.0065 pF in the fast one) and at most 0.0079 pF on the packet outputs
-  (``pkt_out_data[16]``, 0.0062 pF in the fast model). Each clock-to-output
-  table is indexed by the whole load of the net, with that capacitance in it,
-  as the chip's STA adds it. The tables run from the pin's capacitance alone
-  to 1.2 pF, where the port buffer's own table ends.
+  0.0065 pF in the fast one) and at most 0.0077 pF on the packet outputs
+  (``pkt_out_data[13]``, ``[24]`` and ``[25]``, 0.0061 pF in the fast
+  model). Each clock-to-output table is indexed by the whole load of the net,
+  with that capacitance in it, as the chip's STA adds it. The tables run from
+  the pin's capacitance alone to 1.2 pF, where the port buffer's own table
+  ends.
 * Setup and hold assume an ideal edge at the input pin, since the models are
   written without a driving cell.
 
@@ -119,8 +119,8 @@ scripts stop if it does not.
 runs itself on the final netlist, the SPEF and the SDC of each model's mode,
 at loads between the tables' points. With ``--early-and-shift`` it compares
 all eight models, and without it the late models of mode ``func``. Its
-tolerance is 2% or 10 ps. Run r12's own checks ran it with
-``--early-and-shift`` on run r12's database and its models, which are the
+tolerance is 2% or 10 ps. Run r15's own checks ran it with
+``--early-and-shift`` on run r15's database and its models, which are the
 committed ones. The check passed for all eight models, with 0 figures outside
 the tolerance on the 580 port arcs of each ``func`` model and the 596 of each
 ``shift`` model. Setup and hold agree to 0.1 ps. Clock to output in the models
@@ -146,10 +146,10 @@ west   ``pkt_*``, clocks, resets, ``scan_*`` (92)   Metal3  y 308.7 to 538.0
 The pin order files give each north and south pin with its x centre. Signals
 use Metal1 to Metal5. The abstract blocks Metal1 to TopMetal1 over the full
 height from x = 0 to 3376.80 um, the core's east edge, where the Metal1 rails
-of the core rows end. In run r12's final database no signal wire reaches that
+of the core rows end. In run r15's final database no signal wire reaches that
 edge. The signal wires end at x = 3376.465 um, the edge of the via pads on the
 last Metal2 track (x = 3376.32 um). The east margin, 10.08 um wide, is left
-open in the abstract, and run r12's GDS has no metal there, only well and
+open in the abstract, and run r15's GDS has no metal there, only well and
 implant shapes of the core rows. TopMetal2 carries nothing of the block and is
 left to the chip.
 
@@ -173,10 +173,10 @@ halfway between the ``VDD`` ones (``scripts/report_power_sources.py --pitch
 =============================  =================  =======================
 figure                         value              source
 =============================  =================  =======================
-power at the bench's workload  75.8 mW            run r12, sign-off power
-clock network's share          23.3 mW            run r12, sign-off power
-static IR drop, ``VDD``        0.0995% (1.19 mV)  run r12, sign-off ir
-static IR drop, ``VSS``        0.210% (2.52 mV)   run r12, sign-off ir
+power at the bench's workload  75.9 mW            run r15, sign-off power
+clock network's share          23.3 mW            run r15, sign-off power
+static IR drop, ``VDD``        0.100% (1.20 mV)   run r15, sign-off ir
+static IR drop, ``VSS``        0.210% (2.52 mV)   run r15, sign-off ir
 =============================  =================  =======================
 
 The power is at the typical corner, with the activity of a simulation without
@@ -194,18 +194,18 @@ arcs.
 ===========  ======  ==========================  ==========================
 clock        corner  insertion, min to max (ns)  mean at the registers (ns)
 ===========  ======  ==========================  ==========================
-``clk``      slow    2.47 to 3.35                3.028
-``clk``      fast    1.08 to 1.44                1.297
-``fab_clk``  slow    0.50 to 0.60                0.603
-``fab_clk``  fast    0.21 to 0.26                0.251
+``clk``      slow    2.46 to 3.34                3.022
+``clk``      fast    1.08 to 1.44                1.295
+``fab_clk``  slow    0.50 to 0.60                0.601
+``fab_clk``  fast    0.21 to 0.26                0.250
 ===========  ======  ==========================  ==========================
 
-The insertion is from run r12's models, early at its minimum and late at its
+The insertion is from run r15's models, early at its minimum and late at its
 maximum, from an ideal edge at the clock pin. The mean is the clock arrival of
-run r12's sign-off, which times the clock pins with the SDC's driving cell
+run r15's sign-off, which times the clock pins with the SDC's driving cell
 (``sg13g2_buf_4``) and not from an ideal edge. In that sign-off every port
-register lies within 0.091 ns of its clock's mean in mode ``func`` and within
-0.127 ns in mode ``shift``, both at the slow corner. The worst slew at a clock
+register lies within 0.098 ns of its clock's mean in mode ``func`` and within
+0.120 ns in mode ``shift``, both at the slow corner. The worst slew at a clock
 pin is 78 ps at the typical corner.
 
 The specification's port budgets (3.0 ns on ``tx_*`` and ``coef_*``, 3.3 ns on
@@ -221,7 +221,7 @@ insertion.
 Port timing
 -----------
 
-The table gives the figures of run r12's late models of mode ``func`` for each
+The table gives the figures of run r15's late models of mode ``func`` for each
 port group, with the derates and relative to the edge at the block's clock pin.
 Setup and hold are the worst over the group's bits and both transitions. Clock
 to output is with no load beyond the pin's own capacitance. Up to 1.2 pF it
@@ -233,17 +233,17 @@ the fast one for each 0.1 pF that the chip adds, with a step at some loads
 group    clock   corner   setup (ns)       hold (ns)        clock to output
                                                             (ns)
 =======  ======  =======  ===============  ===============  ================
-tx       clk     slow     -1.58            2.19
-fb       clk     slow     -1.64            2.21
-coef     clk     slow                                       3.57 to 4.09
-pkt      fab     slow     3.49             -0.34            1.07 to 1.57
-scan_in  clk     slow     0.36             2.02
+tx       clk     slow     -1.57            2.18
+fb       clk     slow     -1.63            2.22
+coef     clk     slow                                       3.56 to 4.12
+pkt      fab     slow     3.50             -0.34            1.07 to 1.54
+scan_in  clk     slow     0.34             2.03
 scan_in  fab     slow     0.84             -0.55
-tx       clk     fast     -0.72            0.96
-fb       clk     fast     -0.74            0.97
+tx       clk     fast     -0.71            0.95
+fb       clk     fast     -0.73            0.97
 coef     clk     fast                                       1.53 to 1.71
-pkt      fab     fast     1.29             -0.13            0.45 to 0.62
-scan_in  clk     fast     0.00             0.92
+pkt      fab     fast     1.29             -0.14            0.45 to 0.61
+scan_in  clk     fast     0.00             0.91
 scan_in  fab     fast     0.33             -0.21
 =======  ======  =======  ===============  ===============  ================
 
@@ -251,7 +251,7 @@ A large hold and a negative setup on ``tx`` and ``fb`` follow from the
 insertion, since the block samples about 3.0 ns after the edge reaches its pin
 at the slow corner. The ``scan_in`` pins of the ``clk`` chains have the largest
 setup of the ``clk`` inputs, because the first flop of a chain can sit far from
-its pin (2.6 mm east of ``scan_in[6]`` in run r12's final database). In mode
+its pin (2.6 mm east of ``scan_in[6]`` in run r15's final database). In mode
 ``func`` ``scan_out`` is held low and ``scan_en`` and ``scan_mode`` are
 constant, so the models of that mode give them no arcs. The reset inputs carry
 only the bound of one core period that the SDC sets on them.
@@ -308,7 +308,7 @@ chain  clock        flops
 7      ``fab_clk``  254
 =====  ===========  ==========
 
-The chain lengths are those of the committed chain view, and run r12's
+The chain lengths are those of the committed chain view, and run r15's
 floorplan check traced the same lengths in the final database. Chain ``n``
 runs from ``scan_in[n]`` to ``scan_out[n]``, and
 ``tansy_dpd_scan_chains.txt`` lists its flops in order from ``scan_in``. Each
@@ -326,17 +326,36 @@ BIST.
 What is not signed off
 ----------------------
 
-Release 1.3 passes sign-off with the release bars and an empty pending list
-(run r13, SIGNOFF PASS, 31 checks passed). Nothing that sign-off checks is open.
+Run r15's sign-off record ran every check but drc, and all 29 passed
+(SIGNOFF PARTIAL, since drc was left to a run of its own). That drc run, on
+the same GDS, passed. The pending list is empty.
 
 Sign-off leaves these parts unchecked.
 
 * The SRAMs are black boxes in DRC and LVS, and density is not checked. A
   release run leaves out the kit's extra DRC rules on a block of over 10,000
-  cells. Run r12's drc check ran them with the main rules (862 KLayout
+  cells. Run r15's drc check ran them with the main rules (862 KLayout
   rules) on the same GDS, and it passed with no marker in any report, at the
-  SRAMs' edges included. No two SRAMs are closer than 1.92 um, and the SRAM
-  rows lie 11.34 um inside the north and south die edges. The router's own checker skips some ``LEF58_ENCLOSURE`` rules of the LEF.
+  SRAMs' edges included. In run r15's final database no two SRAMs are closer
+  than 1.92 um, and the SRAM rows lie 11.34 um inside the north and south die
+  edges. The router's own checker skips some ``LEF58_ENCLOSURE`` rules of the
+  LEF.
+* Sign-off's antenna check (``check_antennas``) sees of an SRAM only what its
+  LEF states, so it misses the SRAM's own metal behind each pin. It also lets
+  a driver protect every layer of its net, even below the layer on which the
+  driver joins it. The own check ``scripts/check_antenna.py`` stands in for
+  it. It runs a strict copy of the kit's antenna deck on the whole GDS, the
+  SRAMs' metal and gates included, and found no marker in its 31 rule
+  categories on run r15's GDS. On release 1.3's layout (run r14) the same
+  deck marked ten gates inside the SRAMs, on five nets with cumulative ratios
+  of up to 246.2 against the kit's 200. The flow therefore puts an antenna
+  diode (``sg13g2_antennanp``, named ``sram_diode_*``) on the net of every
+  SRAM input that logic drives and beside every gate that an SRAM output
+  drives. Run r15 placed 576 after the repairs at global route and 3 more in
+  its ECO round. In its final database the input diodes stand just outside
+  the 20 um keep-out, 10 to 75 um from their pins (median 33.5 um), and the
+  others 3 to 56 um from their gates (median 7 um). Tied pins (``A_DLY``,
+  ``A_BM`` and the BIST port) have a tie cell beside them and no diode.
 * Equivalence compares the netlist with the RTL with ``scan_en`` and
   ``scan_mode`` at 0 and leaves ``scan_out`` out. The chains are covered by
   the flow's own shift simulation through every chain instead.
@@ -345,13 +364,13 @@ Sign-off leaves these parts unchecked.
 The models have this known limit.
 
 * Flat timing of a port buffer's output steps up where OpenSTA's delay
-  calculator stops reducing the load to an effective capacitance. In run r12's
+  calculator stops reducing the load to an effective capacitance. In run r15's
   late models of mode ``func`` clock to output rises by up to 0.072 ns at the
   slow corner (``pkt_out_data[7]`` falling at 1.18 pF) and 0.071 ns at the
-  fast one (``pkt_out_data[28]`` falling at 1.09 pF) between two loads 4 fF
+  fast one (``pkt_out_data[28]`` falling at 1.10 pF) between two loads 4 fF
   apart, and by up to 0.053 ns on ``coef_*``. Steps of more than 0.01 ns
   within 6 fF lie between 0.21 and 1.18 pF, on 43 of the 72 outputs at the
-  slow corner and on 58 at the fast one. In the early models and in those of
+  slow corner and on 59 at the fast one. In the early models and in those of
   mode ``shift``, ``scan_out`` included, the steps are at most 0.072 ns too.
   The generators follow the steps with extra load points, so the models agree
   with flat timing there. A chip tool with another delay calculator can differ
