@@ -276,3 +276,25 @@ standard-cell area with the eight SRAMs, without fill.
      - 1,692,542 (with macros)
      - +0.212
      - ``r13_release.rst``
+   * - r14
+     - 2026-12-27
+     - release 1.3's sources (9568be1) rebuilt from a clean clone to GDS, equal to r13 at every stage; no sign-off run. The strict antenna deck on its GDS failed with 50 markers on five SRAM input nets (up to 246.2 against 200)
+     - +0.018 (flow)
+     - 0.000 (flow)
+     - +0.127 (flow)
+     - 0
+     - not run (strict antenna deck: 50 markers)
+     - 1,692,542 (with macros)
+     - +0.212
+     - ``r14_antenna_baseline.rst``
+   * - r15
+     - 2026-12-27
+     - antenna diodes at the SRAM pins: global route to GDS and views, own checks, sign-off with --record (every check but drc, SIGNOFF PARTIAL) and drc alone with the kit's extra rules; the strict antenna deck found 0 markers
+     - +0.025
+     - 0.000
+     - +0.128
+     - 0
+     - 0 (with the kit's extra rules)
+     - 1,695,675 (with macros)
+     - +0.220
+     - ``r15_sram_diodes.rst``
