@@ -6,12 +6,12 @@ Tansy-DPD integration notes
 chains. These notes give what the chip needs to place, supply, clock, time and
 test it. The ports, the packet protocol and the registers are in the interface
 notes (Tansy-DPD interface). The figures are those of release 1.4. Run r15 is
-its record run, and run r16, a rebuild from a clean checkout, is its release
-run. Figures read from the committed views (abstract, timing models, pin
-order, scan chains and SDC) are those of run r15's build, which wrote each
-committed file byte for byte. Figures of the sign-off checks (power, IR drop,
-the clocks' mean arrival and port skew) are those of run r15's sign-off.
-Figures measured on run r15's final database or GDS say so.
+its record run, and run r16, a rebuild of the same sources from a clean
+checkout, is its release run. Figures read from the committed views (abstract,
+timing models, pin order, scan chains and SDC) are those of run r15's build,
+which wrote each committed file byte for byte. Figures of the sign-off checks
+(power, IR drop, the clocks' mean arrival and port skew) are those of run
+r15's sign-off. Figures measured on run r15's final database or GDS say so.
 
 Views
 -----
@@ -326,9 +326,9 @@ BIST.
 What is not signed off
 ----------------------
 
-Run r15's sign-off record ran every check but drc, and all 29 passed
-(SIGNOFF PARTIAL, since drc was left to a run of its own). That drc run, on
-the same GDS, passed. The pending list is empty.
+Release 1.4 passes sign-off with the release bars and an empty pending list
+(run r16, SIGNOFF PASS, 31 checks passed), and its six own checks pass.
+Nothing that sign-off checks is open.
 
 Sign-off leaves these parts unchecked.
 
@@ -341,9 +341,10 @@ Sign-off leaves these parts unchecked.
   edges. The router's own checker skips some ``LEF58_ENCLOSURE`` rules of the
   LEF.
 * Sign-off's antenna check (``check_antennas``) sees of an SRAM only what its
-  LEF states, so it misses the SRAM's own metal behind each pin. It also lets
-  a driver protect every layer of its net, even below the layer on which the
-  driver joins it. The own check ``scripts/check_antenna.py`` stands in for
+  LEF states, so it misses the SRAM's own metal behind each pin, about 63 of
+  the kit's cumulative ratio of 200 on an address pin. The kit's own antenna
+  deck lets any diffusion on a net protect every layer, even below the layer
+  on which it joins the net. The own check ``scripts/check_antenna.py`` stands in for
   it. It runs a strict copy of the kit's antenna deck on the whole GDS, the
   SRAMs' metal and gates included, and found no marker in its 31 rule
   categories on run r15's GDS. On release 1.3's layout (run r14) the same

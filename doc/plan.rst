@@ -557,9 +557,9 @@ fills 52% of the core.
   then legalized. The flow adds them after the repairs at global route, 352 at
   SRAM inputs and 224 at gates on ``A_DOUT`` in run r15, and the ECO rounds
   add one wherever a repair leaves such a pin without a diode within 60 um.
-  ``check_antennas`` counts neither the SRAM's own wire behind its pin nor
-  which metal first joins a driver to the net, so without the diodes the GDS
-  held SRAM input nets over the kit's cumulative ratio of 200. The tied pins
+  ``check_antennas`` leaves out the SRAM's own wire behind the pin, about 63
+  of the kit's cumulative ratio of 200 on an address pin, so without the
+  diodes the GDS held SRAM input nets over that ratio. The tied pins
   (``A_DLY``, ``A_BM`` and the BIST port) each have a tie cell of their own
   beside them and get no diode. An input's diode stands below the 20 um
   keep-out, 10 to 75 um from its pin (median 34 um) in run r15.

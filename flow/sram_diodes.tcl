@@ -1,6 +1,6 @@
 # SRAM PIN DIODES
-# check_antennas leaves out the SRAM's own wire behind each pin, and counts a driver that joins a
-# net only on a higher metal, so nets at the SRAM pins can break the kit's antenna ratio in the GDS
+# check_antennas leaves out the SRAM's own wire behind each pin, about 63 of the kit's cumulative
+# antenna ratio of 200 on an address pin, so nets at the SRAM pins can break that ratio in the GDS
 # while it passes. Every SRAM input that logic drives, and every gate that an SRAM output drives,
 # gets an sg13g2_antennanp on its net, put at the pin and then legalized. The 20 um keep-out along
 # each SRAM's pin edge puts the input diodes 10 to 75 um from their pins. A pin tied to a constant

@@ -3,12 +3,11 @@ r14: release 1.3's layout rebuilt, and the strict antenna deck on its GDS
 
 Sign-off's antenna check runs ``check_antennas``, which sees of an SRAM only
 what its LEF states, and the kit's antenna deck lets any diffusion on a net
-protect every metal layer, even one below the layer that first joins a driver
-to the net. Neither counts the SRAM's own metal behind an input pin together
-with the block's wire on the lower layers. This run rebuilt release 1.3's
-layout and read its GDS with a strict copy of the kit's deck, in which a
-layer's metal is left out of the cumulative ratio only where at least
-0.16 um2 of diffusion joins the net through that layer or one below it.
+protect every metal layer, even one below the layer that first joins it to
+the net. This run rebuilt release 1.3's layout and read its GDS with a strict
+copy of the kit's deck, in which a layer's metal is left out of the
+cumulative ratio only where at least 0.16 um2 of diffusion joins the net
+through that layer or one below it.
 
 The run
 -------
@@ -41,25 +40,30 @@ threads, 11:38 to 11:56. It failed::
     31 rule categories, 50 markers
     check_antenna: 50 antenna markers in .../flow/6_final.gds
 
-Each marker is a gate inside an SRAM. Ten gates on five nets break the
+Each marker is a gate inside an SRAM, two gates to a net. Five nets break the
 cumulative ratio of 200 from Metal3 up, the same ratio on each layer since
-nothing above Metal3 adds to it:
+nothing above Metal3 adds to it. The pins were found by matching each net's
+Metal3 ratio in ``check_antennas -verbose`` on this run's final database
+(equal to the second decimal):
 
-================  =============================  ========  ======  ==========
-SRAM              two gates at (um)              Metal1-2  Metal3  cumulative
-================  =============================  ========  ======  ==========
-composite bank 3  x = 2362.47, y = 760.2, 762.0  69.6      176.7   246.2
-composite bank 3  x = 2362.47, y = 755.8, 757.6  56.4      176.9   233.3
-feedback bank 3   x = 2374.20, y = 101.5, 103.3  42.9      179.9   222.8
-feedback bank 0   x = 1155.68, y = 122.7, 124.6  11.2      195.8   207.0
-feedback bank 3   x = 2462.00, y = 122.7, 124.6  12.3      193.8   206.1
-================  =============================  ========  ======  ==========
+==============================  ========  ======  ==========  ==============
+SRAM pin                        Metal1-2  Metal3  cumulative  check_antennas
+==============================  ========  ======  ==========  ==============
+composite bank 3 ``A_ADDR[7]``  69.6      176.7   246.2       183.2
+composite bank 3 ``A_ADDR[6]``  56.4      176.9   233.3       177.6
+feedback bank 3 ``A_ADDR[1]``   42.9      179.9   222.8
+feedback bank 0 ``A_DIN[26]``   11.2      195.8   207.0
+feedback bank 3 ``A_DIN[20]``   12.3      193.8   206.1
+==============================  ========  ======  ==========  ==============
 
 The Metal1-2 part holds the SRAM's own wire from the gate to its pin and the
 block's wire on those layers. The Metal3 part is the block's route, with no
-driver or diode joined below Metal4. The check names the gate's place, not the
-XX
-``A_ADDR[6]`` and ``A_ADDR[7]`` pins (x = 2364.41 and 2365.43 um).
+driver or diode joined below Metal4. ``check_antennas`` counts the block's
+wire only: on ``A_ADDR[7]`` it gives 6.51 on Metal2, 176.67 on Metal3 and a
+cumulative 183.19 against 200, and on Metal4, where the driver (a repair
+buffer) joins, a limit of 28,272. So the SRAM's own wire behind that pin is
+about 63 of the ratio. The last column gives its cumulative Metal3 figure for
+the two nets that were read in full.
 
 ``scripts/report_sram_diodes.tcl`` on this run's final database fails too:
 573 of the 576 pins that the new flow gives a diode have none on their net.

@@ -5,7 +5,7 @@ Run r14 (``r14_antenna_baseline.rst``) showed that release 1.3's GDS breaks
 the kit's cumulative antenna ratio of 200 on five SRAM input nets (up to
 246.2 from Metal3 up), once the SRAM's own wire counts and a driver protects
 only the layers from the one that joins it. The flow's ``check_antennas``
-counts neither, and reported 0 nets on that layout.
+leaves out the SRAM's own wire and reported 0 nets on that layout.
 
 The fix
 -------
