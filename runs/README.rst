@@ -298,3 +298,14 @@ standard-cell area with the eight SRAMs, without fill.
      - 1,695,675 (with macros)
      - +0.220
      - ``r15_sram_diodes.rst``
+   * - r16
+     - 2026-12-27
+     - release 1.4: a clean checkout of 07ffc8f, synthesis to GDS and views, own checks beside sign-off with --release (SIGNOFF PASS, every figure equal to r15's record; own checks 6 of 6, the strict antenna deck 0 markers)
+     - +0.025
+     - 0.000
+     - +0.128
+     - 0
+     - 0 (the kit's extra rules not run)
+     - 1,695,675 (with macros)
+     - +0.220
+     - ``r16_release.rst``
