@@ -1,3 +1,236 @@
+Tansy-DPD release 1.4
+=====================
+
+Release 1.4 has release 1.3's RTL, floorplan and clock tree, with an antenna
+diode on every SRAM input that logic drives and beside every gate that an
+SRAM output drives. Release 1.3's GDS held five SRAM input nets over the
+kit's cumulative antenna ratio of 200 (up to 246.2, run r14), once the SRAM's
+own metal counts and a driver protects only the layers from the one that
+joins it to the net. Sign-off's antenna check does not see these nets, so a
+new own check, a strict copy of the kit's antenna deck on the whole GDS,
+stands in for it. The layout, netlist and timing views are new from global
+route on. It is commit 07ffc8f. The commits after it change only
+``README.md``, ``doc/``, ``runs/`` and the opening comment of
+``flow/sram_diodes.tcl``. Run r16 is its release run: a clean
+checkout of that commit with an empty build folder, and one ``make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--release``. It rebuilt every stage from synthesis
+to GDS and the views, and ran the own checks beside the whole sign-off with
+the release bars, which compare the run's figures with the record of run r15
+in ``runs/signoff.csv``::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed
+    PASS  rebuilt      16 of 16 items passed
+    PASS  design       14 of 14 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  power        4 of 4 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  rtl          6 of 6 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS tansy_dpd: 31 passed; not applicable: frozen, levels, faults
+
+``signoff/pending`` is empty, and the own checks passed 6 of 6. The run record
+is ``runs/r16_release.rst``.
+
+The change
+----------
+
+* ``flow/sram_diodes.tcl`` puts an ``sg13g2_antennanp`` on the net of every
+  SRAM input that logic drives (``A_CLK``, ``A_MEN``, ``A_WEN``, ``A_REN``,
+  ``A_ADDR``, ``A_DIN``) and of every gate that an SRAM's ``A_DOUT`` drives,
+  at the pin and then legalized. The global route stage adds 576 after its
+  repairs, and the ECO round adds 3 where a pin had none within 60 um. The
+  tied pins (``A_DLY``, ``A_BM``, the BIST port) have a tie cell of their own
+  beside them and get none. The input diodes stand 10 to 75 um from their
+  pins, beyond the 20 um keep-out.
+* ``scripts/check_antenna.py``, a new own check, writes a copy of the kit's
+  ``antenna.drc`` at run time in which a driver or diode protects a layer
+  only once that layer or one below it joins it to the net, runs it on the
+  whole GDS with the SRAMs' metal and gates, and fails on any marker. It
+  found 50 markers on release 1.3's layout (run r14) and none on this one.
+  The own checks now run side by side, beside the sign-off run.
+* The RTL, floorplan, placement and clock tree are release 1.3's, so the
+  function, the bench, the vectors, the LEF, the pin order files and the
+  scan chain view are unchanged.
+
+Figures
+-------
+
+The figures of run r16's sign-off, which equal run r15's record, and of its
+own checks:
+
+========================================  ====================
+figure                                    value
+========================================  ====================
+setup slack, slow corner, mode func       +0.025 ns, TNS 0
+hold slack, worst corner                  +0.128 ns (fast)
+setup slack, mode shift, slow             +5.024 ns
+slew, capacitance, fanout                 0 pins over
+static IR drop, ``VDD``                   0.100% (1.20 mV)
+static IR drop, ``VSS``                   0.210% (2.52 mV)
+power at the workload                     75.9 mW
+clock network power                       23.3 mW
+clock skew, slow corner                   0.518 ns
+update latency                            36,441 cycles
+accumulate loop, setup / hold             +0.220 / +0.137 ns
+strict antenna deck                       0 markers
+flops in the scan chains (own check)      7,914
+placed cells                              89,421
+standard-cell area                        1,299,767 um2
+placed utilization                        61.12%
+wire length                               4,414,365 um
+DRC, LVS, antennas, router                clean, matched
+line / branch coverage                    98.6% / 97.6%
+mutants caught                            29 of 30, 19 of 20
+chains on ``clk``                         1,094 or 1,095 flops
+========================================  ====================
+
+The worst paths in sign-off's timing of mode ``func``:
+
+* setup +0.025 ns at the slow corner, in the solver, from
+  ``u_solver.control_5[8]`` to ``u_solver.gen_next[3].low_part[6]``;
+* hold +0.128 ns at the fast corner, from
+  ``u_condition.corrected_re_high[5]`` to the scan input of
+  ``u_accum.gen_entry[25].value_im[2]``, as in release 1.3.
+
+Views
+-----
+
+The views are written by ``make views`` from the final database, each timing
+model in a session with only its own corner and mode loaded. The 16 small
+views are committed under ``views/``, and sign-off's rebuilt check found each
+equal to the one that run r16 built. The GDS, the SPEF files and the netlist
+are build outputs, identified by their checksums from run r16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - sha256
+   * - GDS
+     - ``build/flow/6_final.gds``
+     - ``01bb7b96a07377ba0ad5f6cc1941ff80e26c03575fe9a7cd8c2fd4152e6387d8``
+   * - netlist
+     - ``build/flow/views/tansy_dpd.v``
+     - ``3fb799baf9c7b55bfb5156eb2e1a71e2105180fc10233f46b592c3a3d9bc35f8``
+   * - SPEF, slow corner
+     - ``build/flow/views/tansy_dpd_slow.spef``
+     - ``4f89578020184da1d7769c5fbe3ab2f5ea565df7d86908057ac7483db422b4f8``
+   * - SPEF, fast corner
+     - ``build/flow/views/tansy_dpd_fast.spef``
+     - ``e152c866d8f40a4306001279261a16fb333e8310100f5957221c103b82cb7383``
+   * - abstract LEF
+     - ``views/tansy_dpd.lef``
+     - ``18066a910a5210eba717ed10cffc411de0cd06b066d291e022661de8aa192dab``
+   * - Liberty, func, slow, late
+     - ``views/tansy_dpd_slow.lib``
+     - ``d0ab1b9f9f7b60fdf6c8c680b36c6c0efecbcececac3d2ca8b9bc888907daa5e``
+   * - Liberty, func, slow, early
+     - ``views/tansy_dpd_slow_early.lib``
+     - ``3a7f86ae00c85a62a6ff5afc0351d481dee61be31a2eea1022395d42911e3cd3``
+   * - Liberty, func, fast, late
+     - ``views/tansy_dpd_fast.lib``
+     - ``758426834147ad3380a96cd7bfdd3d69014b5632e4ab7dd7c3ee4eb99cb4d523``
+   * - Liberty, func, fast, early
+     - ``views/tansy_dpd_fast_early.lib``
+     - ``4ad721bb6482307e3f8b63b4c6e6ddbeba368561db4650b14865bb7b2dc3561e``
+   * - Liberty, shift, slow, late
+     - ``views/tansy_dpd_shift_slow.lib``
+     - ``6d734d247ece94c468ff2abbb8f518f7d9ff8ed26980345a713b9aeac2b75e53``
+   * - Liberty, shift, slow, early
+     - ``views/tansy_dpd_shift_slow_early.lib``
+     - ``480d84537bee9e2e83bacc3a60eeba05c3db34a9b04af94231011a2f7945eaa4``
+   * - Liberty, shift, fast, late
+     - ``views/tansy_dpd_shift_fast.lib``
+     - ``fe03420d72dd849c0aac20fd64faed1aa6c04f11041f414ae7b907aa780eb158``
+   * - Liberty, shift, fast, early
+     - ``views/tansy_dpd_shift_fast_early.lib``
+     - ``f00cfa6995af6860379c17b87b76d38c310fdb019ebf5d4dacb5e8ac2c3ad5c3``
+   * - SDC, func, slow
+     - ``views/tansy_dpd_func_slow.sdc``
+     - ``19867cc25bba1173b26a785476b64b2c0194e16e17d879e5cb87460a227d84a7``
+   * - SDC, func, fast
+     - ``views/tansy_dpd_func_fast.sdc``
+     - ``83a3774013c6a7c10d41ea75a4c40bd91c036a0c040e568056910693ab1af6d1``
+   * - SDC, shift, slow
+     - ``views/tansy_dpd_shift_slow.sdc``
+     - ``6ddb074989f315b2ea46f70f261d5a7ff6abe543741e3c21e1ac94c936ad2560``
+   * - SDC, shift, fast
+     - ``views/tansy_dpd_shift_fast.sdc``
+     - ``49d941d7cc45aac39ef1b405ea0d097547a1923ece744dd35c8f4f282386ed08``
+   * - pin order, north
+     - ``views/tansy_dpd_pins_north.txt``
+     - ``aab806a1f17f7b123f4ac4e6bf7d8801dfc2e5644836ffbc890c2febd7fc9643``
+   * - pin order, south
+     - ``views/tansy_dpd_pins_south.txt``
+     - ``7445e6d7873872d799763b5fd6612a262ece28af2505900bd4507c317933c1ac``
+   * - scan chains
+     - ``views/tansy_dpd_scan_chains.txt``
+     - ``650c403c0f54823b208b9f03ff5f66cb8ef2b5b0f12f81dbd2d767c3abb5fc5e``
+
+Known limitations
+-----------------
+
+* Setup at the slow corner is +0.025 ns, in the solver's next-set registers.
+  The accumulator file's entry select closes at +0.103 ns on the flow's
+  extraction. The own accumulate-loop check times entry-to-entry paths only
+  (+0.220 ns); sign-off's slack check times the select paths.
+* Sign-off's antenna check sees of an SRAM only what its LEF states. The own
+  strict antenna check stands in for it. The diodes of the SRAM inputs stand
+  10 to 75 um from their pins, and the router decides on which metal each
+  joins its net, so only that check on the whole GDS shows that the nets
+  pass. It fails on any marker over the ratio of 200, and it runs in ``make
+  signoff`` only, not in CI.
+* The coefficient port's ``running`` flag and ``coef_write`` are one flop in
+  the netlist, since their next states are equal, so the port register at the
+  north pins also drives the step counter and the word select's enable.
+* Sign-off treats the SRAMs as black boxes in DRC and LVS and does not check
+  density. With the release bars it ran none of the kit's extra DRC rules (a
+  release of over 10,000 cells); run r15 ran them on its build of the same
+  sources, with no marker. Equivalence is checked with scan off; the chains
+  are covered by the own scan shift simulation through every chain. Power has
+  no glitch component and the IR drop is static, from the feed points of
+  ``signoff/tansy_dpd.power.toml`` at a 150 um pitch on the TopMetal1 straps.
+* Flat timing of a port buffer steps in clock to output where OpenSTA's
+  effective capacitance switches. The models follow the steps with extra load
+  points, but a chip tool with another delay calculator can differ by up to
+  one step near those loads.
+* The global route estimate was last correlated with the routed layout on
+  release 1.0's run r5 (0.110 ns of mean absolute gap over the worst 200
+  endpoints, against an aim of well under 0.1 ns).
+* The lanes and the basis unit are placed east of the conditioning unit, not
+  at the centre as the floorplan plans.
+* Two bench mutants survive and change no port; each has a proof on its
+  unit (``formal/run_mutant_proofs.py``).
+* The locked bench reads its vectors from ``build/eco1/tests/cases``, which
+  make fills from ``tests/cases``.
+
 Tansy-DPD release 1.3
 =====================
 
@@ -185,6 +418,11 @@ are build outputs, identified by their checksums from run r13:
 Known limitations
 -----------------
 
+* Its GDS holds five SRAM input nets over the kit's cumulative antenna ratio
+  of 200 (up to 246.2), once the SRAMs' own metal counts and a driver
+  protects only the layers from the one that joins it (run r14, which rebuilt
+  this release). Sign-off's antenna check does not see them. Release 1.4
+  mends it.
 * Setup at the slow corner is +0.018 ns, on the accumulator file's entry
   select. The own accumulate-loop check times entry-to-entry paths only
   (+0.212 ns); sign-off's slack check times the select paths.
