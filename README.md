@@ -11,23 +11,32 @@ writes the six new coefficients to the predistortion actuator in the transmit
 path. It is one flat IHP SG13G2 hard macro, top module `tansy_dpd`, clocked at
 135 MHz, with eight 256x32 SRAMs.
 
-![Routed layout of release 1.3 (run r12)](runs/r12_routed.png)
+![Routed layout of release 1.4 (run r15)](runs/r15_routed.png)
 
-Release 1.3 is signed off. It is rebuilt and checked by one
+Release 1.4 is signed off. It is rebuilt and checked by one
 
     make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release
 
 from a clean checkout. The release notes are in `doc/release.rst`.
 
-* **Release 1.3** (commit 54ad477, run r13; later commits change only this
-  README, `doc/` and `runs/`) has release 1.2's RTL and flow, with the SRAM
-  banks of each row placed 1.92 um apart so that no two SRAMs abut. Run r13
-  (`runs/r13_release.rst`) was one `make signoff NUM_CORES=8
+* **Release 1.4** (commit 07ffc8f, run r16; later commits change only this
+  README, `doc/`, `runs/` and the opening comment of `flow/sram_diodes.tcl`)
+  has release 1.3's RTL, floorplan and clock tree, with an antenna diode on
+  every SRAM input that logic drives and beside every gate that an SRAM output
+  drives, and a new own check: the kit's antenna deck made strict, on the
+  whole GDS with the SRAMs' own metal. That check found 50 markers on release
+  1.3's layout (run r14) and none on this one. Run r16
+  (`runs/r16_release.rst`) was one `make signoff NUM_CORES=8
   SIGNOFF_FLAGS=--release` from a clean checkout: every stage from synthesis
-  to GDS and the views, the five own checks and the whole sign-off with the
-  release bars. It ended in `SIGNOFF PASS tansy_dpd: 31 passed; not
-  applicable: frozen, levels, faults`, with `signoff/pending` empty and every
-  figure equal to the record of run r12 in `runs/signoff.csv`.
+  to GDS and the views, then the six own checks beside the whole sign-off with
+  the release bars. It ended in `SIGNOFF PASS tansy_dpd: 31 passed; not
+  applicable: frozen, levels, faults`, with the own checks 6 of 6,
+  `signoff/pending` empty and every figure equal to the record of run r15 in
+  `runs/signoff.csv`.
+* **Release 1.3** (commit 54ad477, run r13) has release 1.4's RTL with no
+  SRAM pin diodes. Its GDS holds five SRAM input nets over the kit's
+  cumulative antenna ratio of 200 (up to 246.2, run r14), which sign-off's
+  antenna check does not see.
 * **Release 1.2** (commit cd5cd1e, run r11), **release 1.1** (commit 9d735a5,
   run r9, release 1.0's layout with ECO 1) and **release 1.0** (commit
   88fb316, run r7) came before. The release notes keep their verdicts,
@@ -43,31 +52,32 @@ current sources already hold their changes.
 ## Targets and results
 
 Each figure names the run that gave it. The run records are in `runs/`. Run
-r12 is the `--record` run of the current layout, and run r13 the release run;
-both build with `NUM_CORES=8` from the same sources. Run r13 built the same
+r15 is the `--record` run of the current layout, and run r16 the release run.
+Both build with `NUM_CORES=8` from the same sources. Run r16 built the same
 final DEF and every committed view byte for byte again, and its sign-off
-figures equal run r12's record. Run r12's drc ran the kit's extra rules as
+figures equal run r15's record. Run r15's drc ran the kit's extra rules as
 well, on its own beside the record run.
 
-| target | limit | release 1.3 | run |
+| target | limit | release 1.4 | run |
 |---|---|---|---|
-| update latency, trigger to `coef_commit` | 38,000 cycles | 36,441 cycles | r12, r13 (sign-off bench) |
-| full updates bit-exact against the model | all | every bench run bit-exact, on RTL and on the synthesized and final netlists | r12, r13 (bench 16 of 16, gatesim 24 of 24) |
-| accumulate loop setup slack, slow corner | >= 0 ns, no exception | +0.212 ns entry to entry, +0.018 ns from the entry select, extracted | r12, r13 (own check; sign-off slack) |
-| accumulate loop hold slack, fast corner | >= 0 ns | +0.135 ns, extracted | r12, r13 (own check) |
-| core clock, slow corner with OCV | 7.407 ns | setup +0.018 ns, TNS 0 | r12, r13 (sign-off slack) |
-| hold, every corner and mode | >= 0 ns | worst +0.127 ns (fast) | r12, r13 (sign-off slack) |
-| fabric clock and scan shift | 20 ns, 50 ns | met, shift setup +5.024 ns | r12, r13 (sign-off slack) |
-| slew, capacitance, fanout | Liberty's | met | r12, r13 (sign-off electrical) |
-| a buffer at each port | every port | met | r12, r13 (sign-off electrical) |
-| starting utilization | 52% | 52.66% | r12, r13 (floorplan check) |
-| outline | 4:1 strip, fixed at RTL freeze | 3386.88 x 846.72 um, unchanged since the freeze | r12, r13 (floorplan check, goals) |
-| static IR drop | 3% per rail | 0.0995% on VDD (1.19 mV), 0.210% on VSS (2.52 mV) | r12, r13 (sign-off ir) |
-| DRC, LVS, antennas | clean | 0 DRC markers in the kit's decks, none at an SRAM edge (with the kit's extra rules in r12; a release runs without them), LVS matched, 0 antenna nets, 0 router violations | r12, r13 (sign-off) |
-| line and branch coverage | 90% | 98.6% and 97.6% | r12, r13 (sign-off coverage) |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r12, r13 (sign-off mutants) |
-| standard cells (estimate) | about 32,000 planned | 66,023 logic cells at synthesis, 88,845 placed with buffers and clock tree | r12, r13 |
-| power, workload | | 75.8 mW, 23.3 mW of it in the clock network | r12, r13 (sign-off power) |
+| update latency, trigger to `coef_commit` | 38,000 cycles | 36,441 cycles | r15, r16 (sign-off bench) |
+| full updates bit-exact against the model | all | every bench run bit-exact, on RTL and on the synthesized and final netlists | r15, r16 (bench 16 of 16, gatesim 24 of 24) |
+| accumulate loop setup slack, slow corner | >= 0 ns, no exception | +0.220 ns entry to entry, +0.103 ns from the entry select, extracted | r15, r16 (own check), r15 (flow's extraction) |
+| accumulate loop hold slack, fast corner | >= 0 ns | +0.137 ns, extracted | r15, r16 (own check) |
+| core clock, slow corner with OCV | 7.407 ns | setup +0.025 ns, TNS 0 | r15, r16 (sign-off slack) |
+| hold, every corner and mode | >= 0 ns | worst +0.128 ns (fast) | r15, r16 (sign-off slack) |
+| fabric clock and scan shift | 20 ns, 50 ns | met, shift setup +5.024 ns | r15, r16 (sign-off slack) |
+| slew, capacitance, fanout | Liberty's | met | r15, r16 (sign-off electrical) |
+| a buffer at each port | every port | met | r15, r16 (sign-off electrical) |
+| starting utilization | 52% | 52.66% | r15, r16 (floorplan check) |
+| outline | 4:1 strip, fixed at RTL freeze | 3386.88 x 846.72 um, unchanged since the freeze | r15, r16 (floorplan check, goals) |
+| static IR drop | 3% per rail | 0.100% on VDD (1.20 mV), 0.210% on VSS (2.52 mV) | r15, r16 (sign-off ir) |
+| DRC, LVS, antennas | clean | 0 DRC markers in the kit's decks (with the kit's extra rules in r15, which a release leaves out), LVS matched, 0 antenna nets, 0 router violations | r15, r16 (sign-off) |
+| antennas with the SRAMs' own metal | cumulative ratio 200 | 0 markers of the strict antenna deck on the whole GDS (50 on release 1.3's layout, up to 246.2) | r15, r16 (own check), r14 |
+| line and branch coverage | 90% | 98.6% and 97.6% | r15, r16 (sign-off coverage) |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r15, r16 (sign-off mutants) |
+| standard cells (estimate) | about 32,000 planned | 66,023 logic cells at synthesis, 89,421 placed with buffers, clock tree and 579 SRAM pin diodes | r15, r16 |
+| power, workload | | 75.9 mW, 23.3 mW of it in the clock network | r15, r16 (sign-off power) |
 
 The planned cell count was an estimate. The specification's section on unit
 sizes gives each unit as synthesized on its own beside the first estimate:
@@ -86,54 +96,69 @@ floorplan check fails on any other outline. The specification (section RTL freez
 Each change after the freeze names the report or the interface rule that
 called for it in its commit message and was proved equal to its earlier form
 or, where it changes what the ports show, checked by the bench at cycle level.
-They fill the same outline: run r12 started at 52.66%.
+They fill the same outline: run r15 started at 52.66%.
 
 ## Open items and weaknesses
 
-* Setup at the slow corner is +0.018 ns (runs r12 and r13), on the
-  accumulator file's entry select, from the select copy
-  `gen_entry[0].mux_select[0]` to bit 32 of entry 12. The flow's ECO rounds
-  took the routed layout from -0.096 ns to that figure, and the stage stops
-  at the first round that leaves no setup, hold, slew or capacitance miss, so
-  it seeks no further margin. The margin is 18 ps.
-* The own accumulate-loop check times entry-to-entry paths only (+0.212 ns in
-  run r12). The paths from the file's `mux_select` registers to the entries,
-  the worst of the design at +0.018 ns, are not in its figure; sign-off's
-  slack check times them.
+* Setup at the slow corner is +0.025 ns (run r15's sign-off), in the
+  solver, from `u_solver.control_5[8]` to bit 6 of next-set word 3. The
+  flow's ECO round took the routed layout from -0.025 ns to that figure, and
+  the stage stops at the first round that leaves no setup, hold, slew or
+  capacitance miss, so it seeks no further margin. The margin is 25 ps. The
+  worst path of release 1.3, the accumulator file's entry select, closes at
+  +0.103 ns on the flow's extraction of run r15.
+* The own accumulate-loop check times entry-to-entry paths only (+0.220 ns in
+  run r15). The paths from the file's `mux_select` registers to the entries
+  (+0.103 ns) are not in its figure; sign-off's slack check times them.
+* Sign-off's antenna check runs `check_antennas`, which sees of an SRAM only
+  what its LEF states and leaves out the SRAM's own wire behind each pin. It
+  passed release 1.3, whose GDS holds five SRAM input nets over the kit's
+  cumulative ratio of 200 (up to 246.2, run r14) once that wire counts. The own strict
+  antenna check stands in for it, and the flow puts a diode on each driven
+  SRAM input and each gate on an SRAM output. The input diodes stand 10 to
+  75 um from their pins, beyond the 20 um keep-out (run r15), and the router
+  decides on which metal each one joins its net, so only the strict check on
+  the whole GDS shows that the nets pass. The tied SRAM pins get no diode.
+* The strict antenna check fails on any marker over the ratio of 200. It
+  reads the whole GDS and took about 17 minutes on 4 threads (run r15), so
+  it runs in `make signoff` and not in CI.
 * The coefficient port's `running` flag and `coef_write` have the same next
   state, so synthesis keeps one flop for both, at the north pins. It drives
   the step counter and the enables of the word select at the west end and of
-  the port registers. The coefficient write sequence's worst path, from the
-  word select at the west end through the word mux to the pins, closes at
-  +1.178 ns on the flow's extraction (run r12).
+  the port registers. The coefficient write sequence's worst path runs from
+  `coef_write` through the port registers' enable, west to the word mux at
+  x = 336 um and back to the pins, 3,794 um along its pins, and closes at
+  +1.151 ns on the flow's extraction (run r15).
 * The clock insertion is 3.22 ns on average at the slow corner after the tree
-  (run r12), over the aim of 3 ns, with a maximum of 3.45 ns. The gated
-  groups take 507 balancing buffers.
+  (runs r12 and r15, which build the same tree), over the aim of 3 ns, with a
+  maximum of 3.45 ns. The gated groups take 507 balancing buffers.
 * Global route reads the design within 0.029 ns of the routed layout on
   average over the worst 200 endpoints of run r5 (release 1.0's layout), but
   the mean absolute gap is 0.110 ns and 94 endpoints differ by more than
   0.1 ns. The aim of a gap well under 0.1 ns is not met. This was not
-  measured again on run r12, whose global route read -0.065 ns after repair
-  and its detailed route -0.096 ns.
+  measured again on runs r12 and r15, whose global routes read -0.065 ns
+  after repair and whose detailed routes read -0.096 ns and -0.025 ns.
 * Flat timing of a port buffer steps in clock to output where OpenSTA's
   effective capacitance switches, on 43 of the 72 outputs at the slow corner
-  and 58 at the fast one in run r12's models, by up to 0.072 ns. The models
+  and 59 at the fast one in run r15's models, by up to 0.072 ns. The models
   add load points where flat timing bends, but a load that falls inside the 2
   to 4 fF around a step can still read up to one step off.
 * The lanes and the basis unit are placed east of the conditioning unit, not
   at the centre beside the accumulator file as the floorplan plans. Placement
-  guides tried on r3 made routed timing worse, and in run r12 no route between
-  units is within 0.64 ns of failing.
+  guides tried on r3 made routed timing worse, and in run r15 no route between
+  units is within 0.62 ns of failing.
 * Two mutants survive the bench and change no port: a constant of the
   sequencer's `JOB` compare in the decode of `commit_done`, and the
   divider's step clock-gate enable held open (power only). Each has a proof
   on its unit (`python3 formal/run_mutant_proofs.py`, k-induction on smtbmc
   z3); the step from the unit to the ports is read from the RTL, as
   `formal/README.rst` says.
-* The bench's runs took 29.9 s of simulation in all in run r13's sign-off
-  and 30.3 s in run r12's, with sign-off's other checks beside them, and
-  41.1 s in run r10's, which had another flow beside it; sign-off
-  notes a bench of over 40 s as one that makes gatesim and mutants slow.
+* The bench's runs took 27.0 s of simulation in all in run r15's sign-off,
+  29.9 s in run r13's and 30.3 s in run r12's, with sign-off's other checks
+  beside them, 34.2 s in run r16's, with the own checks beside it too, and
+  41.1 s in run r10's, which had another flow beside it.
+  Sign-off notes a bench of over 40 s as one that makes gatesim and mutants
+  slow.
   About half of the time is Verilator's scheduler, which checks the triggers
   of about 100 gated clocks at every evaluation. The margin to the 40 s is
   small.
@@ -179,9 +204,10 @@ own corner and mode loaded, the final netlist, SPEF for both corners, the SDC
 as sign-off applies it, and the pin order of the north and south edges for the
 two neighbours.
 
-`make signoff` rebuilds every stage from synthesis to the views, runs the
-project's own checks on the final layout and then the whole `signoff run`. Its
-own checks are
+`make signoff` rebuilds every stage from synthesis to the views, then runs the
+project's own checks on the final layout beside the whole `signoff run`. The
+own checks run side by side, each to its own log in `build/own_checks`. They
+are
 
 * a scan shift simulation through all eight chains on the final netlist
   (Icarus, `scripts/run_scan_shift.py`),
@@ -195,11 +221,18 @@ own checks are
 * the eight timing models against flat timing of the final netlist with its
   SPEF, each in its own mode: setup, hold and clock to output of each port
   group at both corners, within 2% or 10 ps (`scripts/check_timing_model.py
-  --early-and-shift`).
+  --early-and-shift`),
+* the kit's antenna deck made strict, on the whole GDS with the SRAMs' own
+  metal and gates (`scripts/check_antenna.py`). It writes a copy of the kit's
+  `antenna.drc` at run time in which a driver or diode protects a layer only
+  once that layer or one below it joins it to the net, and fails on any
+  marker. Sign-off's antenna check does not see these nets, so this check
+  stands in for it there.
 
 Before the sign-off run, `make power-sources` writes the IR check's feed points
 from the final database and stops if `signoff/tansy_dpd.power.toml` differs.
-Each check was seen to fail on a bad input. The SDC sets no limit on clock-path
+Each check was seen to fail on a bad input, the antenna check on release 1.3's
+GDS (run r14, 50 markers). The SDC sets no limit on clock-path
 slew, so there is no own clock-slew script; sign-off's clocks check reads the
 slew at the registers' clock pins. A check that fails must stand in
 `signoff/pending`, or `make signoff` fails.
@@ -207,8 +240,8 @@ slew at the registers' clock pins. A check that fails must stand in
 `make -j 2 ci` is what `.ci/run` calls. It runs the tests, and beside them the
 flow through detailed placement with its design checks, the floorplan check,
 the accumulate-loop report and `signoff run --early` on the placed database.
-The two run side by side. A dry run of `.ci/run` on a clean clone of 2f9e4c8
-with an empty `HOME` passed in 11 minutes, beside a release run.
+The two run side by side. A dry run of `.ci/run` on a clean clone of 6ec6660
+with an empty `HOME` passed in 12 minutes, beside release run r16's views.
 
 `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to
 `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars.
@@ -242,7 +275,7 @@ The project needs these installed tools, and copies none of them:
 | `tb/` | the self-checking bench `tansy_dpd_tb`, and the scan-shift and four-state benches of the final netlist |
 | `model/` | the bit-exact Python model |
 | `tests/` | model tests, and `tests/cases/` with the bench vectors and their generator's README |
-| `scripts/` | the vector generator, the floorplan check, the gate-level simulations, the power feed points |
+| `scripts/` | the vector generator, the floorplan check, the strict antenna check, the gate-level simulations, the power feed points |
 | `constraints/` | one SDC per mode, `func` and `shift` |
 | `flow/` | ORFS configuration and the OpenROAD stages, including the ECO round; the ECO 1 stage (`eco1*`), which runs at 9d735a5 |
 | `signoff/` | the sign-off configuration, the specification's limits, the feed points and the pending list |
