@@ -561,7 +561,7 @@ fills 52% of the core.
   of the kit's cumulative ratio of 200 on an address pin, so without the
   diodes the GDS held SRAM input nets over that ratio. The tied pins
   (``A_DLY``, ``A_BM`` and the BIST port) each have a tie cell of their own
-  beside them and get no diode. An input's diode stands below the 20 um
+  beside them and get no diode. An input's diode stands outside the 20 um
   keep-out, 10 to 75 um from its pin (median 34 um) in run r15.
 
 Unit placement
